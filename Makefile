@@ -1,7 +1,9 @@
 # Comber-PPE build
 #
-# make            both levels through placement
+# make            both levels to GDS, with the views of each
 # make ci         the checks that CI runs on every landing
+# make signoff    every level to GDS, the whole sign-off of each and the project's own checks (hours)
+# make handoff    the files for chip integration, under build/handoff
 # make model      the Murphi models (outside CI)
 
 SHELL := /bin/bash
@@ -14,13 +16,16 @@ SIGNOFF_OUT := build/signoff-runs
 -include flow/slice.mk
 -include flow/top.mk
 -include model/model.mk
+-include tests/scan/scan.mk
+-include scripts/checks.mk
+-include scripts/flat.mk
 
 .PHONY: all lock bench mutants early early-ci xcheck ci
 
 # The top reads the slice's views, so it starts in a second make once they exist.
 all:
-	$(MAKE) slice-views
-	$(MAKE) top-place top-floorplan-check
+	$(MAKE) slice-gds slice-views
+	$(MAKE) top-gds top-views
 
 # sign-off groups that need only the sources
 lock:
@@ -48,3 +53,28 @@ xcheck:
 	bash tests/xcheck/run.sh
 
 ci: bench mutants xcheck slice-ci early-ci
+
+# The whole sign-off, slice first: the top's levels check reads the slice's run.
+.PHONY: signoff signoff-slice signoff-top handoff
+signoff: all
+	$(MAKE) signoff-slice signoff-top
+	$(MAKE) checks-slice checks-top scan-sim-slice scan-sim-top flat-timing
+
+signoff-slice:
+	$(SIGNOFF) run signoff/ppe_slice.toml -j $(THREADS)
+
+signoff-top:
+	$(SIGNOFF) run signoff/comber_ppe.toml -j $(THREADS)
+
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and the sensor's views
+HANDOFF := build/handoff
+handoff: all
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/ppe_slice $(HANDOFF)/comber_ppe $(HANDOFF)/tv_sensor
+	cp build/ppe_slice/final.gds build/ppe_slice/final.v build/ppe_slice/final.spef build/ppe_slice/views/* \
+	  constraints/ppe_slice.sdc $(HANDOFF)/ppe_slice/
+	cp build/comber_ppe/final.gds build/comber_ppe/final.v build/comber_ppe/final.spef build/comber_ppe/views/* \
+	  constraints/comber_ppe.sdc $(HANDOFF)/comber_ppe/
+	cp views/tv_sensor.lef views/tv_sensor_*.lib models/tv_sensor.sv $(HANDOFF)/tv_sensor/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cat $(HANDOFF)/MANIFEST

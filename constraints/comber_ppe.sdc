@@ -75,7 +75,11 @@ if {$mode eq "func"} {
 
 # drivers and loads
 set reset_ports [get_ports {rst_n presetn}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# Views of the engine are written without drivers: the timing model would count the clock
+# port's driver into every arc.
+if {![info exists ::env(TOP_VIEW_CORNER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # ports by interface, against the registers' mean clock arrival
@@ -138,8 +142,9 @@ if {$mode eq "func"} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
 } elseif {$mode eq "flow"} {
-  # The flow repairs their hold for shift and leaves their setup to shift mode.
-  set_false_path -setup -from [get_ports scan_in*]
+  # The flow repairs their hold for shift and leaves their setup to shift mode, whose 5 ns
+  # clock is the only one that scan_en and the chains switch with.
+  set_false_path -setup -from [get_ports {scan_in* scan_en}]
   set_false_path -setup -to [get_ports scan_out*]
 }
 

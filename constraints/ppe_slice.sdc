@@ -86,3 +86,10 @@ set_input_delay  {*}$outside -max $scan_budget $scan_in_ports
 set_input_delay  {*}$outside -min 0 $scan_in_ports
 set_output_delay {*}$outside -max $scan_budget $scan_out_ports
 set_output_delay {*}$outside -min 0 $scan_out_ports
+
+# The flow repairs the scan ports' hold for shift and leaves their setup to shift mode, whose
+# 5 ns clock is the only one that scan_en and the chains switch with.
+if {$mode eq "flow"} {
+  set_false_path -setup -from $scan_in_ports
+  set_false_path -setup -to $scan_out_ports
+}

@@ -25,7 +25,8 @@ B = $(SLICE_BUILD)
 # the placed database that the early sign-off run reads
 SLICE_EARLY_DB = $(SLICE_BUILD)/3_2_detail.odb
 
-.PHONY: slice-synth slice-floorplan slice-global slice-detail slice-place slice-views slice-ci slice-check slice-faults
+.PHONY: slice-synth slice-floorplan slice-global slice-detail slice-place slice-views slice-ci slice-check slice-faults \
+  slice-stitch slice-cts slice-route slice-final slice-gds
 
 slice-synth:
 	SLICE_LANES=$(SLICE_LANES) $(SLICE_RUN) -name synth -inputs "$(SLICE_RTL) flow/ppe_slice/config.mk flow/ppe_slice/synth.sh flow/ppe_slice/synth_clock_gating.tcl" \
@@ -57,12 +58,38 @@ slice-check:
 	$(SLICE_ENV) CHECK_DB=$(SLICE_CHECK_DB) openroad -exit -no_init -no_splash -threads 8 \
 	  -log $(B)/logs/check_floorplan.log scripts/check_floorplan.tcl
 
-# views do not wait for check_floorplan, so the top can go on while a target is missed
-slice-views: slice-detail
-	$(call slice_stage,abstract,abstract,$(B)/3_2_detail.odb,$(B)/views/ppe_slice.lef)
-	SLICE_VIEW_CORNER=ss $(call slice_stage,view_ss,timing_view,$(B)/3_2_detail.odb,$(B)/views/ppe_slice_ss.lib,$(SLICE_SDC))
-	SLICE_VIEW_CORNER=tt $(call slice_stage,view_tt,timing_view,$(B)/3_2_detail.odb,$(B)/views/ppe_slice_tt.lib,$(SLICE_SDC))
-	SLICE_VIEW_CORNER=ff $(call slice_stage,view_ff,timing_view,$(B)/3_2_detail.odb,$(B)/views/ppe_slice_ff.lib,$(SLICE_SDC))
+# scan chains, clock tree and repair at SS and FF
+SLICE_CLOSURE = flow/ppe_slice/settings_closure.tcl flow/common/corners.tcl
+
+slice-stitch: slice-detail
+	$(call slice_stage,stitch,stitch,$(B)/3_2_detail.odb,$(B)/3_3_stitch.odb,$(SLICE_SDC) $(SLICE_CLOSURE) flow/common/scan_stitch.tcl)
+
+slice-cts: slice-stitch
+	$(call slice_stage,cts,cts,$(B)/3_3_stitch.odb,$(B)/4_cts.odb,$(SLICE_SDC) $(SLICE_CLOSURE) flow/common/clock_tree.tcl /opt/signoff/sdc.tcl)
+
+slice-route: slice-cts
+	$(call slice_stage,groute,groute,$(B)/4_cts.odb,$(B)/5_1_groute.odb,$(SLICE_SDC) $(SLICE_CLOSURE))
+	$(call slice_stage,droute,droute,$(B)/5_1_groute.odb,$(B)/5_2_droute.odb,$(SLICE_CLOSURE))
+
+SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach ram,fakeram7_256x34 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
+SLICE_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+slice-final: slice-route
+	$(call slice_stage,finish,finish,$(B)/5_2_droute.odb,$(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.spef,$(SLICE_SDC) $(SLICE_CLOSURE))
+
+slice-gds: slice-final
+	GDS_ALLOW_EMPTY='fakeram.*' $(SLICE_RUN) -name gds -inputs "$(B)/final.def flow/common/gds.sh" -outputs "$(B)/final.gds" \
+	  -command "sh flow/common/gds.sh ppe_slice $(B)/final.def $(B)/final.gds $(SLICE_LEFS) -- $(SLICE_GDS)"
+
+# Views of the routed slice, one corner a session. They do not wait for check_floorplan, so the
+# top can go on while a target is missed.
+SLICE_VIEW_DB = $(B)/final.odb
+slice-views: slice-final
+	$(call slice_stage,abstract,abstract,$(SLICE_VIEW_DB),$(B)/views/ppe_slice.lef)
+	SLICE_VIEW_CORNER=ss $(call slice_stage,view_ss,timing_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_ss.lib,$(SLICE_SDC) $(B)/final.spef)
+	SLICE_VIEW_CORNER=tt $(call slice_stage,view_tt,timing_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_tt.lib,$(SLICE_SDC) $(B)/final.spef)
+	SLICE_VIEW_CORNER=ff $(call slice_stage,view_ff,timing_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_ff.lib,$(SLICE_SDC) $(B)/final.spef)
 
 # Global placement leaves cells inside the keep-outs until legalization, so CI checks the detailed placement.
 slice-ci: slice-detail

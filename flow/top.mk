@@ -106,3 +106,50 @@ top-bump-map:
 # the [power] sources of the sign-off configuration, from the bump map
 top-power-sources:
 	@tclsh $(TOP_STAGES)/power_sources.tcl $(TOP_BUMP_MAP)
+
+# scan chains, clock tree, routing, fill and GDS
+TOP_CLOSURE := $(TOP_STAGES)/settings_closure.tcl $(TOP_STAGES)/open.tcl flow/common/corners.tcl
+TOP_STITCH_DB := $(TOP_BUILD)/3_3_stitch.odb
+TOP_CTS_DB := $(TOP_BUILD)/4_cts.odb
+TOP_GROUTE_DB := $(TOP_BUILD)/5_1_groute.odb
+TOP_DROUTE_DB := $(TOP_BUILD)/5_2_droute.odb
+TOP_FINAL_DB := $(TOP_BUILD)/final.odb
+
+.PHONY: top-stitch top-cts top-route top-final top-gds
+
+top-stitch: top-place
+	$(call top_stage,stitch,$(TOP_PLACE_DB),$(TOP_STITCH_DB),$(TOP_CLOSURE) flow/common/scan_stitch.tcl)
+
+top-cts: top-stitch
+	$(call top_stage,cts,$(TOP_STITCH_DB),$(TOP_CTS_DB),$(TOP_CLOSURE) flow/common/clock_tree.tcl $(TOP_STAGES)/clock_balance.tcl /opt/signoff/sdc.tcl)
+
+top-route: top-cts
+	$(call top_stage,groute,$(TOP_CTS_DB),$(TOP_GROUTE_DB),$(TOP_CLOSURE))
+	$(call top_stage,droute,$(TOP_GROUTE_DB),$(TOP_DROUTE_DB),$(TOP_CLOSURE))
+
+top-final: top-route
+	$(call top_stage,finish,$(TOP_DROUTE_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
+
+TOP_GDS_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SENSOR_LEF)) $(TOP_SLICE_LEF)
+TOP_GDS_FILES := $(SLICE_GDS) build/ppe_slice/final.gds
+
+top-gds: top-final
+	GDS_ALLOW_EMPTY='fakeram.*|tv_sensor' $(TOP_ENV) $(TOP_RUN) -name comber_ppe_gds -build $(TOP_BUILD) \
+	  -inputs "$(TOP_BUILD)/final.def flow/common/gds.sh build/ppe_slice/final.gds" -outputs "$(TOP_BUILD)/final.gds" \
+	  -command "sh flow/common/gds.sh comber_ppe $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_GDS_LEFS) -- $(TOP_GDS_FILES)"
+
+# views of the routed engine for the chip, one corner a session
+define top_view
+	TOP_VIEW_CORNER=$(1) STAGE_IN=$(TOP_FINAL_DB) STAGE_OUT=$(TOP_BUILD)/views/comber_ppe_$(1).lib $(TOP_ENV) \
+	  $(TOP_RUN) -name comber_ppe_view_$(1) -build $(TOP_BUILD) \
+	  -inputs "$(TOP_FINAL_DB) $(TOP_BUILD)/final.spef $(TOP_COMMON) $(TOP_VIEWS) $(TOP_CLOSURE)" \
+	  -outputs "$(TOP_BUILD)/views/comber_ppe_$(1).lib" -env "$(TOP_STAGE_ENV) TOP_VIEW_CORNER" \
+	  -script $(TOP_STAGES)/timing_view.tcl
+endef
+
+.PHONY: top-views
+top-views: top-final
+	$(call top_stage,abstract,$(TOP_FINAL_DB),$(TOP_BUILD)/views/comber_ppe.lef)
+	$(call top_view,ss)
+	$(call top_view,tt)
+	$(call top_view,ff)

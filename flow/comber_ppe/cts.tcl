@@ -1,0 +1,89 @@
+# comber_ppe clock tree: spine registers balanced against the slices' insertion delay from their
+# views, then setup and hold repair at SS and FF
+source [file join [file dirname [info script]] .. common session.tcl]
+source [file join [file dirname [info script]] .. common corners.tcl]
+source [file join [file dirname [info script]] .. common clock_tree.tcl]
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] top_checks.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_closure.tcl]
+source [file join [file dirname [info script]] open.tcl]
+
+open_top $::env(STAGE_IN) {ss ff}
+read_constraints $sdc
+set_wire_parasitics
+set_wire_rc -clock -layer $clock_wire_layer
+set_top_layers
+
+# The tree is built for the spine alone. The four slice pins then hang on a small tree of their
+# own whose branches are mirror images, and a delay goes in series ahead of the spine's tree (or
+# of the slices' one), so that the slices' registers, one insertion delay behind their pins, see
+# the clock with the spine's.
+set slices {u_slice0 u_slice1 u_slice2 u_slice3}
+set detached [detach_macro_clocks ppe_slice clk]
+set root [lindex $detached 0 1]
+set sensor_gate [sensor_gate_clock u_sensor]
+set sensor_gate_root [$sensor_gate getNet]
+$sensor_gate disconnect
+
+repair_clock_inverters
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
+  -repair_clock_nets -apply_ndr none
+elapsed clock_tree_synthesis
+set_propagated_clock [all_clocks]
+
+# slice pins: one buffer between each pair, both fed from one beside the sensor, midway
+set slice_pins {}
+foreach pair $detached { dict set slice_pins [[[lindex $pair 0] getInst] getName] [lindex $pair 0] }
+set lower [list [dict get $slice_pins u_slice0] [dict get $slice_pins u_slice1]]
+set upper [list [dict get $slice_pins u_slice2] [dict get $slice_pins u_slice3]]
+set lower_y [mean_pin_y $lower]
+set upper_y [mean_pin_y $upper]
+set sensor_box [[[ord::get_db_block] findInst u_sensor] getBBox]
+set mid_x [expr {[ord::dbu_to_microns [$sensor_box xMax]] + $sensor_keepout + 1.0}]
+set mid_net [clock_buffer $root {} $clock_root_buffer slice_clock_mid [list $mid_x [expr {($lower_y + $upper_y) / 2}]]]
+clock_buffer $mid_net $lower $clock_root_buffer slice_clock_lower [list $centre_x $lower_y]
+clock_buffer $mid_net $upper $clock_root_buffer slice_clock_upper [list $centre_x $upper_y]
+global_connect
+
+set insertion [view_insertion_ps $slice_views/ppe_slice_ss.lib]
+for {set round 0} {$round < 3} {incr round} {
+  detailed_placement
+  estimate_parasitics -placement
+  set spine [mean_register_arrival_ps {ppe_slice tv_sensor}]
+  set arrivals [lmap slice $slices {clock_arrival_ps $slice/clk}]
+  set pins [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set lag [expr {$pins + $insertion - $spine}]
+  puts [format "clock tree: spine registers %.1f ps, slice pins %s ps, slice insertion %.1f ps, slices lag by %.1f ps" \
+    $spine [join [lmap value $arrivals {format %.1f $value}] /] $insertion $lag]
+  set count [expr {int(round(abs($lag) / $delay_step))}]
+  if {$count == 0} break
+  insert_clock_delay $root slice_clock_mid [expr {$lag > 0}] $count $delay_buffer clk_balance_$round
+}
+# The sensor's clock gate sits at its clock pin and joins the tree one gate delay ahead of the
+# registers that capture the sensor's code.
+hang_gate_clock $sensor_gate $sensor_gate_root $sensor_gate_lead {ppe_slice tv_sensor}
+detailed_placement
+estimate_parasitics -placement
+
+# port budgets from the built tree, then repair
+read_constraints_after_tree $sdc
+estimate_parasitics -placement
+puts [format "clock tree: sensor_clk arrives at u_sensor/clk at %.1f ps" [clock_arrival_ps u_sensor/clk]]
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_slack "before repair"
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_repair_utilization
+elapsed repair_timing
+detailed_placement
+check_placement -verbose
+
+set slvt [slvt_share]
+global_connect
+check_top_supplies
+estimate_parasitics -placement
+report_slack "after repair"
+save_stage $::env(STAGE_OUT)

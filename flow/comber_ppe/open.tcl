@@ -1,0 +1,19 @@
+# comber_ppe sessions after placement: the kit, the sensor and the slice's views at each corner
+
+proc open_top {db corners} {
+  global sensor_libs slice_views
+  set list {}
+  foreach corner $corners {
+    set view $slice_views/ppe_slice_$corner.lib
+    if {![file exists $view]} { error "no slice view $view" }
+    lappend list [list $corner [list [dict get $sensor_libs $corner] $view]]
+  }
+  read_corner_libs $list
+  read_db $db
+}
+
+proc set_top_layers {} {
+  global min_routing_layer max_routing_layer min_clock_layer
+  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+}

@@ -1,0 +1,29 @@
+# comber_ppe settings for scan stitching, clock tree, routing and fill (um and ps unless named otherwise)
+
+# Scan: the spine's chains by clock domain, on scan_in and scan_out bits 16 to 18
+set scan_chains {clk {16 17} pclk {18}}
+set scan_band 4.32
+set scan_group_band 17.28
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set min_clock_layer M4
+# series buffers that line the spine's registers up with the slices' own, about 24 ps each at SS
+set delay_buffer BUFx12_ASAP7_75t_L
+set delay_step 24
+set sensor_gate_lead 30
+
+# Repair
+set setup_margin 5
+set hold_margin 10
+set max_repair_utilization 70
+
+# Routing
+# the platform's adjustment, with which a trial route of the placed slice had no overflow
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set antenna_iterations 5
+
+# Fill, in the first Vt
+set fill_cells {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}
