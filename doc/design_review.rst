@@ -16,11 +16,10 @@ specification's section on models. Layout figures name their run in the table of
 The bench results come from the sign-off command's ``bench``, ``coverage`` and ``mutants``
 checks on the RTL as it stands. At the top (``signoff run signoff/comber_ppe.toml --only
 lock,design,bench,coverage``) all twelve runs pass, 16 of 16 bench items, and coverage passes 3
-of 3 items (lines 99.7%, branches 99.5%, on commit 4a9374c). The slice's configuration runs the same bench with
-the slice as the four ``u_sliceN`` and passes the twelve runs too. Figures below are from the
-latest top-level bench run. Both models pass with the rules as built, and each run with an old
-rule fails with its counterexample. Mutant testing passes at both levels, with survivors listed
-at the end as open work.
+of 3 items. The slice's configuration runs the same bench with the slice as the four
+``u_sliceN`` and passes the twelve runs too. Figures below are from the latest top-level bench
+run. Both models pass with the rules as built, and each run with an old rule fails with its
+counterexample. Coverage and the mutant survivors are given at the end.
 
 First review
 ============
@@ -252,56 +251,154 @@ Second review
        ``messages_plan_read_credit``
      - pass; model deadlocks with the old rule and passes with the fix
 
-Surviving mutants
-=================
+Coverage
+========
 
-Mutant testing passes at both levels: 28 of 30 caught at the top (93.3%, against a floor of
-85%) and 19 of 20 control mutants (95%, floor 70%), 26 of 30 at the slice (86.7%) and 19 of 20
-control mutants (95%). Each survivor below needs a better test. The design is not changed to
-remove one. An earlier top-level run also kept mutant 24 (``gate_open_q`` inverted in
-``ppe_sensor_if.sv``), which ``+test=registers`` now catches.
+Coverage is the sign-off command's ``coverage`` check over all twelve runs at both levels, and
+CI runs it in ``make bench``. Its bar is 90% of the RTL's lines and of its branches, the
+command's own, which neither limits file raises. The four slice instances count as one. The
+latest runs (``--only lock,design,bench,coverage -j 4``, output in ``build/tbwork/cov-slice-after``
+and ``build/tbwork/cov-top-after``) give these figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 10 42 40
+   :widths: 30 35 35
+
+   * - Level
+     - Lines
+     - Branches
+   * - slice
+     - 879 of 881 (99.8%)
+     - 479 of 481 (99.6%)
+   * - top
+     - 1,178 of 1,180 (99.8%)
+     - 576 of 578 (99.7%)
+
+The earlier runs (``build/tbwork/cov-slice-before`` and ``build/tbwork/cov-top-before``) gave
+878 of 881 lines and 478 of 481 branches at the slice, and 1,177 of 1,180 lines and 575 of 578
+branches at the top. The point that they also missed is the third arm of the compressed page
+address's upper bits (``rtl/slice/ppe_lookup.sv`` line 323), taken when the compressed base
+plus page × 72 carries twice past bit 42. Slice 3's compressed base now sits just under 2^42.
+In ``+test=decompress`` the case "decompress: highest pages, compressed address carries twice"
+adds the two highest local pages of slice 3, and "decompress: every line of every page" then
+reads all their lines.
+
+The two points left cannot be reached from the engine's ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 66
+
+   * - File
+     - Line
+     - Reason
+   * - ``rtl/slice/ppe_index_ctrl.sv``
+     - 189, 190
+     - The state register has 13 codes in 4 bits and nothing assigns 13 to 15, so the
+       ``default`` arm, which sends such a code back to ``S_RUN``, is never taken.
+   * - ``rtl/slice/ppe_ingress.sv``
+     - 53
+     - The host port already takes op 3 as READ, so no slice of this engine receives op 3.
+       The slice keeps its own mapping because its port accepts all four codes. The runs send
+       op 3 at the host port, where the mapping is covered.
+
+Both are written as ``[[coverage.exclude]]`` entries (module, the line's text and the reason
+above) in the two sign-off configurations. With them, ``make bench`` gives 879 of 879 lines and
+478 of 478 branches at the slice, and 1,178 of 1,178 lines and 575 of 575 branches at the top.
+The entry for line 53 matches the whole line, so it also removes the covered arm of its ``?:``.
+
+Surviving mutants
+=================
+
+Mutant testing passes at both levels. The latest runs (``--only mutants -j 4``, output in
+``build/tbwork/mut-top-after`` and ``build/tbwork/mut-slice-after``) give these counts, against
+floors of 85% of 30 mutants and 70% of 20 control mutants.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Level
+     - All modules
+     - Control logic
+   * - top
+     - 29 of 30 (96.7%)
+     - 20 of 20 (100%), two more proved equivalent and redrawn
+   * - slice
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95%), one more set aside by rule and redrawn
+
+The runs before them (``build/tbwork/mut-top-before`` and ``build/tbwork/mut-slice-before``)
+caught 28 of 30 at the top and 26 of 30 at the slice. Two cases were added for those survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 44 40
 
    * - Level
      - Mutant
      - Change
-     - What the bench does not yet check
-   * - top
-     - 9
-     - ``ppe_wdata_port.sv`` line 234: the reset of ``credits_given_q`` stuck on
-       (``u_slice3``)
-     - slice 3 never records that its 32 initial write-line credits went out, so it keeps
-       sending them; the bench never holds more write lines in one slice than it has room for
+     - Caught by
    * - top
      - 16
-     - ``ppe_index_ctrl.sv`` line 281: bit 0 of the filled slot code inverted (``u_slice3``)
-     - a fill's slot code on slice 3 against the records read after it
-   * - top
-     - 100
-     - ``ppe_lookup.sv`` line 148: ``cmd_ok`` stuck at 1 (``u_slice1``)
-     - more lookups issued to slice 1 than its six command slots while ``ch1_cmd_ready`` is
-       low
+     - ``ppe_index_ctrl.sv`` line 281: bit 0 of the next ``fill_slot`` inverted
+       (``u_slice3``), so the register toggles after the fill data and the tag gets the wrong
+       slot code whenever the data came an even number of cycles before the tag write
+     - ``+test=miss``: "miss: slot code of a fill against the table drain". The fill data of
+       a one-cycle channel passes the burst's raw writes and arrives at every step of the
+       miss, and the record reads and the victim's write-back use the slot code.
    * - slice
      - 2
-     - ``ppe_promo.sv`` line 83: the slot release term stuck at 1 in ``busy_kept``
-     - a promotion slot taken again while its copy still waits for its commit
+     - ``ppe_promo.sv`` line 83: the release term of slot 31 stuck at 1, so the slot is never
+       held busy
+     - ``+test=promote``: "promote: 32 slots outstanding, 31 dropped, then a flush". With
+       channel 0's read data held back, the last of 32 promotions takes slot 31, and WRITEs
+       drop the other 31. The flush must not finish before that read returns, and the
+       promotion must commit.
+   * - slice
+     - 28
+     - ``ppe_promo.sv`` line 83: the drop term of slot 29 stuck at 0, so a dropped promotion
+       never frees it
+     - the same case: the flush never starts, because slot 29 stays busy
+
+The remaining survivors all raise the write-line credits that a slice returns to the spine,
+which the bench cannot see. A slice holds at most 17 host lines: 8 requests from the spine up to
+stage C (the request credits), one WRITE in stage D and at most 8 write descriptors waiting for
+``ch_wdata``. The spine's count of a slice's 32 write-line credits therefore never reaches zero
+with the design as built, and extra credits change no data, order or credit seen at the host.
+``+test=backpressure`` supports this: with channel 2's write data stopped behind 48 WRITEs, at
+most 20 lines of one slice were between the host and DRAM (``bench_write_lines_held_peak``,
+which also counts the host port's queue and the spine's stages). These mutants are not proved
+equivalent. With mutants 8, 19 and top 9 the slice returns a credit in nearly every cycle, so
+the spine's 6-bit count wraps through zero about once in 64 cycles and holds back a WRITE to
+that slice for one cycle, which only a cycle-exact model would notice. They stay listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 42 42
+
+   * - Level
+     - Mutant
+     - Change
+     - Effect at the ports
+   * - top
+     - 9
+     - ``ppe_wdata_port.sv`` line 234: ``credits_given_q`` held in reset (``u_slice3``)
+     - 32 more write-line credits for slice 3 in every cycle after the init sweep, so its
+       credit pulse hardly ever stops. Only the timing of WRITE dispatch changes.
    * - slice
      - 8
      - ``ppe_wdata_port.sv`` line 233: ``credits_given_q`` inverted
-     - write-line credits beyond the 32 initial ones
+     - the same, starting one cycle after the init sweep
    * - slice
      - 19
-     - ``ppe_wdata_port.sv`` line 242: bit 0 of ``credit_count_q`` stuck at 0 in the pulse
-       condition
-     - a write-line credit withheld while one is owed
-   * - slice
-     - 28
-     - ``ppe_promo.sv`` line 83: the drop term stuck at 0 in ``busy_kept``
-     - more than 32 dropped promotions on one slice, which would leak every slot
+     - ``ppe_wdata_port.sv`` line 242: bit 0 of ``credit_count_q`` stuck at 0 where the count
+       is decremented
+     - the count stops at 1, so ``wd_credit`` stays high. Only the timing of WRITE dispatch
+       changes.
    * - slice
      - 105
      - ``ppe_wdata_port.sv`` line 234: ``wd_credit`` not reset
-     - a ``wd_credit`` pulse during a slice reset
+     - ``wd_credit`` can stay high for the first cycle of the slice's reset. The spine's
+       credit stages are in reset by then, except when ``rst_n`` falls and rises between two
+       clock edges, which gives the spine one extra credit and no other change

@@ -66,3 +66,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched after placement"
+
+# Coverage: two arms that no input of the engine reaches
+[[coverage.exclude]]
+module = "ppe_index_ctrl"
+text = ["default: begin"]
+reason = "state codes 13 to 15 are never assigned, so the arm that returns an unused code to S_RUN is not reached"
+
+[[coverage.exclude]]
+module = "ppe_ingress"
+text = ["in_kind <= (req_op == 2'd3) ? OP_READ : req_op;"]
+reason = "the host port already takes op 3 as READ, so no slice of this engine receives op 3; the line's covered arm is left out with it"

@@ -774,6 +774,21 @@ module comber_ppe_tb;
       pool.push_back(page);
     end
 
+    // The two highest local pages of slice 3. With its compressed base just under
+    // 2^42, page * 72 plus the base carries twice into the upper address bits.
+    bench::set_case("decompress: highest pages, compressed address carries twice");
+    for (int k = 0; k < 2; k++) begin
+      page_t page;
+      int index;
+      index = 0;
+      while (bench::index_taken[3][index])
+        index++;
+      bench::index_taken[3][index] = 1;
+      page = bench::make_page(3, index, 28'hFFF_FFFF - 28'(k));
+      bench::setup_page(page, bench::random_code(), 25);
+      pool.push_back(page);
+    end
+
     // rdata beats of a line arrive apart
     bench::set_backpressure(100, 100, 70);
 
@@ -957,6 +972,50 @@ module comber_ppe_tb;
       bench::fail($sformatf("promotion stream: at most %0d record reads at the channel at once, so the 16-entry table limits promotions",
                             u_mem1.reads_in_flight_peak));
 
+    // Slots are taken lowest first. With the channel's read data held back, 32
+    // promotions stay outstanding and the last one takes slot 31. WRITEs then drop
+    // the first 31 commits. The flush must wait for the last promotion, which commits.
+    bench::set_case("promote: 32 slots outstanding, 31 dropped, then a flush");
+    begin
+      page_t slot_pool [$];
+      page_t last_page;
+      int last_line;
+      line_t meta;
+      make_pool(slot_pool, 4'b0001, 2, 3, 0);
+      warm(slot_pool);
+      settle();
+      bench::mem_rdata_budget[0] = 0;
+      for (int i = 0; i < 32; i++)
+        bench::push_request(OP_READ_PROMOTE, slot_pool[i % 2], i / 2);
+      wait_issued();
+      wait_cycles(60);
+      for (int i = 0; i < 31; i++)
+        bench::push_request(OP_WRITE, slot_pool[i % 2], i / 2);
+      wait_issued();
+      wait_cycles(100);
+      if (bench::expected.num() != 32)
+        bench::fail($sformatf("test error: %0d promotions outstanding, expected 32", bench::expected.num()));
+
+      // one read beat pair for each of the first 31 records
+      bench::mem_rdata_budget[0] = 62;
+      for (int i = 0; i < 2000 && bench::expected.num() > 1; i++)
+        @(posedge clk);
+      wait_cycles(200);
+      start = bench::cycle;
+      apb_write(REG_CTRL, 32'h3);
+      bench::last_progress = bench::cycle;
+      hold_and_poll(start, "the record read of the promotion in slot 31 is held at channel 0");
+      bench::mem_rdata_budget[0] = -1;
+      wait_flush_done(start, 1, 6000);
+
+      last_page = slot_pool[1];
+      last_line = 15;
+      meta = bench::dram_read(0, bench::meta_addr(last_page));
+      if (!meta[last_line])
+        bench::fail($sformatf("promotion of page %h line %0d, outstanding when the flush started, did not commit",
+                              last_page, last_line));
+    end
+
     bench::set_case("promote: flush and DRAM image check");
     settle();
     flush_engine(1);
@@ -1052,6 +1111,42 @@ module comber_ppe_tb;
       wait_idle();
     end
 
+    bench::set_latency(24);
+
+    // The fill's slot code goes into the tag beside its vector. The record reads
+    // after the fill and the write-back at its eviction both use it. WRITE bursts
+    // to other pages make the table drain for 0 to 12 cycles first, so the data of
+    // a fast channel arrives at every step of the miss sequence. The metadata read
+    // must pass the burst's raw writes at the controller, or it waits for their data.
+    bench::set_case("miss: slot code of a fill against the table drain");
+    bench::set_latency(1);
+    bench::mem_jitter = 0;
+    bench::mem_read_bypass = 1;
+    for (int s = 0; s < 4; s++) begin
+      page_t burst_pool [$];
+      page_t first;
+      page_t previous;
+      make_pool(burst_pool, 1 << s, 12, -1, 0);
+      warm(burst_pool);
+      first = bench::new_page(s, -1, int'(bench::rand_below(9)), 0);
+      bench::push_request(OP_READ, first, 0);
+      wait_idle();
+      previous = first;
+      for (int writes = 0; writes <= 12; writes++) begin
+        page_t next;
+        next = bench::sibling_of(first, int'(bench::rand_below(9)), 0);
+        settle(8);
+        bench::push_request(OP_WRITE, previous, int'(bench::rand_below(64)));
+        for (int i = 0; i < writes; i++)
+          bench::push_request(OP_WRITE, burst_pool[i], int'(bench::rand_below(64)), 1);
+        bench::push_request(OP_READ, next, bench::pick_line(next, 2), 1);
+        bench::push_request(OP_READ, next, bench::pick_line(next, 2), 1);
+        wait_idle();
+        previous = next;
+      end
+    end
+    bench::mem_jitter = 4;
+    bench::mem_read_bypass = 0;
     bench::set_latency(24);
 
     bench::set_case("miss: random traffic on shared indices");
@@ -1413,6 +1508,23 @@ module comber_ppe_tb;
     end
     traffic_pool = pool;
 
+    // How many host lines one slice takes in while its write data cannot leave,
+    // against its 32 line-buffer slots (FIGURE write_lines_held_peak).
+    bench::set_case("back-pressure: 48 WRITEs to one slice with its write data stopped");
+    begin
+      page_t page;
+      page = bench::new_page(2);
+      bench::mem_hold_wdata_ready[2] = 1;
+      for (int i = 0; i < 48; i++)
+        bench::push_request(OP_WRITE, page, i);
+      wait_cycles(400);
+      bench::mem_hold_wdata_ready[2] = 0;
+      wait_idle();
+      for (int i = 0; i < 48; i += 5)
+        bench::push_request(OP_READ, page, i);
+      wait_idle();
+    end
+
     bench::set_case("back-pressure: write data late");
     bench::host_write_lag = 25;
     bench::set_backpressure(70, 40, 70);
@@ -1424,6 +1536,9 @@ module comber_ppe_tb;
     settle();
     flush_engine(1);
     bench::set_backpressure(100, 100, 100);
+
+    // a slice has 32 line-buffer slots for host lines
+    $display("FIGURE write_lines_held_peak %0d", bench::write_lines_peak);
   endtask
 
   // ------------------------------------------------------------------

@@ -21,6 +21,7 @@ module ppe_host_model
   typedef struct {
     line_t           data;
     longint unsigned not_before;
+    int              slice;
   } write_line_t;
 
   write_line_t     write_lines [$];
@@ -136,7 +137,8 @@ module ppe_host_model
         request_credits--;
         last_issue = bench::cycle;
         if (request.op == OP_WRITE)
-          write_lines.push_back('{data: request.data, not_before: bench::cycle + 1 + longint'(bench::host_write_lag)});
+          write_lines.push_back('{data: request.data, not_before: bench::cycle + 1 + longint'(bench::host_write_lag),
+                                  slice: bench::slice_of(request.page)});
       end else begin
         req_valid <= 1'b0;
       end
@@ -152,6 +154,7 @@ module ppe_host_model
                    && !bench::chance(bench::host_write_gap_percent, 1)) begin
         write_line_t line;
         line = write_lines.pop_front();
+        bench::write_line_sent(line.slice);
         wd_valid <= 1'b1;
         wd_data <= line.data[255:0];
         write_high = line.data[511:256];

@@ -195,9 +195,12 @@ module ppe_mem_model
       wdata_ready <= !bench::mem_hold_wdata_ready[ch] && bench::chance(bench::mem_wdata_ready_percent[ch], 2 + ch);
       if (rdata_valid && !rdata_ready) begin
         rdata_valid <= 1'b1;
-      end else if (responses.size() > 0 && responses[0].due <= bench::cycle && bench::chance(bench::mem_rdata_valid_percent[ch], 2 + ch)) begin
+      end else if (responses.size() > 0 && responses[0].due <= bench::cycle && bench::mem_rdata_budget[ch] != 0
+                   && bench::chance(bench::mem_rdata_valid_percent[ch], 2 + ch)) begin
         rdata_valid <= 1'b1;
         rdata <= responses[0].data;
+        if (bench::mem_rdata_budget[ch] > 0)
+          bench::mem_rdata_budget[ch]--;
       end else begin
         rdata_valid <= 1'b0;
       end

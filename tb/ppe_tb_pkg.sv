@@ -210,14 +210,15 @@ package ppe_tb_pkg;
     endfunction
 
     // Bases are spread so that no two regions of one channel overlap, and the
-    // high register halves carry random bits.
-    // Bases are spread so that no two regions of one channel overlap, and the
-    // high register halves carry random bits. Slice 0 takes low bits just under
-    // a power of two, so address sums carry far up; slice 1 takes small ones.
+    // high register halves carry random bits. Slices 0 and 3 take low bits just
+    // under a power of two, so address sums carry far up, and slice 1 takes small
+    // ones. Slice 3 sits just under 2^42, so page * 72 added to its compressed base
+    // can carry twice into bit 42.
     static function logic [61:0] base_low(int slice);
       case (slice)
         0:       return 62'(64'h00FF_FFFF_FFFF - (rand64() & 64'hFFF));
         1:       return 62'(rand64() & 64'h3F);
+        3:       return 62'(64'h03FF_FFFF_FFFF - (rand64() & 64'hFFF));
         default: return 62'(rand64() & 64'h00FF_FFFF_FFFF);
       endcase
     endfunction
@@ -906,9 +907,21 @@ package ppe_tb_pkg;
       end
     endfunction
 
+    // Host write lines of each slice that are sent and not yet in DRAM. This bounds
+    // the lines that the slice holds from above, as it also counts those in the spine.
+    static int write_lines_held [4] = '{default: 0};
+    static int write_lines_peak = 0;
+
+    static function void write_line_sent(int slice);
+      write_lines_held[slice]++;
+      if (write_lines_held[slice] > write_lines_peak)
+        write_lines_peak = write_lines_held[slice];
+    endfunction
+
     static function void drop_outstanding();
       expected.delete();
       pending_writes.delete();
+      write_lines_held = '{default: 0};
       for (int s = 0; s < 4; s++)
         slice_order[s].delete();
     endfunction
@@ -934,6 +947,9 @@ package ppe_tb_pkg;
     static int  mem_queue_depth = 16;
     static bit  mem_read_bypass = 0;
     static bit  mem_busy [4] = '{0, 0, 0, 0};
+
+    // read beats a channel may still return (-1: no limit)
+    static int  mem_rdata_budget [4] = '{-1, -1, -1, -1};
 
     // channel command log for the latency probes
     static bit           log_commands = 0;
@@ -1065,6 +1081,7 @@ package ppe_tb_pkg;
         for (int i = 0; i < pending_writes.size(); i++)
           if (pending_writes[i].key == {page, 6'(line)} && pending_writes[i].data == value) begin
             pending_writes.delete(i);
+            write_lines_held[channel]--;
             matched = 1;
             break;
           end
