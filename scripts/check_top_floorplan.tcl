@@ -1,44 +1,22 @@
-# Holds a floorplanned or placed comber_ppe database to the floorplan targets:
-#   openroad -exit -no_splash scripts/check_top_floorplan.tcl   (CHECK_DB names the database)
-# Every finding is printed; the session exits 1 on any finding and on any error.
+# Holds a placed or routed comber_ppe database to the floorplan targets.
+# CHECK_DB=DB openroad -exit -no_splash scripts/check_top_floorplan.tcl
 
-source [file join [file dirname [info script]] .. flow comber_ppe settings.tcl]
+set root [file normalize [file join [file dirname [info script]] ..]]
+source $root/flow/comber_ppe/settings.tcl
 
-set findings 0
-proc finding {text} {
-  global findings
-  incr findings
-  puts "FAIL $text"
-}
-
-proc pass {text} {
-  puts "ok   $text"
-}
-
-proc um {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
-
-proc near {a b} {
-  return [expr {abs($a - $b) < 0.0005}]
-}
+set check_name check_top_floorplan
+source $root/scripts/check_common.tcl
 
 proc on_grid {value step {offset 0}} {
   set units [expr {($value - $offset) / $step}]
   return [expr {abs($units - round($units)) < 1e-4}]
 }
 
-proc inside {box x0 y0 x1 y1} {
-  return [expr {[um [$box xMin]] >= $x0 - 0.0005 && [um [$box yMin]] >= $y0 - 0.0005 &&
-                [um [$box xMax]] <= $x1 + 0.0005 && [um [$box yMax]] <= $y1 + 0.0005}]
+proc box_text {box} {
+  return [format "(%.3f, %.3f) to (%.3f, %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-proc overlaps {box x0 y0 x1 y1} {
-  return [expr {[um [$box xMin]] < $x1 - 0.0005 && [um [$box xMax]] > $x0 + 0.0005 &&
-                [um [$box yMin]] < $y1 - 0.0005 && [um [$box yMax]] > $y0 + 0.0005}]
-}
-
-# Track positions of a layer in its preferred direction: {offset pitch}
+# Track positions of a layer in its preferred direction: {offset pitch direction}
 proc track_grid {layer_name} {
   set block [ord::get_db_block]
   set layer [[[ord::get_db] getTech] findLayer $layer_name]
@@ -52,57 +30,106 @@ proc track_grid {layer_name} {
   return [list [um $origin] [um $step] [$layer getDirection]]
 }
 
-if {[catch {
-  read_db $::env(CHECK_DB)
-  set block [ord::get_db_block]
-  set die [$block getDieArea]
+# Boxes of a wire on the named layers that overlap the box x0 y0 x1 y1 (dbu), as "LAYER x y"
+proc wire_hits {wire layers x0 y0 x1 y1} {
+  set hits {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] via_x via_y
+        set boxes {}
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
+            [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
+        }
+      } else {
+        set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
+      }
+      foreach box $boxes {
+        lassign $box layer bx0 by0 bx1 by1
+        if {$layer in $layers && $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
+          lappend hits [format "%s %.3f %.3f" $layer [um $bx0] [um $by0]]
+        }
+      }
+    }
+  }
+  return $hits
+}
 
-  # outline
+set db_file [check_db_file]
+if {[catch {read_db $db_file} message]} { abort "reading $db_file: $message" }
+if {[catch {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set routing [routing_state]
+  note database "$db_file, $routing"
+
+  # outlines of the slice and the die
   set slice_master [[ord::get_db] findMaster ppe_slice]
   if {$slice_master eq "NULL"} { error "the database has no ppe_slice master" }
   set lef_width [um [$slice_master getWidth]]
   set lef_height [um [$slice_master getHeight]]
-  if {![near $lef_width $slice_width] || ![near $lef_height $slice_height]} {
-    finding "slice LEF is $lef_width x $lef_height um, the plan gives [format %.3f $slice_width] x [format %.3f $slice_height]"
-  } else {
-    pass [format "slice %.3f x %.3f um, as planned" $slice_width $slice_height]
-  }
-  set actual_width [um [$die xMax]]
-  set actual_height [um [$die yMax]]
-  if {[um [$die xMin]] != 0 || [um [$die yMin]] != 0 || ![near $actual_width $die_width] || ![near $actual_height $die_height]} {
-    finding "die is $actual_width x $actual_height um, the plan gives [format %.3f $die_width] x [format %.3f $die_height]"
-  } else {
-    pass [format "die %.3f x %.3f um" $die_width $die_height]
-  }
-  if {![on_grid $spine_width $grid_x] || ![on_grid $slice_width $grid_x] || ![on_grid $slice_height $grid_y] ||
-      ![on_grid $channel_height $grid_y] || $channel_height < 8.0 || $channel_height > 12.0} {
-    finding "spine $spine_width, slice $slice_width x $slice_height or channel $channel_height um off the grid or the 8 to 12 um channel"
-  } else {
-    pass [format "spine %.3f um, channel %.3f um, on the %.3f x %.2f grid" $spine_width $channel_height $grid_x $grid_y]
-  }
+  result [expr {[near $lef_width $slice_width] && [near $lef_height $slice_height]}] outline.slice \
+    [format "slice LEF %.3f x %.3f um, planned %.3f x %.3f" $lef_width $lef_height $slice_width $slice_height]
+  set die_rectangle [[$block getDieAreaPolygon] isRect]
+  result [expr {$die_rectangle && [um [$die xMin]] == 0 && [um [$die yMin]] == 0 && [near [um [$die xMax]] $die_width] &&
+                [near [um [$die yMax]] $die_height]}] outline.die \
+    [format "die %s, planned %.3f x %.3f" [box_text $die] $die_width $die_height]
+  result [expr {[on_grid $spine_width $grid_x] && [on_grid $slice_width $grid_x] && [on_grid $slice_height $grid_y] &&
+                [on_grid $channel_height $grid_y] && [on_grid $edge_strip $grid_x]}] outline.grid \
+    [format "spine %.3f, slice %.3f x %.3f, channel %.3f, strip %.3f um on the %.3f x %.2f grid" \
+      $spine_width $slice_width $slice_height $channel_height $edge_strip $grid_x $grid_y]
 
-  # slices: corner, orientation, grid, channel
+  # slices: corner, orientation, fixed
   set slices {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "ppe_slice"} { lappend slices [$inst getName] }
   }
-  if {[llength $slices] != 4} { finding "[llength $slices] ppe_slice instances, the plan has 4" }
+  result [expr {[llength $slices] == [llength $slice_places] / 3}] slices.count "[llength $slices] ppe_slice instances"
   foreach {name corner orientation} $slice_places {
     set inst [$block findInst $name]
-    if {$inst eq "NULL"} { finding "no slice $name"; continue }
+    if {$inst eq "NULL"} {
+      result 0 slices.$name "no instance"
+      continue
+    }
     set box [$inst getBBox]
     set x [expr {[string index $corner 1] eq "W" ? $edge_strip : $spine_x1}]
     set y [expr {[string index $corner 0] eq "S" ? 0 : $upper_y}]
-    if {![near [um [$box xMin]] $x] || ![near [um [$box yMin]] $y]} {
-      finding [format "%s at %.3f %.3f, its corner %s is at %.3f %.3f" $name [um [$box xMin]] [um [$box yMin]] $corner $x $y]
-    } elseif {[$inst getOrient] ne $orientation} {
-      finding "$name is [$inst getOrient], the plan has $orientation"
-    } elseif {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
-      finding "$name is not fixed"
-    } else {
-      pass [format "%s %s %s at %.3f %.3f" $name $corner $orientation $x $y]
+    result [expr {[near [um [$box xMin]] $x] && [near [um [$box yMin]] $y] && [$inst getOrient] eq $orientation &&
+                  [$inst getPlacementStatus] in {FIRM LOCKED}}] slices.$name \
+      [format "%s %s at %.3f %.3f, %s (planned %s at %.3f %.3f)" [$inst getOrient] [$inst getPlacementStatus] \
+        [um [$box xMin]] [um [$box yMin]] $corner $orientation $x $y]
+  }
+
+  # Each slice's channel pins on the edge that faces its die edge, the others on the edge that faces the spine
+  set wrong_edge {}
+  set pins 0
+  foreach name $slices {
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
+    set west_half [expr {[um [$box xMin]] + [um [$box xMax]] < $die_width}]
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      incr pins
+      set pin_box [$iterm getBBox]
+      set at_west [expr {[$pin_box xMin] == [$box xMin]}]
+      set at_east [expr {[$pin_box xMax] == [$box xMax]}]
+      set outer [string match ch_* [$mterm getName]]
+      set want_west [expr {$outer == $west_half}]
+      if {!($want_west ? $at_west : $at_east)} { lappend wrong_edge "$name/[$mterm getName]" }
     }
   }
+  result [expr {$pins > 0 && [llength $wrong_edge] == 0}] slices.pin_edges \
+    "[llength $wrong_edge] of $pins slice pins off their edge (channel pins outward, others toward the spine) [lrange $wrong_edge 0 4]"
 
   # every slice signal pin on a top track of its layer (review finding R11)
   set off_track {}
@@ -124,85 +151,145 @@ if {[catch {
       if {![on_grid $centre $pitch $offset]} { lappend off_track "$name/[$mterm getName] ($layer $centre)" }
     }
   }
-  if {[llength $off_track]} {
-    finding "[llength $off_track] of $pins slice pins are off the top's tracks, first: [lrange $off_track 0 4]"
-  } else {
-    pass "all $pins slice pins on the top's tracks"
-  }
+  result [expr {$pins > 0 && [llength $off_track] == 0}] slices.tracks \
+    "[llength $off_track] of $pins slice pins off the top's tracks [lrange $off_track 0 4]"
 
-  # notch: size, placement blockage and obstructions on every routing and cut layer
-  if {abs($notch_depth - $die_height / 5) > $grid_y / 2} {
-    finding "notch $notch_depth um deep, a fifth of the height is [expr {$die_height / 5}]"
+  # plain channels between the lower and upper slice of each side, measured between the placed slices
+  set channels {}
+  set channel_ok 1
+  foreach {lower upper} {u_slice0 u_slice2 u_slice1 u_slice3} {
+    set lower_inst [$block findInst $lower]
+    set upper_inst [$block findInst $upper]
+    if {$lower_inst eq "NULL" || $upper_inst eq "NULL"} {
+      set channel_ok 0
+      lappend channels "$lower or $upper missing"
+      continue
+    }
+    set lower_box [$lower_inst getBBox]
+    set upper_box [$upper_inst getBBox]
+    set gap [expr {[um [$upper_box yMin]] - [um [$lower_box yMax]]}]
+    set x0 [um [expr {max([$lower_box xMin], [$upper_box xMin])}]]
+    set x1 [um [expr {min([$lower_box xMax], [$upper_box xMax])}]]
+    set cells 0
+    foreach inst [$block getInsts] {
+      if {[$inst isPlaced] && [overlaps [$inst getBBox] $x0 [um [$lower_box yMax]] $x1 [um [$upper_box yMin]]]} { incr cells }
+    }
+    if {$gap < 8.0 || $gap > 12.0 || $cells > 0 || $x1 <= $x0} { set channel_ok 0 }
+    lappend channels [format "%s to %s %.3f um with %d cells" $lower $upper $gap $cells]
   }
-  set covered 0
+  result $channel_ok channel "[join $channels {, }] (8 to 12 um, plain)"
+
+  # notch: half the measured spine deep by the multiple of 8.64 nearest a fifth of the height, blocked on every layer
+  set spine_x0_placed [um [[[$block findInst u_slice0] getBBox] xMax]]
+  set spine_x1_placed [um [[[$block findInst u_slice1] getBBox] xMin]]
+  set spine_placed [expr {$spine_x1_placed - $spine_x0_placed}]
+  set notch {}
   foreach blockage [$block getBlockages] {
-    if {[inside [$blockage getBBox] $notch_x0 0 $notch_x1 $notch_depth] &&
-        [near [um [[$blockage getBBox] xMin]] $notch_x0] && [near [um [[$blockage getBBox] xMax]] $notch_x1]} { set covered 1 }
+    set box [$blockage getBBox]
+    if {[um [$box yMin]] == 0 && [um [$box xMin]] > $spine_x0_placed && [um [$box xMax]] < $spine_x1_placed} { set notch $box }
   }
-  if {!$covered} { finding "no placement blockage covers the notch" }
-  set layers {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[near [um [$box xMin]] $notch_x0] && [near [um [$box xMax]] $notch_x1] && [near [um [$box yMin]] 0] &&
-        [near [um [$box yMax]] $notch_depth]} { lappend layers [[$box getTechLayer] getName] }
-  }
-  set missing {}
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $layers} { lappend missing [$layer getName] }
-  }
-  if {[llength $missing]} {
-    finding "the notch is open on [join $missing {, }]"
-  } elseif {$covered} {
-    pass [format "notch %.3f x %.3f um blocked for placement and on every layer" $notch_width $notch_depth]
+  if {$notch eq ""} {
+    result 0 outline.notch "no placement blockage on the south edge of the spine"
+  } else {
+    set notch_x0_placed [um [$notch xMin]]
+    set notch_x1_placed [um [$notch xMax]]
+    set notch_depth_placed [um [$notch yMax]]
+    set layers {}
+    foreach obstruction [$block getObstructions] {
+      set box [$obstruction getBBox]
+      if {[near [um [$box xMin]] $notch_x0_placed] && [near [um [$box xMax]] $notch_x1_placed] && [um [$box yMin]] == 0 &&
+          [near [um [$box yMax]] $notch_depth_placed]} { lappend layers [[$box getTechLayer] getName] }
+    }
+    set open_layers {}
+    foreach layer [$tech getLayers] {
+      if {[$layer getType] in {ROUTING CUT} && [$layer getName] ni $layers} { lappend open_layers [$layer getName] }
+    }
+    set in_notch {}
+    foreach inst [$block getInsts] {
+      if {[$inst isPlaced] && [overlaps [$inst getBBox] $notch_x0_placed 0 $notch_x1_placed $notch_depth_placed]} {
+        lappend in_notch [$inst getName]
+      }
+    }
+    set width_placed [expr {$notch_x1_placed - $notch_x0_placed}]
+    set centred [near [expr {$notch_x0_placed + $notch_x1_placed}] [expr {$spine_x0_placed + $spine_x1_placed}]]
+    result [expr {[near $width_placed [expr {$spine_placed / 2}]] && $centred &&
+                  abs($notch_depth_placed - [um [$die dy]] / 5) <= $grid_y / 2 && [on_grid $notch_depth_placed $grid_y] &&
+                  [llength $open_layers] == 0 && [llength $in_notch] == 0}] outline.notch \
+      [format "%.3f x %.3f um at x %.3f (spine %.3f wide, a fifth of the height %.2f), open on {%s}, %d cells in it" \
+        $width_placed $notch_depth_placed $notch_x0_placed $spine_placed [expr {[um [$die dy]] / 5}] \
+        [join $open_layers { }] [llength $in_notch]]
   }
 
-  # sensor: centred on the spine, nothing within its keep-out, M1 to M4 obstructed over it
+  # sensor: place, orientation and pins on its south edge
   set sensors {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "tv_sensor"} { lappend sensors $inst }
   }
   if {[llength $sensors] != 1} { error "[llength $sensors] tv_sensor instances" }
   set sensor [lindex $sensors 0]
-  set box [$sensor getBBox]
-  set sensor_cx [expr {([um [$box xMin]] + [um [$box xMax]]) / 2}]
-  set sensor_cy [expr {([um [$box yMin]] + [um [$box yMax]]) / 2}]
-  if {![near $sensor_cx $centre_x] || ![near $sensor_cy [expr {$die_height / 2}]]} {
-    finding "sensor centre $sensor_cx $sensor_cy, the spine's centre is $centre_x [expr {$die_height / 2}]"
-  } else {
-    pass "sensor at the spine's centre"
+  set sensor_box [$sensor getBBox]
+  set sensor_cx [expr {([um [$sensor_box xMin]] + [um [$sensor_box xMax]]) / 2}]
+  set sensor_cy [expr {([um [$sensor_box yMin]] + [um [$sensor_box yMax]]) / 2}]
+  result [expr {[$sensor getName] eq "u_sensor" && [near $sensor_cx $centre_x] && [near $sensor_cy [expr {$die_height / 2}]] &&
+                [$sensor getOrient] eq "R0" && [$sensor getPlacementStatus] in {FIRM LOCKED}}] sensor.place \
+    [format "%s %s %s, centre %.3f %.3f (spine centre %.3f %.3f)" [$sensor getName] [$sensor getOrient] \
+      [$sensor getPlacementStatus] $sensor_cx $sensor_cy $centre_x [expr {$die_height / 2}]]
+  set off_south {}
+  set sensor_pins 0
+  foreach iterm [$sensor getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    incr sensor_pins
+    set layer [[[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer] getName]
+    if {[[$iterm getBBox] yMin] != [$sensor_box yMin] || $layer ne "M5"} { lappend off_south "[$mterm getName] $layer" }
   }
-  set keep_x0 [expr {[um [$box xMin]] - $sensor_keepout}]
-  set keep_y0 [expr {[um [$box yMin]] - $sensor_keepout}]
-  set keep_x1 [expr {[um [$box xMax]] + $sensor_keepout}]
-  set keep_y1 [expr {[um [$box yMax]] + $sensor_keepout}]
+  result [expr {$sensor_pins > 0 && [llength $off_south] == 0}] sensor.pins \
+    "[llength $off_south] of $sensor_pins signal pins off the south edge or off M5 [lrange $off_south 0 4]"
+
+  # sensor keep-out: no cell within 4 um, and M1 to M4 obstructed over it
+  set keep_x0 [expr {[um [$sensor_box xMin]] - $sensor_keepout}]
+  set keep_y0 [expr {[um [$sensor_box yMin]] - $sensor_keepout}]
+  set keep_x1 [expr {[um [$sensor_box xMax]] + $sensor_keepout}]
+  set keep_y1 [expr {[um [$sensor_box yMax]] + $sensor_keepout}]
   set intruders {}
-  set in_notch {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     if {[overlaps [$inst getBBox] $keep_x0 $keep_y0 $keep_x1 $keep_y1]} { lappend intruders [$inst getName] }
-    if {[overlaps [$inst getBBox] $notch_x0 0 $notch_x1 $notch_depth]} { lappend in_notch [$inst getName] }
   }
-  if {[llength $intruders]} {
-    finding "[llength $intruders] cells within $sensor_keepout um of the sensor, first: [lrange $intruders 0 4]"
-  } else {
-    pass "no cell within $sensor_keepout um of the sensor"
-  }
-  if {[llength $in_notch]} { finding "[llength $in_notch] cells in the notch, first: [lrange $in_notch 0 4]" }
+  result [expr {abs($sensor_keepout - 4.0) < 1e-9 && [llength $intruders] == 0}] sensor.keepout \
+    "[llength $intruders] cells within $sensor_keepout um of the sensor [lrange $intruders 0 4]"
   set blocked {}
   foreach obstruction [$block getObstructions] {
-    set obstruction_box [$obstruction getBBox]
-    if {[inside $obstruction_box $keep_x0 $keep_y0 $keep_x1 $keep_y1] && [near [um [$obstruction_box xMin]] $keep_x0] &&
-        [near [um [$obstruction_box xMax]] $keep_x1] && [near [um [$obstruction_box yMin]] $keep_y0] &&
-        [near [um [$obstruction_box yMax]] $keep_y1]} { lappend blocked [[$obstruction_box getTechLayer] getName] }
+    set box [$obstruction getBBox]
+    if {[um [$box xMin]] <= $keep_x0 + 0.0005 && [um [$box yMin]] <= $keep_y0 + 0.0005 &&
+        [um [$box xMax]] >= $keep_x1 - 0.0005 && [um [$box yMax]] >= $keep_y1 - 0.0005} {
+      lappend blocked [[$box getTechLayer] getName]
+    }
   }
-  set open_layers [lmap layer $sensor_blocked_layers {expr {$layer in $blocked ? [continue] : $layer}}]
-  if {[llength $open_layers]} {
-    finding "signals may cross the sensor's keep-out on [join $open_layers {, }]"
+  set below_m5 {M1 M2 M3 M4}
+  set open_layers [lmap layer $below_m5 {expr {$layer in $blocked ? [continue] : $layer}}]
+  result [expr {[llength $open_layers] == 0}] sensor.obstruction "keep-out obstructed on {[join $blocked { }]}, open on {[join $open_layers { }]}"
+
+  # sensor crossing: no signal wire below M5 over the sensor itself
+  if {$routing ne "detailed"} {
+    not_judged sensor.wires "needs a routed database ($routing)"
   } else {
-    pass "[join $sensor_blocked_layers {, }] obstructed over the sensor and its keep-out"
+    set crossing {}
+    set wires 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      incr wires
+      foreach hit [wire_hits $wire $below_m5 [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] [$sensor_box yMax]] {
+        lappend crossing "[$net getName] $hit"
+      }
+    }
+    result [expr {$wires > 0 && [llength $crossing] == 0}] sensor.wires \
+      "[llength $crossing] shapes on M1 to M4 over the sensor [box_text $sensor_box], $wires signal wires read [lrange $crossing 0 4]"
   }
 
-  # pin sides
+  # port sides
   set wrong {}
   set counted 0
   foreach bterm [$block getBTerms] {
@@ -232,11 +319,7 @@ if {[catch {
     }
     if {!$ok} { lappend wrong "$name ($x0 $y0)" }
   }
-  if {[llength $wrong]} {
-    finding "[llength $wrong] of $counted ports off their side, first: [lrange $wrong 0 4]"
-  } else {
-    pass "all $counted signal ports on their sides"
-  }
+  result [expr {$counted > 0 && [llength $wrong] == 0}] pins.sides "[llength $wrong] of $counted ports off their side [lrange $wrong 0 4]"
 
   # layers: signal pins at M7 at most, supply pins only on M9
   set high_pins {}
@@ -249,19 +332,19 @@ if {[catch {
       }
     }
   }
-  if {[llength $high_pins]} {
-    finding "pins on the wrong layer: [lrange [lsort -unique $high_pins] 0 4]"
-  } elseif {$max_routing_layer ne "M7"} {
-    finding "the flow routes signals up to $max_routing_layer, the plan stops at M7"
-  } else {
-    pass "signal pins and routing at M7 at most, supply pins on M9"
-  }
+  result [expr {[llength $high_pins] == 0 && $max_routing_layer eq "M7"}] layers \
+    "signal routing to $max_routing_layer, [llength $high_pins] pins on the wrong layer [lrange [lsort -unique $high_pins] 0 4]"
 
-  # utilization of the rows, whole die and spine alone, for the record
+  # Vt mix of the top's own cells. The slices are held to the same share at their level, so the engine is too.
+  lassign [vt_count] cells slvt
+  set share [expr {$cells ? 100.0 * $slvt / $cells : 100.0}]
+  result [expr {$cells > 0 && $share <= $slvt_limit}] vt.slvt [format "%.1f%% of %d cells in SLVT (at most %.0f%%)" $share $cells $slvt_limit]
+
+  # rows in use, for the record
   set cell_area {all 0.0 spine 0.0}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master isBlock] || [physical_only $master] || ![$inst isPlaced]} continue
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     dict set cell_area all [expr {[dict get $cell_area all] + $area}]
     set inst_box [$inst getBBox]
@@ -280,18 +363,9 @@ if {[catch {
   }
   foreach region {all spine} label {"all rows" "spine rows"} {
     set rows [dict get $row_area $region]
-    puts [format "note cells and taps take %.0f of %.0f um2 of %s (%.1f%%)" [dict get $cell_area $region] \
+    note rows.$region [format "cells and taps take %.0f of %.0f um2 of %s (%.1f%%)" [dict get $cell_area $region] \
       $rows $label [expr {$rows > 0 ? 100.0 * [dict get $cell_area $region] / $rows : 0.0}]]
   }
-  puts "note scan chains are not stitched yet and are not checked here"
-} message]} {
-  puts "FAIL the check could not run: $message"
-  exit 1
-}
+} message]} { abort $message }
 
-if {$findings} {
-  puts "floorplan check: $findings findings"
-  exit 1
-}
-puts "floorplan check: every target holds"
-exit 0
+finish

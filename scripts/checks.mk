@@ -1,0 +1,42 @@
+# The project's own layout checks; included by the top Makefile and run from the repository root.
+# make checks-slice [CHECK_DB=...], make checks-top [CHECK_DB=...], make checks-faults
+
+CHECKS_BUILD   := build/checks
+CHECKS_THREADS := 4
+CHECKS_ENV     := FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) ASAP7_USE_VT="LVT RVT SLVT" CHECK_WORK=$(CHECKS_BUILD)
+
+# The fault runs take the furthest database of each level that exists.
+CHECKS_SLICE_INPUT ?= $(firstword $(wildcard $(addprefix build/ppe_slice/,final.odb 5_2_droute.odb 5_1_groute.odb \
+  4_cts.odb 3_3_stitch.odb 3_2_detail.odb)))
+CHECKS_TOP_INPUT ?= $(firstword $(wildcard $(addprefix build/comber_ppe/,final.odb 5_2_droute.odb 5_1_groute.odb \
+  4_cts.odb 3_3_stitch.odb 3_place.odb)))
+
+# $(call run_checks,LEVEL,DATABASE,CHECKS): every check runs, and the target fails if any of them did.
+define run_checks
+	@mkdir -p $(CHECKS_BUILD)/$(1)
+	@status=0; \
+	for check in $(3); do \
+	  log=$(CHECKS_BUILD)/$(1)/$$check.log; \
+	  echo "$$check on $(2) ($$log)"; \
+	  CHECK_DB=$(2) $(CHECKS_ENV) openroad -exit -no_init -no_splash -threads $(CHECKS_THREADS) \
+	    scripts/$$check.tcl > $$log 2>&1 || status=1; \
+	  grep -E '^(ok|FAIL|open|--|note) |^check_' $$log || { echo "FAIL $$check printed no result"; status=1; }; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: checks-slice checks-top checks-faults
+
+checks-slice: CHECK_DB ?= build/ppe_slice/final.odb
+checks-slice:
+	$(call run_checks,ppe_slice,$(CHECK_DB),check_floorplan check_clocks)
+
+checks-top: CHECK_DB ?= build/comber_ppe/final.odb
+checks-top:
+	$(call run_checks,comber_ppe,$(CHECK_DB),check_top_floorplan check_clocks)
+
+# Passes only when every check fails on its bad input and passes on the database that the fault was planted in.
+checks-faults:
+	@mkdir -p $(CHECKS_BUILD)/faults
+	$(CHECKS_ENV) tclsh scripts/faults/run.tcl -slice "$(CHECKS_SLICE_INPUT)" -top "$(CHECKS_TOP_INPUT)" \
+	  -out $(CHECKS_BUILD)/faults -threads $(CHECKS_THREADS)
