@@ -24,8 +24,8 @@ SIGNOFF_OUT := build/signoff-runs
 
 # The top reads the slice's views, so it starts in a second make once they exist.
 all:
-	$(MAKE) slice-gds slice-views
-	$(MAKE) top-gds top-views
+	$(MAKE) slice-gds slice-views slice-picture
+	$(MAKE) top-gds top-views top-picture
 
 # sign-off groups that need only the sources
 lock:

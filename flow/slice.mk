@@ -26,7 +26,7 @@ B = $(SLICE_BUILD)
 SLICE_EARLY_DB = $(SLICE_BUILD)/3_2_detail.odb
 
 .PHONY: slice-synth slice-floorplan slice-global slice-detail slice-place slice-views slice-ci slice-check slice-faults \
-  slice-stitch slice-cts slice-route slice-final slice-gds
+  slice-stitch slice-cts slice-route slice-final slice-gds slice-picture
 
 slice-synth:
 	SLICE_LANES=$(SLICE_LANES) $(SLICE_RUN) -name synth -inputs "$(SLICE_RTL) flow/ppe_slice/config.mk flow/ppe_slice/synth.sh flow/ppe_slice/synth_clock_gating.tcl" \
@@ -70,16 +70,24 @@ slice-cts: slice-stitch
 slice-route: slice-cts
 	$(call slice_stage,groute,groute,$(B)/4_cts.odb,$(B)/5_1_groute.odb,$(SLICE_SDC) $(SLICE_CLOSURE))
 	$(call slice_stage,droute,droute,$(B)/5_1_groute.odb,$(B)/5_2_droute.odb,$(SLICE_CLOSURE))
+	$(call slice_stage,eco,eco,$(B)/5_2_droute.odb,$(B)/5_3_eco.odb,$(SLICE_SDC) $(SLICE_CLOSURE))
 
 SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach ram,fakeram7_256x34 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
 SLICE_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 slice-final: slice-route
-	$(call slice_stage,finish,finish,$(B)/5_2_droute.odb,$(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.spef,$(SLICE_SDC) $(SLICE_CLOSURE))
+	$(SLICE_ENV) STAGE_IN=$(B)/5_3_eco.odb STAGE_OUT=$(B)/final.odb tclsh flow/common/run_stage.tcl -build $(SLICE_BUILD) \
+	  -name finish -script flow/ppe_slice/finish.tcl -inputs "$(B)/5_3_eco.odb $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_CLOSURE)" \
+	  -outputs "$(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.spef" -env "ASAP7_USE_VT"
+
+slice-picture: slice-final
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(B)/final.odb STAGE_OUT=$(B)/ppe_slice_routed.png $(SLICE_RUN) -name picture_routed \
+	  -inputs "$(B)/final.odb flow/ppe_slice/picture_routed.tcl" -outputs "$(B)/ppe_slice_routed.png" \
+	  -env "STAGE_IN STAGE_OUT" -command "openroad -no_splash -gui flow/ppe_slice/picture_routed.tcl"
 
 slice-gds: slice-final
-	GDS_ALLOW_EMPTY='fakeram.*' $(SLICE_RUN) -name gds -inputs "$(B)/final.def flow/common/gds.sh" -outputs "$(B)/final.gds" \
+	GDS_ALLOW_EMPTY='fakeram.*' $(SLICE_RUN) -name gds -inputs "$(B)/final.def flow/common/gds.sh flow/common/gds_stubs.py" -outputs "$(B)/final.gds" \
 	  -command "sh flow/common/gds.sh ppe_slice $(B)/final.def $(B)/final.gds $(SLICE_LEFS) -- $(SLICE_GDS)"
 
 # Views of the routed slice, one corner a session. They do not wait for check_floorplan, so the

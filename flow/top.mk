@@ -112,10 +112,11 @@ TOP_CLOSURE := $(TOP_STAGES)/settings_closure.tcl $(TOP_STAGES)/open.tcl flow/co
 TOP_STITCH_DB := $(TOP_BUILD)/3_3_stitch.odb
 TOP_CTS_DB := $(TOP_BUILD)/4_cts.odb
 TOP_GROUTE_DB := $(TOP_BUILD)/5_1_groute.odb
+TOP_HOLD_DB := $(TOP_BUILD)/5_1_hold.odb
 TOP_DROUTE_DB := $(TOP_BUILD)/5_2_droute.odb
 TOP_FINAL_DB := $(TOP_BUILD)/final.odb
 
-.PHONY: top-stitch top-cts top-route top-final top-gds
+.PHONY: top-stitch top-cts top-route top-final top-gds top-picture
 
 top-stitch: top-place
 	$(call top_stage,stitch,$(TOP_PLACE_DB),$(TOP_STITCH_DB),$(TOP_CLOSURE) flow/common/scan_stitch.tcl)
@@ -125,17 +126,24 @@ top-cts: top-stitch
 
 top-route: top-cts
 	$(call top_stage,groute,$(TOP_CTS_DB),$(TOP_GROUTE_DB),$(TOP_CLOSURE))
-	$(call top_stage,droute,$(TOP_GROUTE_DB),$(TOP_DROUTE_DB),$(TOP_CLOSURE))
+	$(call top_stage,sensor_hold,$(TOP_GROUTE_DB),$(TOP_HOLD_DB),$(TOP_CLOSURE))
+	$(call top_stage,droute,$(TOP_HOLD_DB),$(TOP_DROUTE_DB),$(TOP_CLOSURE))
 
 top-final: top-route
 	$(call top_stage,finish,$(TOP_DROUTE_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
+
+top-picture: top-final
+	QT_QPA_PLATFORM=offscreen STAGE_IN=$(TOP_FINAL_DB) STAGE_OUT=$(TOP_BUILD)/comber_ppe_routed.png $(TOP_ENV) \
+	  $(TOP_RUN) -name comber_ppe_picture_routed -build $(TOP_BUILD) \
+	  -inputs "$(TOP_FINAL_DB) $(TOP_STAGES)/picture.tcl" -outputs "$(TOP_BUILD)/comber_ppe_routed.png" \
+	  -env "STAGE_IN STAGE_OUT" -command "openroad -no_splash -gui $(TOP_STAGES)/picture.tcl"
 
 TOP_GDS_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SENSOR_LEF)) $(TOP_SLICE_LEF)
 TOP_GDS_FILES := $(SLICE_GDS) build/ppe_slice/final.gds
 
 top-gds: top-final
 	GDS_ALLOW_EMPTY='fakeram.*|tv_sensor' $(TOP_ENV) $(TOP_RUN) -name comber_ppe_gds -build $(TOP_BUILD) \
-	  -inputs "$(TOP_BUILD)/final.def flow/common/gds.sh build/ppe_slice/final.gds" -outputs "$(TOP_BUILD)/final.gds" \
+	  -inputs "$(TOP_BUILD)/final.def flow/common/gds.sh flow/common/gds_stubs.py build/ppe_slice/final.gds" -outputs "$(TOP_BUILD)/final.gds" \
 	  -command "sh flow/common/gds.sh comber_ppe $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_GDS_LEFS) -- $(TOP_GDS_FILES)"
 
 # views of the routed engine for the chip, one corner a session

@@ -134,3 +134,17 @@ proc hang_gate_clock {iterm root lead skip} {
   puts [format "clock tree: %s/%s on %s, driver arrival %.0f ps (target %.0f), %.0f um away" \
     [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $target $distance]
 }
+
+# Both figures as the constraints count them: the mean of early and late arrival at a corner.
+proc spine_mean_ps {corner} {
+  lassign [::clock_arrival::measure clk] name pins means
+  if {![dict exists $means $corner]} { error "clock tree: no mean arrival of clk at $corner" }
+  return [expr {[dict get $means $corner] * 1e12}]
+}
+
+proc pin_mean_ps {pin_name corner} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $found clk $corner]} { error "clock tree: no arrival of clk at $pin_name at $corner" }
+  return [expr {[dict get $found clk $corner] * 1e12}]
+}

@@ -32,7 +32,8 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
 elapsed clock_tree_synthesis
 set_propagated_clock [all_clocks]
 
-# slice pins: one buffer between each pair, both fed from one beside the sensor, midway
+# slice pins: one buffer between each pair, both fed from one beside the sensor, midway, and that
+# one from a buffer at the clock port
 set slice_pins {}
 foreach pair $detached { dict set slice_pins [[[lindex $pair 0] getInst] getName] [lindex $pair 0] }
 set lower [list [dict get $slice_pins u_slice0] [dict get $slice_pins u_slice1]]
@@ -41,7 +42,10 @@ set lower_y [mean_pin_y $lower]
 set upper_y [mean_pin_y $upper]
 set sensor_box [[[ord::get_db_block] findInst u_sensor] getBBox]
 set mid_x [expr {[ord::dbu_to_microns [$sensor_box xMax]] + $sensor_keepout + 1.0}]
-set mid_net [clock_buffer $root {} $clock_root_buffer slice_clock_mid [list $mid_x [expr {($lower_y + $upper_y) / 2}]]]
+set port_box [[lindex [[[ord::get_db_block] findBTerm clk] getBPins] 0] getBBox]
+set port_location [list [ord::dbu_to_microns [$port_box xMin]] [expr {[ord::dbu_to_microns [$port_box yMax]] + 1.0}]]
+set port_net [clock_buffer $root {} $clock_root_buffer slice_clock_port $port_location]
+set mid_net [clock_buffer $port_net {} $clock_root_buffer slice_clock_mid [list $mid_x [expr {($lower_y + $upper_y) / 2}]]]
 clock_buffer $mid_net $lower $clock_root_buffer slice_clock_lower [list $centre_x $lower_y]
 clock_buffer $mid_net $upper $clock_root_buffer slice_clock_upper [list $centre_x $upper_y]
 global_connect
@@ -50,15 +54,15 @@ set insertion [view_insertion_ps $slice_views/ppe_slice_ss.lib]
 for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   estimate_parasitics -placement
-  set spine [mean_register_arrival_ps {ppe_slice tv_sensor}]
-  set arrivals [lmap slice $slices {clock_arrival_ps $slice/clk}]
+  set spine [spine_mean_ps ss]
+  set arrivals [lmap slice $slices {pin_mean_ps $slice/clk ss}]
   set pins [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set lag [expr {$pins + $insertion - $spine}]
   puts [format "clock tree: spine registers %.1f ps, slice pins %s ps, slice insertion %.1f ps, slices lag by %.1f ps" \
     $spine [join [lmap value $arrivals {format %.1f $value}] /] $insertion $lag]
   set count [expr {int(round(abs($lag) / $delay_step))}]
   if {$count == 0} break
-  insert_clock_delay $root slice_clock_mid [expr {$lag > 0}] $count $delay_buffer clk_balance_$round
+  insert_clock_delay $root slice_clock_port [expr {$lag > 0}] $count $delay_buffer clk_balance_$round
 }
 # The sensor's clock gate sits at its clock pin and joins the tree one gate delay ahead of the
 # registers that capture the sensor's code.
@@ -68,8 +72,12 @@ estimate_parasitics -placement
 
 # port budgets from the built tree, then repair
 read_constraints_after_tree $sdc
+sensor_hold_in_ff_only
 estimate_parasitics -placement
+report_worst_slack -max -digits 1
 puts [format "clock tree: sensor_clk arrives at u_sensor/clk at %.1f ps" [clock_arrival_ps u_sensor/clk]]
+puts [format "clock tree: spine registers %.1f ps, as the constraints count them: %s" \
+  [mean_register_arrival_ps {ppe_slice tv_sensor}] [lindex [::clock_arrival::measure clk] 2]]
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
 report_slack "before repair"

@@ -8,11 +8,10 @@ source [file join [file dirname [info script]] open.tcl]
 
 open_top $::env(STAGE_IN) {ss ff}
 read_constraints_after_tree $sdc
+sensor_hold_in_ff_only
 set_wire_parasitics
 set_top_layers
-foreach {layer adjustment} $route_layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_top_route_adjustments
 set reports [file dirname $::env(STAGE_OUT)]/reports
 
 global_route -congestion_report_file $reports/groute_congestion.rpt -verbose

@@ -4,17 +4,20 @@
 set track_offset 0.012
 set track_pitch 0.048
 
-# Ports of the named buses and signals, each bus in bit order
+# Ports of the named buses and signals, each bus in bit order; name[low:high] takes part of a bus
 proc ports_in_order {names} {
   set block [ord::get_db_block]
   set found {}
   foreach name $names {
+    set low 0
+    set high -1
+    regexp {^(\w+)\[(\d+):(\d+)\]$} $name -> name low high
     set bits {}
     foreach bterm [$block getBTerms] {
       set port [$bterm getName]
       if {$port eq $name} {
         lappend bits [list 0 $port]
-      } elseif {[regexp "^${name}\\\[(\\d+)\\\]\$" $port -> bit]} {
+      } elseif {[regexp "^${name}\\\[(\\d+)\\\]\$" $port -> bit] && ($high < 0 || ($bit >= $low && $bit <= $high))} {
         lappend bits [list $bit $port]
       }
     }

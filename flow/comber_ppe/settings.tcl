@@ -55,14 +55,17 @@ set sensor_keepout 4.0
 set sensor_blocked_layers {M1 M2 M3 M4}
 
 # Pins
-# Host port on the notch walls: requests and write data on the west wall,
-# read data on the east wall, clock and core reset on the north wall.
+# Host port on the notch walls: requests and the lower half of the write data on
+# the west wall, read data on the east wall, and the upper half of the write data
+# with clock and core reset on the north wall. With all the write data on the west
+# wall, the 12.5 um strip of spine beside it could not take the 324 wires up to the
+# spine, and a global route crossed the notch with 1,431 of its 1,640 overflows.
 # APB with its clock and reset on the south edge west of the notch, scan and
 # throttle east of it. Channel ports face their slice's pin on the outer edge.
 set pin_depth 0.240
-set notch_west_pins {host_req_valid host_req_data host_req_credit host_wd_valid host_wd_data host_wd_credit}
+set notch_west_pins {host_req_valid host_req_data host_req_credit host_wd_valid host_wd_data[0:127] host_wd_credit}
 set notch_east_pins {host_rd_credit host_rd_valid host_rd_tag host_rd_data}
-set notch_north_pins {rst_n clk}
+set notch_north_pins {host_wd_data[128:191] rst_n clk host_wd_data[192:255]}
 set south_west_pins {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_prdata apb_pready apb_pslverr}
 set south_east_pins {throttle scan_en scan_in scan_out}
 

@@ -18,12 +18,14 @@ set sensor_gate_lead 30
 # Repair
 set setup_margin 5
 set hold_margin 10
-set max_repair_utilization 70
+set max_repair_utilization 85
 
 # Routing
 # the platform's adjustment, with which a trial route of the placed slice had no overflow
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+# beside the notch (a global route with the die's figures overflowed there by 209)
+set strip_layer_adjustments {M3 0.05 M4 0.15 M5 0.05 M6 0.15 M7 0.05}
 set antenna_iterations 5
 
-# Fill, in the first Vt
+# Fill
 set fill_cells {DECAPx10_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx1_ASAP7_75t_ FILLER_ASAP7_75t_ FILLERxp5_ASAP7_75t_}

@@ -23,3 +23,6 @@ klayout -zz -rd design_name="$design" -rd in_def="$def" -rd in_files="$gds" -rd 
   -rd out_file="$out" -rd tech_file="$folder/klayout.lyt" -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
 test -s "$out"
+
+# end stubs that the DEF reader drops
+klayout -zz -rd def_path="$def" -rd gds="$out" -rd top="$design" -r "$(dirname "$0")/gds_stubs.py"

@@ -9,8 +9,7 @@ if {![grt::have_routes]} { error "the database has no global route" }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set drc_report $::env(SLICE_BUILD)/reports/droute_drc.rpt
-set route_args [list -output_drc $drc_report -bottom_routing_layer $min_routing_layer \
-  -top_routing_layer $max_routing_layer -verbose 1]
+set route_args [list -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_args
 elapsed detailed_route
 

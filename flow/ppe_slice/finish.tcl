@@ -1,17 +1,23 @@
 # ppe_slice fill, extraction and the hand-off files
 source [file join [file dirname [info script]] .. common session.tcl]
+source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_closure.tcl]
 
 read_kit_libs ss
 read_db $::env(STAGE_IN)
 
-filler_placement [lmap cell $fill_cells {string cat $cell [lindex [vt_tags] 0]}]
+# fillers of every Vt, since the placer matches each gap to its neighbours' Vt
+filler_placement [concat {*}[lmap tag [vt_tags] {lmap cell $fill_cells {string cat $cell $tag}}]]
 check_placement -verbose
 global_connect
 check_supplies
 
 set build $::env(SLICE_BUILD)
+# Each via cut gets the platform's resistance, which the technology LEF leaves out.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $build/final.spef

@@ -1,0 +1,73 @@
+# ppe_slice repair on the routed slice: slew and setup on extracted parasitics, then the
+# changed nets routed again
+source [file join [file dirname [info script]] .. common session.tcl]
+source [file join [file dirname [info script]] .. common corners.tcl]
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] settings_closure.tcl]
+
+read_kit_libs ss
+read_db $::env(STAGE_IN)
+read_constraints_after_tree $::env(SLICE_SDC)
+set_wire_parasitics
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set build $::env(SLICE_BUILD)
+# Each via cut gets the platform's resistance, which the technology LEF leaves out.
+foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+report_slack "routed, before repair"
+report_check_types -max_slew -violators
+
+# every cell's master and place, to find what the repair touched
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_design -max_wire_length $max_wire_length
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
+set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+set violations [detailed_route_num_drvs]
+puts "eco detailed route: $violations violations"
+if {$violations > 0} { error "eco detailed route ends with $violations violations" }
+
+global_connect
+check_supplies
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+report_slack "routed, after repair"
+report_check_types -max_slew -violators
+save_stage $::env(STAGE_OUT)
