@@ -54,9 +54,9 @@ small read buffer both sides then wait for each other. The engine's first reques
 only after the sweep, so no read credit can meet the reset.
 
 Its registers at the host port must be adjacent to the notch walls: the engine's budget is
-330 ps of input and output delay on every ``host_*`` port. The request and write data ports are
-on the notch's west wall, the read data ports on its east wall, and ``clk`` and ``rst_n`` on its
-north wall.
+330 ps of input and output delay on every ``host_*`` port. The request ports and the lower half
+of the write data are on the notch's west wall, the read data ports on its east wall, and the
+upper half of the write data with ``clk`` and ``rst_n`` on its north wall.
 
 Memory controllers
 ==================

@@ -868,14 +868,14 @@ takes the widest whole number of tracks that fits. Without the strips the die wo
    * - Top ports
      - Place
      - Layer, spacing
-   * - ``host_req_*``, ``host_wd_*`` (324)
+   * - ``host_req_*``, ``host_wd_valid``, ``host_wd_data[127:0]``, ``host_wd_credit`` (196)
      - notch west wall, bit order bottom to top
-     - M4, 4 tracks
+     - M4
    * - ``host_rd_*`` (268)
      - notch east wall
      - M4, 5 tracks
-   * - ``clk``, ``rst_n``
-     - notch north wall
+   * - ``host_wd_data[191:128]``, ``rst_n``, ``clk``, ``host_wd_data[255:192]``
+     - notch north wall, west to east
      - M5
    * - ``pclk``, ``presetn``, ``apb_*`` (84)
      - south edge, west of the notch
@@ -888,6 +888,10 @@ takes the widest whole number of tracks that fits. Without the strips the die wo
      - M4
 
 ``rst_n`` sits beside ``clk`` because the transaction layer behind the notch resets with it.
+The upper half of the write data is on the north wall because the 12.5 µm strips of spine
+beside the notch cannot carry all the wall pins up to the spine: with every write data pin on
+the west wall, a global route of the top crossed the notch with 1,431 of its 1,640 overflows
+(r11).
 
 .. list-table::
    :header-rows: 1
@@ -921,9 +925,17 @@ keep-out reaches them without entering the obstruction. Its supply pins are on M
 Clocking
 ========
 
-``clk`` enters at the north wall of the notch. The top's tree climbs the spine and branches to
-the four slice clock pins at the middle of each slice's inner edge, and it balances the
-spine's registers against the insertion delay that the slice's timing view gives.
+``clk`` enters at the north wall of the notch. The top's tree is built for the spine's
+registers alone. The four slice clock pins, at the middle of each slice's inner edge, hang on a
+small tree of their own: a buffer at the clock port, one beside the sensor midway between the
+pairs, and one between the two pins of each pair, so the four branches are mirror images and
+the pins see the clock within 1 ps of each other. A delay of series buffers then goes ahead of
+the spine's tree until the spine's mean register arrival equals the slice pins' arrival plus
+the slice's insertion delay (``max_clock_tree_path`` in its Liberty view, 330 ps at SS in
+r10). Both figures are taken as the constraints count them, the mean of early and late arrival
+at SS. The slice's own tree leaves the SRAM clock pins off while it is built and then hangs each
+one on the tree net nearest to it whose arrival is 60 ps ahead of the registers' mean, which
+meets the SRAMs' 50 ps input hold without delay cells.
 
 ``sensor_clk`` is made by an ICG (ICGx4) in the sensor interface that passes one ``clk``
 pulse in 16. It is declared on the ICG's output as a clock generated from ``clk`` with edges
@@ -953,9 +965,12 @@ the gates' test enable low, and the scan stage joins it to ``scan_en`` and fails
 left off it, so that shift mode opens them all.
 
 Scan shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` high. Each domain has its
-own chains, four per slice and three in the spine (two ``clk``, one ``pclk``), and no chain
-ends on a synchronizer's first stage. The chains are not stitched yet: ``scan_out`` is tied low
-in the RTL until they are.
+own chains, four per slice and three in the spine (two ``clk``, one ``pclk``). The chains are
+stitched by location after detailed placement: the registers of each clock gate are taken in
+a row, so that a link rarely crosses between subtrees of the clock, and a synchronizer's first
+stage is always followed by its second, so that no chain ends on it. The RTL ties ``scan_out``
+low, and the stitching stage replaces each tie cell with the chain's last register. The
+slice's chains hold 2,031 to 2,032 registers, the spine's 2,866, 2,866 and 80.
 
 Power and IR drop
 =================

@@ -70,7 +70,9 @@ slice-cts: slice-stitch
 slice-route: slice-cts
 	$(call slice_stage,groute,groute,$(B)/4_cts.odb,$(B)/5_1_groute.odb,$(SLICE_SDC) $(SLICE_CLOSURE))
 	$(call slice_stage,droute,droute,$(B)/5_1_groute.odb,$(B)/5_2_droute.odb,$(SLICE_CLOSURE))
-	$(call slice_stage,eco,eco,$(B)/5_2_droute.odb,$(B)/5_3_eco.odb,$(SLICE_SDC) $(SLICE_CLOSURE))
+	STAGE_IN=$(B)/5_2_droute.odb STAGE_OUT=$(B)/5_2_droute.spef $(SLICE_RUN) -name extract_droute \
+	  -script flow/common/extract.tcl -inputs "$(B)/5_2_droute.odb flow/common/session.tcl" -outputs "$(B)/5_2_droute.spef"
+	STAGE_SPEF=$(B)/5_2_droute.spef $(call slice_stage,eco,eco,$(B)/5_2_droute.odb,$(B)/5_3_eco.odb,$(SLICE_SDC) $(SLICE_CLOSURE) $(B)/5_2_droute.spef)
 
 SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach ram,fakeram7_256x34 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)

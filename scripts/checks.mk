@@ -40,3 +40,17 @@ checks-faults:
 	@mkdir -p $(CHECKS_BUILD)/faults
 	$(CHECKS_ENV) tclsh scripts/faults/run.tcl -slice "$(CHECKS_SLICE_INPUT)" -top "$(CHECKS_TOP_INPUT)" \
 	  -out $(CHECKS_BUILD)/faults -threads $(CHECKS_THREADS)
+
+# M5 and M7 use where the spine's buses cross the sensor, on the routed top's DEF
+.PHONY: checks-sensor-band checks-sensor-band-fault
+checks-sensor-band: SENSOR_BAND_DEF ?= build/comber_ppe/final.def
+checks-sensor-band:
+	python3 scripts/check_sensor_band.py $(SENSOR_BAND_DEF)
+
+checks-sensor-band-fault: SENSOR_BAND_DEF ?= build/comber_ppe/final.def
+checks-sensor-band-fault:
+	@mkdir -p $(CHECKS_BUILD)/faults
+	python3 scripts/faults/sensor_band_wires.py $(SENSOR_BAND_DEF) $(CHECKS_BUILD)/faults/sensor_band.def
+	@if python3 scripts/check_sensor_band.py $(CHECKS_BUILD)/faults/sensor_band.def; then \
+	  echo "fault sensor_band: the check passed a keep-out full of M5 wires"; exit 1; \
+	else echo "fault sensor_band: the check failed, as it must"; fi

@@ -16,12 +16,7 @@ foreach {layer adjustment} $route_layer_adjustments {
 }
 
 set build $::env(SLICE_BUILD)
-# Each via cut gets the platform's resistance, which the technology LEF leaves out.
-foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
-  [[ord::get_db_tech] findLayer $cut] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+read_spef $::env(STAGE_SPEF)
 report_slack "routed, before repair"
 report_check_types -max_slew -violators
 
@@ -67,7 +62,4 @@ if {$violations > 0} { error "eco detailed route ends with $violations violation
 
 global_connect
 check_supplies
-extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-report_slack "routed, after repair"
-report_check_types -max_slew -violators
 save_stage $::env(STAGE_OUT)

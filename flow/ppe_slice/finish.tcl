@@ -14,6 +14,11 @@ global_connect
 check_supplies
 
 set build $::env(SLICE_BUILD)
+write_verilog $build/final.v
+write_def $build/final.def
+save_stage $::env(STAGE_OUT)
+
+# extract_parasitics drops the router's patches from the wires, so it comes after the database is saved
 # Each via cut gets the platform's resistance, which the technology LEF leaves out.
 foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
   [[ord::get_db_tech] findLayer $cut] setResistance $ohms
@@ -21,12 +26,9 @@ foreach {cut ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $build/final.spef
+read_spef $build/final.spef
 
 read_constraints_after_tree $::env(SLICE_SDC)
 report_slack "routed, extracted, SS"
 report_clock_skew -setup -digits 1
 set slvt [slvt_share]
-
-write_verilog $build/final.v
-write_def $build/final.def
-save_stage $::env(STAGE_OUT)
