@@ -3,11 +3,11 @@ Comber-PPE runs
 =================
 
 Every run that decided something is listed here, failed ones too, with its record. Timing is at
-SS (0.63 V, 100 C) in ``func`` with 5% OCV (10% on the SRAMs), 30 ps setup uncertainty, scan
-flops swapped in and ideal clocks, on placement parasitics. The slice's Liberty views at this
-stage are written from a placed database with an ideal clock, so every top-level figure that
-passes through a slice is an estimate. No run has reached routing yet, so overflow and DRC
-counts are not measured.
+SS (0.63 V, 100 C) with 5% OCV (10% on the SRAMs, which have a typical view only, so their paths
+are estimates), 30 ps setup and 8 ps hold uncertainty. Runs r01 to r09 stop at detailed
+placement, with ideal clocks and placement parasitics. Run r10 takes the slice to GDS with
+propagated clocks and extracted parasitics, and r11 takes the top through global routing with
+the slice's views from r10.
 
 .. list-table::
    :header-rows: 1
@@ -113,6 +113,27 @@ counts are not measured.
      - not run
      - 338.688 x 371.52 um die
 
+   * - r10
+     - ppe_slice
+     - 6a9d612
+     - GDS and a whole sign-off run
+     - -31.7 (sign-off, SS, func)
+     - -134
+     - +2.1 (FF, func)
+     - 0
+     - 0 (detailed route); sign-off's routing check passes
+     - 139.968 x 181.44 um, 58.0% utilization
+   * - r11
+     - comber_ppe
+     - 6a9d612
+     - global route and hold repair; detailed route still converging
+     - -39.2 (global route, slice views)
+     - --
+     - met (FF)
+     - 0
+     - 37 after 14 passes, still running
+     - 338.688 x 371.52 um die
+
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
-``r09_top_final_pins.rst``.
+``r09_top_final_pins.rst``, ``r10_slice_routed.rst``, ``r11_top_routing.rst``.

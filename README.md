@@ -7,52 +7,65 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
-![Top level after placement](runs/images/top_placed.png)
+![The slice after detailed routing (r10)](runs/images/r10_slice_routed.png)
 
-The design is **not signed off**. Both levels are laid out at full size through detailed
-placement; clock trees, routing, GDS and the full sign-off run are the next work.
+The design is **not signed off**. The slice is laid out at full size through detailed routing,
+fill and GDS, and its whole sign-off run is recorded below with its misses. The top is laid out
+through global routing and hold repair; its detailed route was still converging when this
+landed, so the top has no GDS and no sign-off run yet.
+
+## RTL freeze
+
+The RTL is frozen as of this landing. From now on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. The outlines are fixed with it:
+
+| outline | size | area |
+|---|---|---|
+| slice (`ppe_slice`) | 139.968 x 181.44 um | 25,395.8 um2 |
+| die (`comber_ppe`) | 338.688 x 371.52 um, less a notch of 25.056 x 77.76 um in the middle of the south edge | 123,881.0 um2 (125,829.4 um2 of bounding box) |
 
 ## Targets and measured figures
 
-Timing figures are at SS (0.63 V, 100 C) in `func` after detailed placement, with 5% OCV (10% on
-the SRAMs), 30 ps setup uncertainty, scan flops and clock gates, ideal clocks and placement
-parasitics. The top reads the slices through Liberty views written from the placed slice with an
-ideal clock, and the SRAMs have only a typical timing view (derated by 10%), so every timing
-figure below is an estimate. Runs are recorded in `runs/`; bench figures come from
-`make bench` on commit 4a9374c.
+Timing is at SS (0.63 V, 100 C) and FF with 5% OCV (10% on the SRAMs, whose timing views are
+typical only, so every path through an SRAM is an estimate), 30 ps setup and 8 ps hold
+uncertainty. Slice figures come from run r10 (`runs/`) and its sign-off run; bench figures from
+`make bench`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice setup WNS at placement | 0.943 ns; the goal at this stage is no worse than about -47 ps | +0.8 ps, TNS 0 | r08, commit 339df2c |
-| top setup WNS at placement | as above | +24.0 ps, TNS 0 (estimate) | r09, commit 339df2c |
-| hold at FF, 8 ps uncertainty | closed | not run (no clock tree); -18.0 ps at SS on the sensor's enable and trim, before hold repair | r09 |
+| slice setup at SS, `func` | met | -31.7 ps, 17 endpoints (SRAM read into the decompressor) | r10, sign-off |
+| slice setup, `shift` | met | met | r10, sign-off |
+| slice hold at FF and SS, both modes | met | met (worst +2.1 ps at FF in `func`) | r10, sign-off |
+| slice slew (0.2 ns) | met | 380 pins over at SS, worst 0.428 ns | r10, sign-off |
+| slice routing, LVS, antennas | clean | global route 0 overflow, detailed route 0 violations; sign-off's routing, LVS and antenna checks pass | r10 |
+| slice utilization | 54% | 58.0% | r10, `make checks-slice` |
+| SLVT share | at most 35% of cells | 8.1% (slice) | r10 |
+| slice clock skew and insertion | no figure in the specification | 84.3 ps; 277.6 to 361.8 ps | r10, `make checks-slice` |
+| top global route | no overflow | 0 (16 extra iterations) | r11 |
+| top setup and hold after global route (SS and FF, slice views) | met | setup -39.2 ps (channel ports into the slices), hold met | r11 |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
-| slice utilization | 54% | 55.5% | r08 |
-| SLVT share | at most 35% of cells | 8.9% (slice), 6.6% (spine) | r06, r07 |
-| slice cells at LANES 8 | 24,000 planned | 40,673 after synthesis (clock-gated), 47,922 placed | r06 |
-| spine's own cells | 14,000 planned | 12,861 | r07 |
-| centre crossing (M5 and M7 use over the sensor band) | under half the tracks | 32.5% of M5, 9.8% of M7 (trial route) | r07 |
-| global route overflow of the top | none | 0 (trial route) | r09 |
-| channel between slices | 8 to 12 um | 8.64 um | floorplan check |
-| static IR drop, DRC, LVS, routing | specification | not run | |
-
-Lines and branches covered by the twelve bench runs: 99.7% and 99.5% (`make bench`). The mutants check passes
-at both levels; the surviving mutants still need better tests and are listed in the design
-review table.
+| coverage | 90% of lines and branches | every line and branch, two unreachable arms excluded with reasons | `make bench` |
+| channel between slices | 8 to 12 um | 8.64 um | `make checks-top` on the placed top |
+| centre crossing (R10) | M5 and M7 under half the tracks | not measured on a routed top yet (`make checks-sensor-band`) | |
+| static IR drop | 3% (VDD), 2% (sensor) | slice passes sign-off's `ir`; top not run | r10 |
 
 ## What is open
 
-- Clock trees, hold repair, routing, GDS, scan chain stitching and the full sign-off run at both
-  levels. Every sign-off check that needs them is listed in `signoff/pending`.
-- The slice's placed timing has no margin on three paths (the decompressor's base increment into
-  `rd_data`, the 42-bit raw-address add, and the channel write ready); the clock tree will take
-  some of it.
-- Slice utilization is 55.5% against 54%.
-- The slice holds 40,673 cells against the 24,000 planned, because of about 8,100 flops; the
-  outline was enlarged from 139.968 x 146.88 um to 139.968 x 181.44 um to keep utilization near
-  the target.
+- The top's detailed route, fill, GDS and whole sign-off run, flat timing of the assembled
+  engine, and the top's scan shift simulation. All the stages are written (`make top-gds`);
+  the first detailed route of the top was at 45 violations after 12 passes.
+- The slice's setup miss (-31.7 ps) and slew misses. `make slice-eco` repairs both on the
+  extracted parasitics, but its detailed route stopped with DRT-1231 on a scan enable pin it had
+  not touched.
+- Slice utilization is 58.0% against 54%.
+- The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
+  reports the measured values and fails those two items.
+- Four surviving mutants, all on the slice's write-line credits, are listed with their reasoning
+  in the design review table.
+
+`signoff/pending` lists every sign-off item that is open, with its figure and cause.
 
 ## Using the repository
 
@@ -62,10 +75,14 @@ Verilator 5, Icarus Verilog, KLayout, and Debian's `rumur` for the protocol mode
 
 | command | what it does |
 |---|---|
-| `make` | both levels from synthesis through detailed placement, with their reports |
-| `make ci` | the test command: the testbench and mutants at both levels, the four-state check, the slice flow through placement with its floorplan check, and the early sign-off of both levels |
+| `make` | both levels from synthesis to GDS, with the views and pictures of each (several hours) |
+| `make ci` | the test command: the testbench, coverage and mutants at both levels, the four-state check, the slice flow through placement with its floorplan check, and the early sign-off of both levels |
+| `make signoff` | `make`, then `signoff run` at each level and the project's own checks (scan shift, layout targets, flat timing) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of each level and the sensor's views, under `build/handoff` |
+| `make checks-slice`, `make checks-top`, `make checks-faults` | the project's own layout checks, and each one on its bad input |
+| `make scan-sim-slice`, `make scan-sim-top`, `make scan-sim-fault` | scan shift simulation of the laid-out netlists |
+| `make flat-timing` | flat timing of both levels' netlists and parasitics |
 | `make model` | the two Murphi models (outside CI) |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
 
 `build/` holds every generated file; nothing in it is committed.
 
@@ -74,11 +91,12 @@ Verilator 5, Icarus Verilog, KLayout, and Debian's `rumur` for the protocol mode
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `comber_ppe.sv`, `spine/`, `slice/`, `common/` (SRAM wrappers, clock gate, synchronizers) |
-| `tb/`, `tests/` | the self-checking top-level testbench and its reference model; the four-state check |
+| `tb/`, `tests/` | the self-checking top-level testbench and its reference model; the four-state check; the scan shift simulation |
 | `model/` | Murphi models of the messages and of the lookup pipeline |
 | `models/`, `views/` | simulation models of the SRAMs and the sensor; the sensor's LEF and Liberty |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | ORFS synthesis and the project's own OpenROAD stages for each level |
+| `flow/` | ORFS synthesis and the project's own OpenROAD stages for each level, through GDS |
+| `scripts/` | the project's own checks of layout targets and flat timing |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and the design review table |
 | `runs/` | the table of runs, their records and layout pictures |
