@@ -922,6 +922,14 @@ so that its M5 pins lie on the top's M5 tracks. Its keep-out, from (153.344, 172
 M4. The sensor's signal pins are on M5 on its south edge, so a wire from a register outside the
 keep-out reaches them without entering the obstruction. Its supply pins are on M6.
 
+RTL freeze
+----------
+
+The RTL is frozen, and with it the outlines: the slice is 139.968 x 181.44 µm (25,395.8 µm²),
+and the die is 338.688 x 371.52 µm less the notch of 25.056 x 77.76 µm in the middle of its
+south edge (123,881.0 µm²). From here an RTL change needs a reason from a report, a review
+finding or a failing test.
+
 Clocking
 ========
 
