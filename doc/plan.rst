@@ -953,8 +953,10 @@ after its clock edge, and ``clk`` registers enabled on the gate's phase capture 
 cycle later, a single-cycle path with about 200 ps to spare and no exception (245.3 ps at
 placement in r07, with ideal clocks). Enable and trim come from ``clk`` registers and must meet
 the sensor's 200 ps setup and 100 ps hold. They can change at the conversion edge itself, so
-the hold is met by delay: with ideal clocks it misses by 15.3 ps in r07, which the clock tree
-and hold repair must close.
+the hold is met by delay. With SS and FF loaded in one session the generated clock takes the
+slow corner's latency at FF too and shows a false miss of 288 ps, so the flow repairs these
+pins' hold in a session with FF alone, after global routing (r11: -33.5 ps before, +10.0 ps
+after, 17 buffers).
 
 ``pclk`` (100 MHz) is asynchronous to ``clk``. Only the APB slave and its half of the
 handshake run on it, and the crossing is a four-phase request and acknowledge, each through a

@@ -126,12 +126,12 @@ the slice's views from r10.
    * - r11
      - comber_ppe
      - 6a9d612
-     - global route and hold repair; detailed route still converging
+     - global route and hold repair; detailed route stopped
      - -39.2 (global route, slice views)
      - --
      - met (FF)
      - 0
-     - 37 after 14 passes, still running
+     - 44 after 19 passes, stopped
      - 338.688 x 371.52 um die
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,

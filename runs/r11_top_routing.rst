@@ -54,5 +54,8 @@ strip's buffer (about 60 ps) leaves less than the slice's 500 ps budget on ``chN
 Detailed route
 ==============
 
-The first detailed route of the top was at 37 violations after 14 passes (mostly M5 spacing)
-when this landed, and its database, fill, GDS and sign-off run are the next work.
+The first detailed route of the top went from 9,000 violations to 35 in 14 passes and then
+swung between 35 and 78 (mostly M5 spacing and shorts) for the next passes. It was stopped
+after 19 passes at 44, so that the landing's CI run had the machine, and the route was not
+saved. Its database, fill, GDS and sign-off run are the next work; the stage now saves a
+layout with violations left, so that sign-off's routing check can list them.

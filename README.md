@@ -11,8 +11,8 @@ merges, registers and a thermal sensor macro (`comber_ppe`).
 
 The design is **not signed off**. The slice is laid out at full size through detailed routing,
 fill and GDS, and its whole sign-off run is recorded below with its misses. The top is laid out
-through global routing and hold repair; its detailed route was still converging when this
-landed, so the top has no GDS and no sign-off run yet.
+through global routing and hold repair; its first detailed route was stopped at 44 violations,
+so the top has no GDS and no sign-off run yet.
 
 ## RTL freeze
 
@@ -55,7 +55,8 @@ uncertainty. Slice figures come from run r10 (`runs/`) and its sign-off run; ben
 
 - The top's detailed route, fill, GDS and whole sign-off run, flat timing of the assembled
   engine, and the top's scan shift simulation. All the stages are written (`make top-gds`);
-  the first detailed route of the top was at 45 violations after 12 passes.
+  the first detailed route of the top swung between 35 and 78 violations after its 14th pass
+  and was stopped at 44 (r11).
 - The slice's setup miss (-31.7 ps) and slew misses. `make slice-eco` repairs both on the
   extracted parasitics, but its detailed route stopped with DRT-1231 on a scan enable pin it had
   not touched.
