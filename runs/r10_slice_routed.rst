@@ -63,9 +63,31 @@ landed slice is the detailed route without it.
 Result
 ======
 
-The landed run's sign-off is recorded in ``runs/signoff.csv`` and summarized in the README.
+The whole sign-off run of the landed slice (``signoff run signoff/ppe_slice.toml -j 5``, 40
+minutes, excerpt in ``r10_signoff_ppe_slice.txt``) passes lock, design, size, bench, coverage,
+mutants, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir,
+drc (54 of the die's 266 windows), lvs, corners, parasitics, clocks, sdc, constrained and
+exceptions, once the list of open items no longer names them. Four checks stay open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - setup at SS in ``func`` -31.7 ps, 17 of 17,552 endpoints, TNS -134 ps (SRAM read into
+       the decompressor); hold met at SS and FF in both modes
+   * - electrical
+     - 380 pins over the 0.2 ns slew at SS, worst ``rd_data[42]`` 0.428 ns
+   * - gatesim
+     - every gate-level run with seed 3 stops 8 ns in on the APB slave's assertion, not yet
+       diagnosed
+   * - record
+     - no run with ``--record`` yet
+
 The slice's own checks on ``final.odb``: outline 139.968 x 181.44 um, utilization 58.0%
-(target 54%), SLVT 8.1% of 53,431 cells, clock skew 84.3 ps, insertion delay 277.6 to 361.8 ps
-at SS.
+(target 54%), SLVT 8.1% of 53,431 cells, clock skew 84.3 ps and insertion delay 277.6 to
+361.8 ps at SS (no figure in the specification), SRAM clocks 9 to 55 ps ahead of the registers'
+mean. The scan shift simulation of the routed netlist passes on all four chains.
 
 .. image:: images/r10_slice_routed.png

@@ -10,7 +10,9 @@ merges, registers and a thermal sensor macro (`comber_ppe`).
 ![The slice after detailed routing (r10)](runs/images/r10_slice_routed.png)
 
 The design is **not signed off**. The slice is laid out at full size through detailed routing,
-fill and GDS, and its whole sign-off run is recorded below with its misses. The top is laid out
+fill and GDS, and its whole sign-off run (r10, excerpt in `runs/r10_signoff_ppe_slice.txt`)
+passes every check but four, all listed as open: setup (-31.7 ps), slew, the gate-level runs
+and the recorded figures. The top is laid out
 through global routing and hold repair; its first detailed route was stopped at 44 violations,
 so the top has no GDS and no sign-off run yet.
 
@@ -37,7 +39,8 @@ uncertainty. Slice figures come from run r10 (`runs/`) and its sign-off run; ben
 | slice setup, `shift` | met | met | r10, sign-off |
 | slice hold at FF and SS, both modes | met | met (worst +2.1 ps at FF in `func`) | r10, sign-off |
 | slice slew (0.2 ns) | met | 380 pins over at SS, worst 0.428 ns | r10, sign-off |
-| slice routing, LVS, antennas | clean | global route 0 overflow, detailed route 0 violations; sign-off's routing, LVS and antenna checks pass | r10 |
+| slice routing, DRC, LVS, antennas | clean | global route 0 overflow, detailed route 0 violations; sign-off's routing, drc, lvs and antenna checks pass | r10 |
+| slice gate-level simulation | passes | every run with seed 3 stops 8 ns in on the APB slave's assertion (not yet diagnosed) | r10, sign-off |
 | slice utilization | 54% | 58.0% | r10, `make checks-slice` |
 | SLVT share | at most 35% of cells | 8.1% (slice) | r10 |
 | slice clock skew and insertion | no figure in the specification | 84.3 ps; 277.6 to 361.8 ps | r10, `make checks-slice` |
@@ -60,7 +63,10 @@ uncertainty. Slice figures come from run r10 (`runs/`) and its sign-off run; ben
 - The slice's setup miss (-31.7 ps) and slew misses. `make slice-eco` repairs both on the
   extracted parasitics, but its detailed route stopped with DRT-1231 on a scan enable pin it had
   not touched.
-- Slice utilization is 58.0% against 54%.
+- Slice utilization is 58.0% against 54%. The project's floorplan check allows 5 points around
+  the target and so reports it as met; that allowance is itself an open item.
+- The slice's gate-level runs with seed 3 stop on the APB slave's assertion 8 ns in. The cause is
+  not diagnosed; the random initial state before the APB reset is the likely one.
 - The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
   reports the measured values and fails those two items.
 - Four surviving mutants, all on the slice's write-line credits, are listed with their reasoning
