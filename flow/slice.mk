@@ -86,7 +86,7 @@ slice-final: slice-route
 slice-eco: slice-route
 	STAGE_IN=$(B)/5_2_droute.odb STAGE_OUT=$(B)/5_2_droute.spef $(SLICE_RUN) -name extract_droute \
 	  -script flow/common/extract.tcl -inputs "$(B)/5_2_droute.odb flow/common/session.tcl" -outputs "$(B)/5_2_droute.spef"
-	STAGE_SPEF=$(B)/5_2_droute.spef $(call slice_stage,eco,eco,$(B)/5_2_droute.odb,$(B)/5_3_eco.odb,$(SLICE_SDC) $(SLICE_CLOSURE) $(B)/5_2_droute.spef)
+	STAGE_SPEF=$(B)/5_2_droute.spef $(call slice_stage,eco,eco,$(B)/5_2_droute.odb,$(B)/5_3_eco.odb,$(SLICE_SDC) $(SLICE_CLOSURE) $(B)/5_2_droute.spef flow/common/eco_route.tcl)
 
 slice-picture: slice-final
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(B)/final.odb STAGE_OUT=$(B)/ppe_slice_routed.png $(SLICE_RUN) -name picture_routed \

@@ -8,7 +8,9 @@ if {![grt::have_routes]} { error "the database has no global route" }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set reports [file dirname $::env(STAGE_OUT)]/reports
-set route_args [list -output_drc $reports/droute_drc.rpt -verbose 1]
+# The list of violations is also written every fourth pass (droute_drc.rpt-N), so that
+# a route that stalls can be read while it runs; 40 passes bound the stage's time.
+set route_args [list -output_drc $reports/droute_drc.rpt -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1]
 detailed_route {*}$route_args
 elapsed detailed_route
 

@@ -2,6 +2,7 @@
 # changed nets routed again
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
+source [file join [file dirname [info script]] .. common eco_route.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_closure.tcl]
 
@@ -20,38 +21,15 @@ read_spef $::env(STAGE_SPEF)
 report_slack "routed, before repair"
 report_check_types -max_slew -violators
 
-# every cell's master and place, to find what the repair touched
-set block [ord::get_db_block]
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
-
+set before [eco_snapshot]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
-detailed_placement
-check_placement -verbose
-
-set touched {}
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] $net }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "eco: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+eco_legalize $before
+report_slack "repaired, placed"
 
 set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
+eco_reroute [eco_changed_nets $before] $route_args
 for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args

@@ -1,13 +1,15 @@
-# Bad input: 1,600 um2 of buffers added to the slice, about 6.4 points of utilization
+# Bad input: about 1,600 um2 of logic taken out of the slice, 6.4 points of utilization
 read_db $::env(FAULT_IN)
-set block [ord::get_db_block]
-set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-set core [$block getCoreArea]
-for {set count 0} {$count * $area < 1600} {incr count} {
-  set inst [odb::dbInst_create $block $master extra_buffer_$count]
-  $inst setLocation [$core xMin] [$core yMin]
-  $inst setPlacementStatus PLACED
+set removed 0.0
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {$removed >= 1600} break
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} continue
+  if {![regexp {^(BUF|INV|AND|OR|NAND|NOR|AO|OA|XOR|XNOR)} [$master getName]]} continue
+  set removed [expr {$removed + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  odb::dbInst_destroy $inst
+  incr count
 }
-puts "added $count [$master getName]"
+puts [format "removed %d cells, %.0f um2" $count $removed]
 write_db $::env(FAULT_OUT)
