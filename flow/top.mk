@@ -6,8 +6,8 @@ TOP_ORFS := $(TOP_BUILD)/orfs
 TOP_STAGES := flow/comber_ppe
 TOP_RUN := tclsh flow/common/run_stage.tcl
 
-# At most 8 threads; 4 while the slice flow shares the machine.
-TOP_THREADS ?= 4
+# At most 8 threads; the stage stamps record the count, so runs repeat at 8.
+TOP_THREADS ?= 8
 ifeq ($(shell test $(TOP_THREADS) -gt 8 && echo over),over)
 $(error TOP_THREADS is $(TOP_THREADS); the top runs on at most 8)
 endif

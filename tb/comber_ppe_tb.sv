@@ -10,8 +10,11 @@ module comber_ppe_tb;
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  // The reset ports start high and fall just before the first clock edge, because a
+  // simulated asynchronous reset acts only on a falling edge and would otherwise leave
+  // the reset synchronizers at their random power-up value.
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
   logic host_rst_n = 1'b0;
   real  period_ns = 0.943;
 
@@ -407,6 +410,7 @@ module comber_ppe_tb;
 
   // long enough for several pclk edges, since the APB slave's flops reset synchronously
   task automatic initial_reset();
+    #(period_ns * 0.25);
     rst_n = 1'b0;
     host_rst_n = 1'b0;
     presetn = 1'b0;

@@ -35,21 +35,39 @@ proc place_on_wall {ports layer edge inward low high} {
   global track_offset track_pitch pin_depth
   set first [expr {int(ceil(($low - $track_offset) / $track_pitch))}]
   set last [expr {int(floor(($high - $track_offset) / $track_pitch))}]
-  set tracks [expr {$last - $first + 1}]
+  set tracks {}
+  for {set track $first} {$track <= $last} {incr track} {
+    set along [expr {$track_offset + $track * $track_pitch}]
+    if {$layer eq "M5" && [beside_m5_strap $along]} continue
+    lappend tracks $along
+  }
   set count [llength $ports]
-  set step [expr {$tracks / ($count + 1)}]
+  set step [expr {[llength $tracks] / ($count + 1)}]
   if {$step < 2} { error "$count pins do not fit on $layer between $low and $high um, two tracks apart" }
-  set track [expr {$first + ($tracks - ($count - 1) * $step) / 2}]
+  set index [expr {([llength $tracks] - ($count - 1) * $step) / 2}]
   set middle [expr {$edge + $inward * $pin_depth / 2}]
   foreach port $ports {
-    set along [expr {$track_offset + $track * $track_pitch}]
+    set along [lindex $tracks $index]
     if {$layer eq "M4"} {
       place_pin -pin_name $port -layer M4 -location [list $middle $along] -pin_size [list $pin_depth 0.024]
     } else {
       place_pin -pin_name $port -layer M5 -location [list $along $middle] -pin_size [list 0.024 $pin_depth]
     }
-    incr track $step
+    incr index $step
   }
+}
+
+# The spine's M5 straps come in VDD and VSS pairs and end 0.3 um inside the die edge and the
+# notch's north wall. A pin on a track under a pair, or within 0.12 um of it, cannot be
+# reached without breaking M5 spacing, which the detailed router left unresolved.
+proc beside_m5_strap {x} {
+  global m5_width m5_spacing m5_pitch m5_offset
+  set core_x0 [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] xMin]]
+  set from_vdd [expr {fmod($x - $core_x0 - $m5_offset, $m5_pitch)}]
+  if {$from_vdd < 0} { set from_vdd [expr {$from_vdd + $m5_pitch}] }
+  set reach [expr {$m5_width / 2 + 0.12}]
+  set pair [expr {$m5_width + $m5_spacing}]
+  return [expr {$from_vdd <= $pair + $reach || $from_vdd >= $m5_pitch - $reach}]
 }
 
 # host port on the notch walls, facing into the spine
