@@ -49,13 +49,14 @@ if {$mode eq "shift"} {
   set control_budget 2500
   set scan_budget 2500
 } else {
-  set channel_budget 500
+  set channel_budget 545
   set spine_budget 330
   set control_budget 450
   set scan_budget 450
 }
 
-# channel: the die port's 470 ps plus the top's port buffer and the wire to the die edge
+# channel: the die port's 470 ps, the top's port buffer and wire (30 ps), and the top's 5% clock
+# derates on the spine's tree and the slice's pin tree, which share only the clk port (45 ps)
 set channel_in  [get_ports {ch_cmd_ready ch_wdata_ready ch_rdata_valid ch_rdata[*]}]
 set channel_out [get_ports {ch_cmd_valid ch_cmd_data[*] ch_wdata_valid ch_wdata[*] ch_rdata_ready}]
 set_input_delay  {*}$outside -max $channel_budget $channel_in

@@ -364,8 +364,10 @@ Slice partition ports
 =====================
 
 ``ppe_slice`` is hardened once and placed four times, so its own ports are also a boundary with
-views and budgets (see the specification's timing budgets). Every input is sampled by a register
-and every output comes from one. All are in the ``clk`` domain.
+views and budgets (see the specification's timing budgets). Every input is sampled by a register,
+and no channel valid or ready input steers a wide register in its own cycle. Every output comes
+from a register, except ``ch_cmd_data`` and ``ch_wdata``, which each come from one of two
+registers through a 2:1 multiplexer whose select is a register. All are in the ``clk`` domain.
 
 .. list-table::
    :header-rows: 1

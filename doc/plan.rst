@@ -210,9 +210,9 @@ port register samples ``host_req_valid`` (edge 0) to the edge that launches
        (a 42-bit and a 7-bit add from registers, whose carries select the upper bits),
        reservations returned, request retired
    * - 7
-     - ``ch_cmd`` output register
-     - push (stage D): the command enters the empty command queue and goes straight into the
-       output register, and its descriptor goes to the data path
+     - ``ch_cmd`` output pair
+     - push (stage D): the command enters the empty command queue and goes straight into a
+       free register of the output pair, and its descriptor goes to the data path
 
 That is 7 cycles, with one to spare, and the upper and lower pairs use the same stages
 because each pair has its own pair stage. The bound holds when the host port's request queue
@@ -370,7 +370,7 @@ index, line and stale mark), so commits are issued at most every third cycle. If
 stale, the tag is valid and the line is still compressed, the commit issues a raw write of the
 copy and records the update (rules 1 to 5).
 If a WRITE has set the bit, or the slot is stale, the promotion is dropped and the slot freed.
-A kept slot is freed when the copy's beat 1 has entered the ``ch_wdata`` register. The copy
+A kept slot is freed when the copy's beat 1 has entered the ``ch_wdata`` output pair. The copy
 holds the line as it was decompressed, and the compressed record never changes, so a commit
 that finds the bit clear always writes current data.
 
@@ -570,21 +570,23 @@ where work waits:
 - A drain waits for a cycle in which neither a lookup nor the index controller uses the SRAMs.
 - The index controller waits for a command slot, a read descriptor or write descriptor room,
   for the table to drain, for fill data, and at the end of a flush for the channel.
-- The ``ch_cmd`` register holds while ``ch_cmd_ready`` is low. The command queue holds six
-  commands including the output register.
+- ``ch_cmd_data`` comes from one of two output registers through a 2:1 multiplexer whose
+  select is a register. The pair is filled from a four-entry queue, or straight from the push
+  when the queue is empty, whenever the registered count shows a free register, so the unit
+  holds six commands. ``ch_cmd_ready`` moves only the select, the count and the valid bits.
 - A write line starts on ``ch_wdata`` only after its command has been accepted on ``ch_cmd``.
   The command unit pulses ``wcmd_sent`` one cycle after the channel accepts a CH_WRITE,
   and the data path counts these pulses against the lines it starts. This is needed because a
   write descriptor is pushed when its command enters the queue, and the command can then wait
   there while ``ch_cmd_ready`` is low. A line therefore enters ``ch_wdata`` at least three
   edges after the edge that accepted its command.
-- The write port does not queue beats. A beat is read from the line buffer and lands two
-  cycles later. If the ``ch_wdata`` register is still held by ``ch_wdata_ready`` at that
-  point, the beat is dropped and the send position goes back to it, because the line buffer
-  still holds the line. No beat is read while ``ch_wdata`` is held. The reads are issued from
-  registered state only, so ``ch_wdata_ready`` reaches no SRAM pin. It still steers the
-  ``ch_wdata`` register and the port's positions in its own cycle, a path that meets with
-  0.2 ps at placement in r06 (section Size).
+- The write port keeps two output registers, and ``ch_wdata`` is the one that a registered
+  select picks. A beat is read from the line buffer and lands two cycles later. If the
+  registered count shows both registers full at that point, the beat is dropped and the send
+  position goes back to it, because the line buffer still holds the line. No beat is read
+  while both are full. ``ch_wdata_ready`` moves only the select, the count and the valid bit,
+  so it reaches no wide register and no SRAM pin. With the channel always ready the pair
+  never fills, and a beat a cycle goes out.
 
 Size
 ====
@@ -930,6 +932,21 @@ and the die is 338.688 x 371.52 µm less the notch of 25.056 x 77.76 µm in the 
 south edge (123,881.0 µm²). From here an RTL change needs a reason from a report, a review
 finding or a failing test.
 
+Changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason
+   * - ``ch_wdata_ready``, ``ch_rdata_valid`` and ``ch_cmd_ready`` steer no wide register in
+       their own cycle (output pairs in the write port and the command unit, ``beat_q``
+       loaded on every edge)
+     - the top's global route (r11), ``worst slack max -39.2`` on ``u_slice3/ch_wdata_ready``;
+       the slice's view gave setup times of +41.8 to +61.4 ps at these pins, behind up to 314
+       registers on the pin's enable
+
 Clocking
 ========
 
@@ -1058,9 +1075,17 @@ the gate open and the sensor runs on ``clk``.
 The slice has one constraint set, which holds in both orientations. Its budgets count from the
 mean clock arrival at the slice's registers, so that the top balances its registers to the
 slice's and both share one cycle. Every slice input is sampled by a register and every output
-comes from one, so the slice keeps the pin-to-register wire and the top keeps the rest. A
+comes from one, except ``ch_cmd_data`` and ``ch_wdata``, which pass a 2:1 multiplexer with a
+registered select. The slice keeps the pin-to-register wire and the top keeps the rest. A
 buffered wire costs about 66 ps per 75 µm at SS (BUFx4 and its wire), a flop's clock to output
 about 49 ps and its setup 23 ps. The figures below include 5% of late derate.
+
+The channel ports also carry the top's clock derates. The spine's registers, which the die port
+budget counts from, and the slice's clock pins share only the ``clk`` port, so the 5% late
+derate on the spine's tree (about 595 ps) and the 5% early derate on the slice's pin tree (about
+265 ps) cost 43 ps that the slice's own run does not see. After global routing (run r11) the
+top missed setup by up to 39 ps on these ports with a budget of 500 ps, and the budget is now
+545 ps.
 
 .. list-table::
    :header-rows: 1
@@ -1073,9 +1098,9 @@ about 49 ps and its setup 23 ps. The figures below include 5% of late derate.
      - Slice keeps (ps)
    * - ``ch_*``
      - controller at the die port, 470 ps, under 10 µm to the outer edge
-     - 470 + 30
-     - 500
-     - 413
+     - 470 + 30 + 45
+     - 545
+     - 368
    * - ``req_*``, ``wd_*``, ``rd_grant`` in
      - pair stage beside the pair, 75 µm
      - 121

@@ -1,8 +1,9 @@
-// Channel command queue with the ch_cmd output register at its head.
-// A command pushed while the queue is empty goes straight into the output register when
-// that register is free or being accepted, which keeps the hit latency at one edge here.
-// Each accepted write command is reported a cycle later, so that the data path never
-// starts a line on ch_wdata ahead of its command.
+// Channel command queue with a pair of output registers at its head, which ch_cmd_data
+// selects between by a registered read select. A pair register is filled whenever the
+// registered count says that one is free, from the queue or, with the queue empty,
+// straight from the push, so ch_cmd_ready moves only the select, the count and the valid
+// and the hit latency stays at one edge here. Each accepted write command is reported
+// a cycle later, so that the data path never starts a line on ch_wdata ahead of its command.
 module ppe_cmd_unit
   import ppe_pkg::*;
 #(
@@ -20,27 +21,31 @@ module ppe_cmd_unit
   output logic        empty
 );
 
-  localparam int PTR_W = $clog2(DEPTH);
+  // The unit holds DEPTH + 1 commands, as many as the lookup reserves: two in the
+  // output pair and the rest in the queue. The queue fills only while both pair
+  // registers are held, so it never needs more than DEPTH - 1 entries.
+  localparam int QUEUE = DEPTH - 1;
+  localparam int PTR_W = $clog2(QUEUE);
 
-  logic [63:0]    queue [DEPTH];
+  logic [63:0]      queue [QUEUE];
   logic [PTR_W-1:0] head;
   logic [PTR_W-1:0] tail;
   logic [PTR_W:0]   count;
   logic             backlog;
-  logic             load;
+  logic             pair_free;
+  logic             fill;
   logic             direct;
   logic             enqueue;
   logic             dequeue;
 
   assign backlog  = (count != '0);
   assign accepted = ch_cmd_valid && ch_cmd_ready;
-  assign load     = !ch_cmd_valid || ch_cmd_ready;
-  assign direct   = push_valid && load && !backlog;
+  assign direct   = push_valid && pair_free && !backlog;
   assign enqueue  = push_valid && !direct;
-  assign dequeue  = load && backlog;
+  assign dequeue  = pair_free && backlog;
+  assign fill     = direct || dequeue;
   assign empty    = !ch_cmd_valid && !backlog;
 
-  // The storage write does not depend on ch_cmd_ready, only the pointers do.
   always_ff @(posedge clk) begin
     if (push_valid) begin
       queue[tail] <= push_data;
@@ -54,27 +59,47 @@ module ppe_cmd_unit
       count <= '0;
     end else begin
       if (enqueue) begin
-        tail <= (tail == PTR_W'(DEPTH - 1)) ? '0 : tail + 1'b1;
+        tail <= (tail == PTR_W'(QUEUE - 1)) ? '0 : tail + 1'b1;
       end
       if (dequeue) begin
-        head <= (head == PTR_W'(DEPTH - 1)) ? '0 : head + 1'b1;
+        head <= (head == PTR_W'(QUEUE - 1)) ? '0 : head + 1'b1;
       end
       count <= count + (PTR_W + 1)'(enqueue) - (PTR_W + 1)'(dequeue);
     end
   end
 
-  // output register
+  // output pair
+  logic [63:0] pair [2];
+  logic        pair_write_q;
+  logic        pair_read_q;
+  logic [1:0]  pair_count_q;
+  logic [1:0]  pair_count_next;
+
+  assign pair_free       = (pair_count_q != 2'd2);
+  assign pair_count_next = pair_count_q + 2'(fill) - 2'(accepted);
+  assign ch_cmd_data     = pair[pair_read_q];
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ch_cmd_valid <= 1'b0;
-    end else if (load) begin
-      ch_cmd_valid <= backlog || push_valid;
+    if (fill) begin
+      pair[pair_write_q] <= backlog ? queue[head] : push_data;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      ch_cmd_data <= backlog ? queue[head] : push_data;
+    if (rst) begin
+      pair_write_q <= 1'b0;
+      pair_read_q  <= 1'b0;
+      pair_count_q <= '0;
+      ch_cmd_valid <= 1'b0;
+    end else begin
+      if (fill) begin
+        pair_write_q <= !pair_write_q;
+      end
+      if (accepted) begin
+        pair_read_q <= !pair_read_q;
+      end
+      pair_count_q <= pair_count_next;
+      ch_cmd_valid <= (pair_count_next != 2'd0);
     end
   end
 
@@ -89,7 +114,7 @@ module ppe_cmd_unit
   // pushes are reserved ahead, so the queue never overflows
   always @(posedge clk) begin
     if (!rst) begin
-      assert (!(enqueue && !dequeue && count == (PTR_W + 1)'(DEPTH)));
+      assert (!(enqueue && !dequeue && count == (PTR_W + 1)'(QUEUE)));
     end
   end
 

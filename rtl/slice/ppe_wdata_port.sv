@@ -1,9 +1,10 @@
 // Channel write data port. Write descriptors are served in order: a host line or a
 // promotion copy is read from the line buffer one beat a cycle, a metadata line is
 // made from its descriptor. A beat lands two cycles after its read is issued and goes
-// into the ch_wdata register if that is free; otherwise it is dropped and the send
-// position rewinds to it, since the line buffer still holds the line. The issue logic
-// so works from registered state alone and needs no queue of beats.
+// into a pair of output registers if the registered count shows one free; otherwise it
+// is dropped and the send position rewinds to it, since the line buffer still holds the
+// line. ch_wdata is the pair register at a registered read select, so ch_wdata_ready
+// moves only that select and the count, never a wide enable.
 module ppe_wdata_port
   import ppe_pkg::*;
 (
@@ -67,7 +68,7 @@ module ppe_wdata_port
   end
 
   // Send position: the next beat to read. Commit position: the next beat to enter
-  // the ch_wdata register. A position is a descriptor number and a beat number.
+  // the output pair. A position is a descriptor number and a beat number.
   logic [3:0] send_desc_q;
   logic       send_beat_q;
   logic [3:0] commit_desc_q;
@@ -75,7 +76,6 @@ module ppe_wdata_port
   logic [5:0] host_written_q;
   logic [5:0] host_send_q;
   logic [5:0] host_commit_q;
-  logic       stalled_q;
   logic [3:0] cmd_sent_q;
 
   logic [1:0] send_kind;
@@ -83,17 +83,20 @@ module ppe_wdata_port
   logic       send_meta;
   logic       send_host;
   logic       issue;
+  logic [1:0] pair_count_q;
+  logic       room;
 
   assign send_kind  = desc_kind[send_desc_q[2:0]];
   assign send_valid = send_desc_q != desc_wr_q;
   assign send_meta  = send_kind == KIND_META;
   assign send_host  = send_kind == KIND_HOST;
+  assign room       = pair_count_q != 2'd2;
 
   // Issue when the line's write command has been accepted on ch_cmd (cmd_sent_q counts
   // them in descriptor order, so a line never goes ahead of its command), the line is
-  // there and its bank is free. While ch_wdata is held up nothing is issued, to avoid
-  // reading beats that would only be dropped.
-  assign issue     = send_valid && (send_desc_q != cmd_sent_q) && !stalled_q && (send_meta || (!bank_busy[send_beat_q] && (!send_host || (host_send_q != host_written_q))));
+  // there and its bank is free. While both pair registers are held nothing is issued,
+  // to avoid reading beats that would only be dropped.
+  assign issue     = send_valid && (send_desc_q != cmd_sent_q) && room && (send_meta || (!bank_busy[send_beat_q] && (!send_host || (host_send_q != host_written_q))));
   assign read_req  = issue && !send_meta;
   assign read_bank = send_beat_q;
   assign read_addr = send_host ? {1'b0, host_send_q[4:0]} : {1'b1, desc_slot[send_desc_q[2:0]]};
@@ -120,9 +123,8 @@ module ppe_wdata_port
     end
   end
 
-  // landing: the expected beat enters ch_wdata if it is free, else the send rewinds
+  // landing: the expected beat enters the output pair if it has room, else the send rewinds
   logic              expected;
-  logic              room;
   logic              accept;
   logic              rewind;
   logic              commit_last;
@@ -130,7 +132,6 @@ module ppe_wdata_port
   logic [BEAT_W-1:0] incoming;
 
   assign expected    = flight_valid_q && (flight_desc_q == commit_desc_q) && (flight_beat_q == commit_beat_q);
-  assign room        = !ch_wdata_valid || ch_wdata_ready;
   assign accept      = expected && room;
   assign rewind      = expected && !room;
   assign commit_last = accept && commit_beat_q;
@@ -146,30 +147,47 @@ module ppe_wdata_port
     end
   end
 
+  // output pair
+  logic [BEAT_W-1:0] pair [2];
+  logic              pair_write_q;
+  logic              pair_read_q;
+  logic              sent;
+  logic [1:0]        pair_count_next;
+
+  assign sent            = ch_wdata_valid && ch_wdata_ready;
+  assign pair_count_next = pair_count_q + 2'(accept) - 2'(sent);
+  assign ch_wdata        = pair[pair_read_q];
+
   always_ff @(posedge clk) begin
-    if (rst) begin
-      ch_wdata_valid <= 1'b0;
-    end else if (accept) begin
-      ch_wdata_valid <= 1'b1;
-    end else if (ch_wdata_ready) begin
-      ch_wdata_valid <= 1'b0;
+    if (accept) begin
+      pair[pair_write_q] <= incoming;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      ch_wdata <= incoming;
+    if (rst) begin
+      pair_write_q   <= 1'b0;
+      pair_read_q    <= 1'b0;
+      pair_count_q   <= '0;
+      ch_wdata_valid <= 1'b0;
+    end else begin
+      if (accept) begin
+        pair_write_q <= !pair_write_q;
+      end
+      if (sent) begin
+        pair_read_q <= !pair_read_q;
+      end
+      pair_count_q   <= pair_count_next;
+      ch_wdata_valid <= (pair_count_next != 2'd0);
     end
   end
 
   // positions and counts
   logic [3:0] desc_count_next;
   logic       meta_queued_next;
-  logic       valid_next;
 
   assign desc_count_next  = desc_wr_q + 4'(wdesc_valid) - commit_desc_q - 4'(commit_last);
   assign meta_queued_next = (meta_queued_q || (wdesc_valid && (wdesc_kind == KIND_META))) && !(commit_last && (commit_kind == KIND_META));
-  assign valid_next       = accept || (ch_wdata_valid && !ch_wdata_ready);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -182,7 +200,6 @@ module ppe_wdata_port
       host_send_q    <= '0;
       host_commit_q  <= '0;
       meta_queued_q  <= 1'b0;
-      stalled_q      <= 1'b0;
       cmd_sent_q     <= '0;
       wdesc_ready    <= 1'b0;
       wq_empty       <= 1'b1;
@@ -219,14 +236,13 @@ module ppe_wdata_port
         cmd_sent_q <= cmd_sent_q + 4'd1;
       end
       meta_queued_q <= meta_queued_next;
-      stalled_q     <= ch_wdata_valid && !ch_wdata_ready;
       wdesc_ready   <= (desc_count_next <= 4'(DEPTH - READY_ROOM)) && !meta_queued_next;
-      wq_empty      <= (desc_count_next == 4'd0) && !valid_next;
+      wq_empty      <= (desc_count_next == 4'd0) && (pair_count_next == 2'd0);
     end
   end
 
   // Write line credits: 32 once the init sweep is done, then one for every host line
-  // whose beat 1 has entered ch_wdata, one pulse a cycle.
+  // whose beat 1 has entered the output pair, one pulse a cycle.
   logic       credits_given_q;
   logic [6:0] credit_count_q;
 
@@ -244,7 +260,7 @@ module ppe_wdata_port
     end
   end
 
-  // promotion slot free once its beat 1 has entered ch_wdata
+  // promotion slot free once its beat 1 has entered the output pair
   always_ff @(posedge clk) begin
     if (rst) begin
       promo_free <= 1'b0;

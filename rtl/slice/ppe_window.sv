@@ -55,7 +55,9 @@ module ppe_window
   // encodings and raw lines all pass the 64 bytes through.
   localparam logic [2:0] CLASS_PASS  = 3'd7;
 
-  // channel input register; no beat is taken before the init sweep is done
+  // Channel input register, no beat taken before the init sweep is done. The beat
+  // register loads on every edge, so ch_rdata_valid only reaches beat_valid_q, and
+  // beat_q is used only in the cycle after a valid beat.
   logic              ready_q;
   logic              beat_valid_q;
   logic [BEAT_W-1:0] beat_q;
@@ -74,9 +76,7 @@ module ppe_window
   assign ch_rdata_ready = ready_q;
 
   always_ff @(posedge clk) begin
-    if (ch_rdata_valid && ready_q) begin
-      beat_q <= ch_rdata;
-    end
+    beat_q <= ch_rdata;
     if (beat_valid_q) begin
       prev_q <= beat_q[BEAT_W-1:8];
     end
