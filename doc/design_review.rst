@@ -402,3 +402,95 @@ that slice for one cycle, which only a cycle-exact model would notice. They stay
      - ``wd_credit`` can stay high for the first cycle of the slice's reset. The spine's
        credit stages are in reset by then, except when ``rst_n`` falls and rises between two
        clock edges, which gives the spine one extra credit and no other change
+
+A second draw of the slice's mutants (``--only mutants --seed 2 -j 4``) caught 24 of 30 over
+all modules (80%) and 18 of 20 in control logic (``build/rtl_channel/slice-mutants-seed2``).
+Three cases were added, one for each survivor whose effect reaches a port. With them the same
+draw catches 26 of 30 (86.7%) and 19 of 20 (95%), output in ``build/mutant_tests/seed2``. The
+default draw still catches 28 of 30 and 19 of 20 (``build/mutant_tests/default``), and a third draw
+(``--seed 3``, ``build/mutant_tests/seed3``) catches 28 of 30 and 18 of 20. Its four survivors
+have not been analysed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 44 40
+
+   * - Level
+     - Mutant
+     - Change
+     - Caught by
+   * - slice
+     - 27
+     - ``ppe_put.sv`` line 145: entry 9 is freed after its drain even when a merge lands in
+       that cycle, so a lookup issued in the same cycle misses the entry and takes the
+       drained vector from the SRAM, without the merged bit
+     - ``+test=table``: "table: merge beside a drain, table part full". WRITEs to other
+       pages, each beside a READ so that no cycle is left to drain, take the low entries.
+       The page's second WRITE then lands around its entry's drain, and a READ of that line
+       or a WRITE to the page follows two cycles later. Entry 9 is reached with eleven
+       other pages.
+   * - slice
+     - 105 (control)
+     - ``ppe_rd_port.sv`` line 61: the grant shift register is not reset, so a grant
+       sampled just before a short reset still sends its beats after it
+     - ``+test=core_reset``: "core reset: one-cycle pulse while lines are returned".
+       ``rst_n`` is low across one clock edge while lines are granted, which gives the
+       slice three reset cycles. No host read beat may follow before the init sweep ends.
+   * - slice
+     - 2
+     - ``ppe_lookup.sv`` line 452: every cycle without a read miss returns two window
+       sectors too many. The count never limits reads that the 32 read descriptors allow,
+       but its 7 bits now wrap through zero about once in 64 cycles and hold a read back
+       for one cycle
+     - ``+test=workload``: "workload: bursts of eight READ hits, one a cycle". Each command
+       must leave 7 edges after its request, as the stage table gives. The wrap is met in
+       one of the 32 bursts of this draw, so the catch rests on the count's phase.
+
+For the one-cycle pulse, the bench holds the memory-controller models in reset for two more
+edges, as the controllers' own synchronizers would (integration notes, shared core reset), and
+the port monitor keeps its grace of six edges after ``rst_n`` falls also when the reset is
+shorter than that. The slice's outputs still move for one edge after such a pulse ends.
+
+The other survivors of this draw change nothing that a port shows, and none of them is proved
+equivalent by the command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 42 42
+
+   * - Level
+     - Mutant
+     - Change
+     - Why no port shows it
+   * - slice
+     - 3
+     - ``ppe_window.sv`` line 361: ``read_single_q`` loads in every cycle without a read
+       instead of with one
+     - Grants are at least two cycles apart, so in the cycle before a read the read
+       pointer already points at the line, whose descriptor was written long before its
+       grant. The register holds the same value when the read data arrives.
+   * - slice
+     - 7
+     - ``ppe_wdata_port.sv`` line 112: ``flight_valid_q`` not reset
+     - The slice is in reset for at least two cycles, even after a pulse between two clock
+       edges, because of the top's synchronizer and the boundary register. After the first
+       of them the send position equals the write position, so the second clears the flag.
+   * - slice
+     - 13
+     - ``ppe_sram_vec.sv`` line 11: chip enable of the vector SRAM stuck at 1
+     - Power only. Stage R and the victim read both use the output in the cycle after their
+       own read, and writes are unchanged.
+   * - slice
+     - 21
+     - ``ppe_put.sv`` line 96: the next-drain choice for entry 0 inverted
+     - Entry 0 is drained once more in the next free cycle, with the same vector at the same
+       index, and a pending entry 0 waits while another entry is pending. Drains take only
+       SRAM cycles that no lookup or fill wants, so only the moment at which later entries
+       reach the SRAM moves.
+   * - slice
+     - 96 (control)
+     - ``ppe_index_ctrl.sv`` line 262: ``victim_vector`` loads in every state except
+       ``S_VICTIM``
+     - From the victim read until the write-back command is taken, lookups are stopped and
+       the table is empty, so the tag and vector SRAMs are idle and their output holds the
+       victim's vector. The register loads it one cycle later.

@@ -16,6 +16,14 @@ module comber_ppe_tb;
   logic rst_n = 1'b1;
   logic presetn = 1'b1;
   logic host_rst_n = 1'b0;
+
+  // The controllers' channel logic leaves reset through its own synchronizer. Only after
+  // a reset shorter than the engine's own does that delay matter, so only then is it held.
+  bit   channel_hold = 1'b0;
+  logic channel_rst_n;
+
+  assign channel_rst_n = rst_n && !channel_hold;
+
   real  period_ns = 0.943;
 
   logic         host_req_valid;
@@ -134,28 +142,28 @@ module comber_ppe_tb;
   );
 
   ppe_mem_model u_mem0 (
-    .clk (clk), .rst_n (rst_n), .channel (2'd0),
+    .clk (clk), .rst_n (channel_rst_n), .channel (2'd0),
     .cmd_valid (ch0_cmd_valid), .cmd_ready (ch0_cmd_ready), .cmd_data (ch0_cmd_data),
     .wdata_valid (ch0_wdata_valid), .wdata_ready (ch0_wdata_ready), .wdata (ch0_wdata),
     .rdata_valid (ch0_rdata_valid), .rdata_ready (ch0_rdata_ready), .rdata (ch0_rdata)
   );
 
   ppe_mem_model u_mem1 (
-    .clk (clk), .rst_n (rst_n), .channel (2'd1),
+    .clk (clk), .rst_n (channel_rst_n), .channel (2'd1),
     .cmd_valid (ch1_cmd_valid), .cmd_ready (ch1_cmd_ready), .cmd_data (ch1_cmd_data),
     .wdata_valid (ch1_wdata_valid), .wdata_ready (ch1_wdata_ready), .wdata (ch1_wdata),
     .rdata_valid (ch1_rdata_valid), .rdata_ready (ch1_rdata_ready), .rdata (ch1_rdata)
   );
 
   ppe_mem_model u_mem2 (
-    .clk (clk), .rst_n (rst_n), .channel (2'd2),
+    .clk (clk), .rst_n (channel_rst_n), .channel (2'd2),
     .cmd_valid (ch2_cmd_valid), .cmd_ready (ch2_cmd_ready), .cmd_data (ch2_cmd_data),
     .wdata_valid (ch2_wdata_valid), .wdata_ready (ch2_wdata_ready), .wdata (ch2_wdata),
     .rdata_valid (ch2_rdata_valid), .rdata_ready (ch2_rdata_ready), .rdata (ch2_rdata)
   );
 
   ppe_mem_model u_mem3 (
-    .clk (clk), .rst_n (rst_n), .channel (2'd3),
+    .clk (clk), .rst_n (channel_rst_n), .channel (2'd3),
     .cmd_valid (ch3_cmd_valid), .cmd_ready (ch3_cmd_ready), .cmd_data (ch3_cmd_data),
     .wdata_valid (ch3_wdata_valid), .wdata_ready (ch3_wdata_ready), .wdata (ch3_wdata),
     .rdata_valid (ch3_rdata_valid), .rdata_ready (ch3_rdata_ready), .rdata (ch3_rdata)
@@ -214,6 +222,7 @@ module comber_ppe_tb;
   longint unsigned wd_beats = 0;
   longint unsigned last_channel_activity = 0;
   int              core_reset_edges = 0;
+  int              last_reset_edges = 0;
   longint unsigned since_release = 0;
   bit              reset_seen = 0;
   int              core_reset_pclk_edges = 0;
@@ -229,12 +238,16 @@ module comber_ppe_tb;
       if (core_reset_edges > RESET_GRACE)
         reset_seen = 1;
     end else begin
+      if (core_reset_edges > 0)
+        last_reset_edges = core_reset_edges;
       core_reset_edges = 0;
       since_release++;
     end
 
-    // nothing moves in reset, or before the init sweep can have finished
-    if (reset_seen && (core_reset_edges > RESET_GRACE || (rst_n && since_release <= SWEEP_CYCLES))) begin
+    // Nothing moves in reset, or before the init sweep can have finished. After a reset
+    // shorter than the grace, the grace runs on past its release.
+    if (reset_seen && (core_reset_edges > RESET_GRACE
+                       || (rst_n && since_release <= SWEEP_CYCLES && since_release + last_reset_edges > RESET_GRACE))) begin
       if (host_req_credit || host_wd_credit || host_rd_valid)
         bench::fail($sformatf("host port active %s: req_credit %0b wd_credit %0b rd_valid %0b",
                        bench::choose(rst_n, "before the init sweep can have finished", "in reset"),
@@ -248,7 +261,8 @@ module comber_ppe_tb;
     // no credit and no channel command before software has started to set CTRL.ENABLE
     if (reset_seen && rst_n && !bench::enable_started && (host_req_credit || host_wd_credit))
       bench::fail("credit sent to the host before CTRL.ENABLE was written");
-    if (reset_seen && rst_n && !bench::enable_started && (ch0_cmd_valid || ch1_cmd_valid || ch2_cmd_valid || ch3_cmd_valid))
+    if (reset_seen && rst_n && since_release + last_reset_edges > RESET_GRACE && !bench::enable_started
+        && (ch0_cmd_valid || ch1_cmd_valid || ch2_cmd_valid || ch3_cmd_valid))
       bench::fail("channel command before CTRL.ENABLE was written");
 
     if (host_rd_valid)
@@ -406,6 +420,28 @@ module comber_ppe_tb;
     bench::last_progress = bench::cycle;
     if (restart)
       software_init();
+  endtask
+
+  // rst_n low across exactly one rising edge of clk
+  task automatic core_pulse();
+    @(posedge clk);
+    #(period_ns * 0.37);
+    rst_n = 1'b0;
+    host_rst_n = 1'b0;
+    @(posedge clk);
+    bench::drop_outstanding();
+    bench::raw_write_log.delete();
+    bench::quiet_channels = 0;
+    bench::rebuild_from_dram();
+    channel_hold = 1'b1;
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    host_rst_n = 1'b1;
+    repeat (2) @(posedge clk);
+    #(period_ns * 0.3);
+    channel_hold = 1'b0;
+    bench::last_progress = bench::cycle;
+    software_init();
   endtask
 
   // long enough for several pclk edges, since the APB slave's flops reset synchronously
@@ -692,6 +728,44 @@ module comber_ppe_tb;
       if (line < 0)
         line = bench::pick_line(page, 0);
       probe_hit(page, op, line);
+    end
+
+    // A slice takes one request a cycle, so eight READ hits sent back to back on an
+    // idle slice each see the whole bound: every command leaves 7 edges after its
+    // request, as the stage table gives, with the command before it one edge earlier.
+    bench::set_case("workload: bursts of eight READ hits, one a cycle");
+    for (int burst = 0; burst < 32; burst++) begin
+      int slice;
+      int waited;
+      slice = burst % 4;
+      settle(8);
+      bench::command_log[slice].delete();
+      bench::request_log[slice].delete();
+      bench::log_commands = 1;
+      for (int i = 0; i < 8; i++)
+        bench::push_request(OP_READ, pool[4 * ((8 * burst + 5 * i) % 32) + slice], int'(bench::rand_below(64)));
+      wait_issued();
+      waited = 0;
+      while (bench::command_log[slice].size() < 8 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      bench::log_commands = 0;
+      if (bench::command_log[slice].size() != 8 || bench::request_log[slice].size() != 8) begin
+        bench::fail($sformatf("burst of eight READ hits on slice %0d: %0d requests and %0d commands logged",
+                              slice, bench::request_log[slice].size(), bench::command_log[slice].size()));
+      end else begin
+        for (int i = 0; i < 8; i++) begin
+          int latency;
+          latency = int'(bench::command_log[slice][i].launch - bench::request_log[slice][i]);
+          if (latency > worst_hit_latency)
+            worst_hit_latency = latency;
+          if (latency != 7)
+            bench::fail($sformatf("burst of eight READ hits on slice %0d: request %0d launched its command after %0d edges, not 7",
+                                  slice, i, latency));
+        end
+      end
+      wait_idle();
     end
     $display("FIGURE hit_latency_cycles %0d", worst_hit_latency);
 
@@ -1216,6 +1290,52 @@ module comber_ppe_tb;
         bench::push_request(OP_READ, page, 3, 1);
         wait_idle();
       end
+
+    // The same spacings with the table part full. WRITEs to other pages, each beside a
+    // READ so that no cycle is left to drain, take the low entries first. The page's
+    // second WRITE then lands around its entry's drain, and two cycles later a READ of
+    // its line or a WRITE to the page follows.
+    bench::set_case("table: merge beside a drain, table part full");
+    begin
+      page_t filler_pool [$];
+      page_t reader_pool [$];
+      make_pool(filler_pool, 4'hF, 15, -1, 0);
+      make_pool(reader_pool, 4'hF, 4, -1, 50);
+      warm(filler_pool);
+      warm(reader_pool);
+      for (int fill = 8; fill <= 14; fill += 3)
+        for (int gap = fill - 3; gap <= fill + 2; gap++)
+          for (int behind = 0; behind < 2; behind++) begin
+            page_t page;
+            int slice;
+            int first;
+            int second;
+            int third;
+            slice = (gap + behind) % 4;
+            page = bench::new_page(slice, -1, -1, 0);
+            bench::push_request(OP_READ, page, 0);
+            settle(8);
+            for (int i = 0; i < fill; i++) begin
+              bench::push_request(OP_WRITE, filler_pool[4 * i + slice], int'(bench::rand_below(64)), 1);
+              bench::push_request(OP_READ, reader_pool[4 * (i % 4) + slice], int'(bench::rand_below(64)), 1);
+            end
+            first = int'(bench::rand_below(64));
+            second = (first + 21) % 64;
+            third = (first + 42) % 64;
+            bench::push_request(OP_WRITE, page, first, 1);
+            bench::push_request(OP_WRITE, page, second, gap);
+            if (behind == 0)
+              bench::push_request(OP_READ, page, second, 2);
+            else
+              bench::push_request(OP_WRITE, page, third, 2);
+            bench::push_request(OP_READ, page, first, 1);
+            wait_idle();
+            bench::push_request(OP_READ, page, first);
+            bench::push_request(OP_READ, page, second);
+            bench::push_request(OP_READ, page, third);
+          end
+      wait_idle();
+    end
 
     // R5: WRITEs to new pages while lookups leave no cycle to drain
     bench::set_case("table: 14 + 3 burst and its neighbours");
@@ -1784,6 +1904,28 @@ module comber_ppe_tb;
     traffic_then_reset(pool, 50, "host write line half sent", 1);
     traffic_then_reset(pool, 50, "channel write line half sent", 2);
     traffic_then_reset(pool, 50, "read line half returned", 3);
+
+    // The shortest reset, while lines are granted and on their way out. No beat of a
+    // line from before the pulse may reach the host after it.
+    mix_read = 85;
+    mix_promote = 5;
+    mix_write = 10;
+    for (int point = 0; point < 4; point++) begin
+      bench::set_case($sformatf("core reset: one-cycle pulse while lines are returned, point %0d", point));
+      traffic_pool = pool;
+      traffic_on = 1;
+      wait_cycles(150);
+      while (!host_rd_valid)
+        @(negedge clk);
+      repeat (point) @(negedge clk);
+      traffic_on = 0;
+      core_pulse();
+      run_traffic(200);
+      wait_idle();
+    end
+    mix_read = 40;
+    mix_promote = 15;
+    mix_write = 40;
 
     // with a flush first, nothing written is lost
     bench::set_case("core reset: after a flush");

@@ -797,6 +797,9 @@ package ppe_tb_pkg;
     // edge at which the engine took the last request, for the latency probes
     static longint unsigned last_edge0 = 0;
 
+    // edges of the requests taken while commands are logged, per slice
+    static longint unsigned request_log [4][$];
+
     static function void push_request(logic [1:0] op, page_t page, int line, int gap = 1);
       host_req_t request;
       if (!pages.exists(page))
@@ -834,6 +837,8 @@ package ppe_tb_pkg;
       requests_issued++;
       last_progress = cycle;
       last_edge0 = edge0;
+      if (log_commands)
+        request_log[slice].push_back(edge0);
       if (request.op == OP_WRITE) begin
         pending_writes.push_back('{key: key, data: request.data});
         ref_line[key] = request.data;
