@@ -114,6 +114,7 @@ TOP_CTS_DB := $(TOP_BUILD)/4_cts.odb
 TOP_GROUTE_DB := $(TOP_BUILD)/5_1_groute.odb
 TOP_HOLD_DB := $(TOP_BUILD)/5_1_hold.odb
 TOP_DROUTE_DB := $(TOP_BUILD)/5_2_droute.odb
+TOP_ECO_DB := $(TOP_BUILD)/5_3_eco.odb
 TOP_FINAL_DB := $(TOP_BUILD)/final.odb
 
 .PHONY: top-stitch top-cts top-route top-final top-gds top-picture
@@ -128,9 +129,10 @@ top-route: top-cts
 	$(call top_stage,groute,$(TOP_CTS_DB),$(TOP_GROUTE_DB),$(TOP_CLOSURE))
 	$(call top_stage,sensor_hold,$(TOP_GROUTE_DB),$(TOP_HOLD_DB),$(TOP_CLOSURE))
 	$(call top_stage,droute,$(TOP_HOLD_DB),$(TOP_DROUTE_DB),$(TOP_CLOSURE))
+	STAGE_DRC=$(TOP_BUILD)/reports/droute_drc.rpt $(call top_stage,eco,$(TOP_DROUTE_DB),$(TOP_ECO_DB),$(TOP_CLOSURE) flow/common/eco_route.tcl $(TOP_BUILD)/reports/droute_drc.rpt)
 
 top-final: top-route
-	$(call top_stage,finish,$(TOP_DROUTE_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
+	$(call top_stage,finish,$(TOP_ECO_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
 
 top-picture: top-final
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(TOP_FINAL_DB) STAGE_OUT=$(TOP_BUILD)/comber_ppe_routed.png $(TOP_ENV) \
