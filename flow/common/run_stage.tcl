@@ -76,7 +76,10 @@ close $handle
 
 # run; a script goes to openroad with the pinned thread count
 file delete $stamp_file
-foreach output $option(-outputs) { file delete $output }
+foreach output $option(-outputs) {
+  file delete $output
+  file mkdir [file dirname $output]
+}
 set log $build/logs/$name.log
 set usage_file $build/logs/$name.time
 if {$option(-script) ne ""} {
