@@ -446,11 +446,17 @@ module comber_ppe_tb;
 
   // long enough for several pclk edges, since the APB slave's flops reset synchronously
   task automatic initial_reset();
+    // Assertions are held off until the slices' boundary reset register has loaded and cleared
+    // the state behind it, because gate-level runs start every register, that guard included, at random.
+    $assertoff;
     #(period_ns * 0.25);
     rst_n = 1'b0;
     host_rst_n = 1'b0;
     presetn = 1'b0;
-    repeat (64) @(posedge clk);
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    $asserton;
+    repeat (62) @(posedge clk);
     #(period_ns * 0.4);
     presetn = 1'b1;
     rst_n = 1'b1;

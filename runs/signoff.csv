@@ -1,0 +1,25 @@
+name,figure,value
+ppe_slice,bench_cycles,12894
+ppe_slice,bench_hit_latency_cycles,7
+ppe_slice,bench_promote_lines_per_cycle,0.33
+ppe_slice,bench_promote_reads_in_flight,19
+ppe_slice,bench_read_bytes_per_cycle,31.97
+ppe_slice,bench_sensor_pulses_converted,3
+ppe_slice,bench_slice_compressed_lines_per_cycle,0.819
+ppe_slice,bench_slice_raw_lines_per_cycle,0.821
+ppe_slice,bench_steady_end_ns,6966.4
+ppe_slice,bench_steady_start_ns,3194.4
+ppe_slice,bench_write_bytes_per_cycle,32
+ppe_slice,bench_write_lines_held_peak,20
+ppe_slice,cell_area_um2,7314.45
+ppe_slice,core_area_um2,25088.8
+ppe_slice,die_area_um2,25395.8
+ppe_slice,excepted_endpoints,0
+ppe_slice,exceptions,2
+ppe_slice,hold_slack_ns,0.004153
+ppe_slice,period_ns,0.943
+ppe_slice,power_mw,46.7483
+ppe_slice,setup_slack_ns,0.004666
+ppe_slice,synth_cells,41800
+ppe_slice,timed_endpoints,37346
+ppe_slice,wire_length_um,623388

@@ -7,19 +7,20 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
-![The slice after detailed routing (r10)](runs/images/r10_slice_routed.png)
+![The slice after detailed routing (r13)](runs/images/r13_slice_routed.png)
 
-The design is **not signed off**. The slice is laid out at full size through detailed routing,
-fill and GDS, and its whole sign-off run (r10, excerpt in `runs/r10_signoff_ppe_slice.txt`)
-passes every check but four, all listed as open: setup (-31.7 ps), slew, the gate-level runs
-and the recorded figures. The top is laid out
-through global routing and hold repair; its first detailed route was stopped at 44 violations,
-so the top has no GDS and no sign-off run yet.
+The design is **not signed off**. Both levels are laid out at full size through detailed
+routing, fill and GDS, and each has had a whole sign-off run. The slice (r13, excerpt in
+`runs/r13_signoff_ppe_slice.txt`) passes every check but slew: 30 pins are over the 0.2 ns limit.
+The top (r12, routed against the slice views of r10) misses setup on the slices' channel inputs,
+slew, IR drop and its gate-level runs; the channel inputs are fixed in r13's views, against which
+the top has not been routed yet. Every open item is listed in `signoff/pending` with its figure.
 
 ## RTL freeze
 
-The RTL is frozen as of this landing. From now on an RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit. The outlines are fixed with it:
+The RTL is frozen. An RTL change needs a reason from a report, a review finding or a failing
+test, named in its commit and in the specification's list of changes since the freeze (one so
+far: the channel handshakes, from the top's timing in r11). The outlines are fixed with it:
 
 | outline | size | area |
 |---|---|---|
