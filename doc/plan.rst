@@ -895,6 +895,11 @@ beside the notch cannot carry all the wall pins up to the spine: with every writ
 the west wall, a global route of the top crossed the notch with 1,431 of its 1,640 overflows
 (r11).
 
+The M5 pins of the south edge and the north wall are spread over the wall's tracks, less every
+track within 0.18 µm of the centre of a spine strap. The straps come in VDD and VSS pairs every
+4.32 µm and stop 0.3 µm inside the wall, and a pin under a pair cannot be left on M5 without a
+spacing error: in r11 such pins left 40 of the detailed route's last 44 violations.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 20 50

@@ -7,7 +7,12 @@ SS (0.63 V, 100 C) with 5% OCV (10% on the SRAMs, which have a typical view only
 are estimates), 30 ps setup and 8 ps hold uncertainty. Runs r01 to r09 stop at detailed
 placement, with ideal clocks and placement parasitics. Run r10 takes the slice to GDS with
 propagated clocks and extracted parasitics, and r11 takes the top through global routing with
-the slice's views from r10.
+the slice's views from r10. Run r12 routes the top against the same views and gives it a whole
+sign-off run and flat timing, and r13 takes the slice with its decoupled channel handshakes and
+the ECO stage to GDS and a whole sign-off run.
+
+``signoff.csv`` is written by ``signoff run signoff/ppe_slice.toml --record`` (run r13); its bench
+figures were renewed with ``--only lock,design,bench --record`` after the bench gained three tests.
 
 .. list-table::
    :header-rows: 1
@@ -134,6 +139,29 @@ the slice's views from r10.
      - 44 after 19 passes, stopped
      - 338.688 x 371.52 um die
 
+   * - r12
+     - comber_ppe
+     - bdf4b80
+     - GDS and a whole sign-off run; flat timing
+     - -52.1 (sign-off, SS, func, slice views of r10)
+     - -689
+     - met (sign-off)
+     - 0
+     - 5 after 40 passes, 2 after the ECO (M2 to the notch's obstruction)
+     - 338.688 x 371.52 um die less the notch
+   * - r13
+     - ppe_slice
+     - 19725fb
+     - GDS and a whole sign-off run
+     - +4.7 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0 (detailed route and ECO); sign-off's routing and drc pass
+     - 139.968 x 181.44 um, 58.6% utilization
+
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
-``r09_top_final_pins.rst``, ``r10_slice_routed.rst``, ``r11_top_routing.rst``.
+``r09_top_final_pins.rst``, ``r10_slice_routed.rst``, ``r11_top_routing.rst``, ``r12_top_routed.rst``
+(with ``r12_signoff_comber_ppe.txt`` and ``r12_flat_timing.txt``), ``r13_slice_channel.rst`` (with
+``r13_signoff_ppe_slice.txt``).

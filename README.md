@@ -31,47 +31,57 @@ far: the channel handshakes, from the top's timing in r11). The outlines are fix
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV (10% on the SRAMs, whose timing views are
 typical only, so every path through an SRAM is an estimate), 30 ps setup and 8 ps hold
-uncertainty. Slice figures come from run r10 (`runs/`) and its sign-off run; bench figures from
-`make bench`.
+uncertainty. Slice figures come from run r13 (`runs/`) and its sign-off run, top figures from
+run r12 (routed against the slice of r10) and its sign-off run, bench figures from `make bench`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| slice setup at SS, `func` | met | -31.7 ps, 17 endpoints (SRAM read into the decompressor) | r10, sign-off |
-| slice setup, `shift` | met | met | r10, sign-off |
-| slice hold at FF and SS, both modes | met | met (worst +2.1 ps at FF in `func`) | r10, sign-off |
-| slice slew (0.2 ns) | met | 380 pins over at SS, worst 0.428 ns | r10, sign-off |
-| slice routing, DRC, LVS, antennas | clean | global route 0 overflow, detailed route 0 violations; sign-off's routing, drc, lvs and antenna checks pass | r10 |
-| slice gate-level simulation | passes | every run with seed 3 stops 8 ns in on the APB slave's assertion (not yet diagnosed) | r10, sign-off |
-| slice utilization | 54% | 58.0% | r10, `make checks-slice` |
-| SLVT share | at most 35% of cells | 8.1% (slice) | r10 |
-| slice clock skew and insertion | no figure in the specification | 84.3 ps; 277.6 to 361.8 ps | r10, `make checks-slice` |
-| top global route | no overflow | 0 (16 extra iterations) | r11 |
-| top setup and hold after global route (SS and FF, slice views) | met | setup -39.2 ps (channel ports into the slices), hold met | r11 |
+| slice setup, `func` and `shift` | met | met, worst +4.7 ps at SS in `func` | r13, sign-off |
+| slice hold at FF and SS, both modes | met | met, worst +4.2 ps | r13, sign-off |
+| slice slew (0.2 ns) | met | 30 pins over at SS, worst 0.377 ns | r13, sign-off |
+| slice routing, DRC, LVS | clean | 0 overflow, 0 detailed-route violations; sign-off's routing, drc and lvs pass | r13 |
+| slice gate-level simulation | passes | every test, from every seed, on both netlists | r13, sign-off |
+| slice utilization | 54% | 58.6% | r13, `make checks-slice` |
+| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (spine) | r13, r12 |
+| clock skew and insertion | no figure in the specification | slice 92.1 ps, 256.7 to 348.8 ps; top 186.4 ps, up to 591.9 ps | r13, r12, `make checks-slice checks-top` |
+| top setup at SS, `func` | met | -52.1 ps, 23 endpoints, all channel inputs of the slices (views of r10) | r12, sign-off |
+| top hold, both modes | met | met | r12, sign-off |
+| top slew (0.32 ns) | met | 19 pins over at SS, worst 0.356 ns | r12, sign-off |
+| top routing | clean | 0 overflow; 2 detailed-route violations left, M2 spacing to the notch's obstruction | r12 |
+| top DRC and LVS | clean | TOPDRC; LVS passes | r12, sign-off |
+| flat timing, both levels' netlists and parasitics | met | setup -31.7 ps at SS (inside the slice of r10), hold -1.3 ps at FF on one channel input | r12 with r10, `make flat-timing` |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
 | coverage | 90% of lines and branches | every line and branch, two unreachable arms excluded with reasons | `make bench` |
-| channel between slices | 8 to 12 um | 8.64 um | `make checks-top` on the placed top |
-| centre crossing (R10) | M5 and M7 under half the tracks | not measured on a routed top yet (`make checks-sensor-band`) | |
-| static IR drop | 3% (VDD), 2% (sensor) | slice passes sign-off's `ir`; top not run | r10 |
+| channel between slices | 8 to 12 um | 8.64 um | r12, `make checks-top` |
+| centre crossing (R10) | M5 and M7 under half the tracks | M5 33.7% across the spine, 39.9% across the keep-out; M7 11.9% and 17.0% | r12, `make checks-sensor-band` |
+| static IR drop | 3% (VDD), 2% (sensor) | slice passes sign-off's `ir`; top 3.44% on VDD, 3.32% on VSS (the locked limit is 2%) | r13, r12 |
 
 ## What is open
 
-- The top's detailed route, fill, GDS and whole sign-off run, flat timing of the assembled
-  engine, and the top's scan shift simulation. All the stages are written (`make top-gds`);
-  the first detailed route of the top swung between 35 and 78 violations after its 14th pass
-  and was stopped at 44 (r11).
-- The slice's setup miss (-31.7 ps) and slew misses. `make slice-eco` repairs both on the
-  extracted parasitics, but its detailed route stopped with DRT-1231 on a scan enable pin it had
-  not touched.
-- Slice utilization is 58.0% against 54%. The project's floorplan check allows 5 points around
-  the target and so reports it as met; that allowance is itself an open item.
-- The slice's gate-level runs with seed 3 stop on the APB slave's assertion 8 ns in. The cause is
-  not diagnosed; the random initial state before the APB reset is the likely one.
+- The top has not been routed against the slice of r13. Its setup misses (-52.1 ps) are all on
+  the slices' channel inputs, whose setup times r13's views lower by 24 to 190 ps. The next top
+  run also needs a keep-off strip for cells along the notch's walls (two detailed-route
+  violations against the notch's obstruction), repair of slew on its extracted parasitics, and
+  more supply for the slices (IR drop 3.44%).
+- Flat timing shows a hold miss of 1.3 ps at FF on ``ch3_rdata[242]`` into the slice of r10,
+  which its views showed as +6.6 ps. The channel inputs need a larger hold margin in the slice.
+- Slice slew: 30 pins over 0.2 ns at SS after the ECO. A second round of repair on the new
+  extraction is the next step.
+- The locked IR drop limit (2% on every net) is tighter than the requirements' 3% for core VDD.
+  The top misses both.
 - The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
-  reports the measured values and fails those two items.
-- Four surviving mutants, all on the slice's write-line credits, are listed with their reasoning
-  in the design review table.
+  and `make checks-top` report the measured values and fail those items.
+- Mutation: the default draw passes at both levels with three survivors on the slice's
+  write-line credits; a draw with seed 2 catches 26 of 30 after three new tests, and its five
+  remaining survivors are argued unobservable in the design review table. The bench's 14 + 3
+  burst case never fills the table past 8 entries, and the else arm of `ppe_index_ctrl.sv`
+  line 137 is covered only by chance timing. After a one-cycle reset pulse, the slice's channel
+  outputs move for one more edge; the interface specification does not bound this.
+- RTL simulation started from random register values stops at the first edge on the SRAM
+  wrappers' one-access assertions, which have no reset guard; the bench holds assertions off
+  for the first two edges.
 
 `signoff/pending` lists every sign-off item that is open, with its figure and cause.
 
