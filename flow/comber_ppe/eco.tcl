@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] settings_closure.tcl]
 
 read_db $::env(STAGE_IN)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 set reports [file dirname $::env(STAGE_OUT)]/reports
 
 # Every signal net named in a violation is routed again, up to two rounds.

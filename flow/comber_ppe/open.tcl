@@ -25,18 +25,3 @@ proc set_top_layers {} {
 proc sensor_hold_in_ff_only {} {
   set_false_path -hold -to [get_pins {u_sensor/en u_sensor/trim[*]}]
 }
-
-# The strips of spine beside the notch carry the host port's wall pins straight up to the spine:
-# their vertical layers keep less in reserve than the die's, or the router crosses the notch.
-proc set_top_route_adjustments {} {
-  global route_layer_adjustments strip_layer_adjustments spine_x0 spine_x1 notch_x0 notch_x1 notch_depth grid_y
-  foreach {layer adjustment} $route_layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-  set top [expr {$notch_depth + $grid_y}]
-  foreach strip [list [list $spine_x0 0 $notch_x0 $top] [list $notch_x1 0 $spine_x1 $top]] {
-    foreach {layer adjustment} $strip_layer_adjustments {
-      set_global_routing_region_adjustment $strip -layer $layer -adjustment $adjustment
-    }
-  }
-}

@@ -21,10 +21,10 @@ set hold_margin 10
 set max_repair_utilization 85
 
 # Routing
-# the platform's adjustment, with which a trial route of the placed slice had no overflow
-set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
-# beside the notch (a global route with the die's figures overflowed there by 209)
-set strip_layer_adjustments {M3 0.05 M4 0.15 M5 0.05 M6 0.15 M7 0.05}
+# The strips of spine beside the notch carry the host port's wall pins straight up to the
+# spine, so the vertical layers (M3, M5, M7) keep less in reserve than the platform's 0.25,
+# which left 209 overflows there and routes across the notch.
+set route_layer_adjustments {M2 0.25 M3 0.15 M4 0.25 M5 0.15 M6 0.25 M7 0.15}
 set antenna_iterations 5
 
 # Fill
