@@ -57,15 +57,27 @@ list. Its misses:
    * - ir
      - 3.44% on VDD and 3.32% on VSS, worst inside u_slice0
      - bumps every 43.2 um; the specification allows 3% on VDD and the locked limit 2%
-   * - structure
-     - 11 unread inputs
-     - reserved or ignored by the interface specification; listed under ``[[allow]]`` since
-   * - crossings
-     - the clk to pclk handshake, the resets and the scan inputs had no entry
-     - entries written since, from the run's drafts
-   * - gatesim
-     - every test stops at the first edge on a slice assertion
-     - under diagnosis; the slices are simulated from RTL in the top's run
+   * - routing
+     - 1 M2 spacing violation, net9626 against the notch's obstruction
+     - the one the ECO left (its own count was 2)
+   * - drc
+     - 212 M6.W.2 and 210 M7.W.2 markers (maximum width 0.64 um), in 259 of 1,292 windows
+     - by their places, the pads of the supply via stacks, as wide as the 1.6 um M8 and M9 straps
+   * - levels
+     - the slice's run of r10 failed
+     - r13's slice fails only slew
+   * - record
+     - no top row in ``signoff.csv``
+     - the top is recorded once routed against r13's slice
+   * - structure, crossings, gatesim
+     - 11 unread inputs; the clk to pclk handshake, the resets and the scan inputs had no entry;
+       every gate-level test stopped at the first edge on a slice assertion
+     - mended since: the ports are reserved or ignored by the interface specification and listed
+       under ``[[allow]]``, the crossings are listed from the run's drafts, and the bench holds
+       assertions off for the first two edges, because the slices' registered reset starts at
+       random there. A run of these three checks alone on this layout then passed.
+
+LVS, equivalence, clocks, hold, the constraint checks, power and the bench pass.
 
 The top's own checks on this layout pass: outline, notch, channel (8.64 um), slice and sensor
 places, keep-out, no wire below M5 over the sensor, pin sides, layers, SLVT 4.0% of 31,089
@@ -74,3 +86,19 @@ keep-out, M7 11.9% and 17.0% (``make checks-sensor-band``, which fails on a copy
 filled). The scan shift simulation passes through every chain of the routed top and slices
 (3,220 shift cycles). Register clock skew at SS is 186.4 ps from the slice pins (185.6 to 199.2 ps
 once extracted, against 1 ps estimated at the tree) to the spine's latest register.
+
+Flat timing
+===========
+
+``make flat-timing`` read both levels' final netlists and the sign-off runs' parasitics (the
+slice of r10 once for each copy), in ``func`` and ``shift`` at SS and FF (excerpt in
+``r12_flat_timing.txt``)::
+
+    mode   corner check        WNS          TNS  failing    worst slice copy  boundary     spine
+    func   SS     setup      -31.7       -578.4       76     -31.7 u_slice3      -15.1       9.0
+    func   FF     hold        -1.3         -1.3        1       5.0 u_slice0       -1.3       2.6
+
+Setup inside the slices is r10's own miss, which r13 closes. Across the boundary flat timing is
+35 ps better on setup than the views (-15.1 against -50.5 ps), and 7.9 ps worse on hold: the
+views showed +6.6 ps where ``ch3_rdata[242]`` into ``u_slice3`` misses by 1.3 ps at FF. The
+channel inputs need more hold margin inside the slice than its own 10 ps repair margin left.

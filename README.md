@@ -13,8 +13,9 @@ The design is **not signed off**. Both levels are laid out at full size through 
 routing, fill and GDS, and each has had a whole sign-off run. The slice (r13, excerpt in
 `runs/r13_signoff_ppe_slice.txt`) passes every check but slew: 30 pins are over the 0.2 ns limit.
 The top (r12, routed against the slice views of r10) misses setup on the slices' channel inputs,
-slew, IR drop and its gate-level runs; the channel inputs are fixed in r13's views, against which
-the top has not been routed yet. Every open item is listed in `signoff/pending` with its figure.
+slew, IR drop, two maximum-width DRC rules on its supply via stacks and one router spacing
+violation at the notch; the channel inputs are fixed in r13's views, against which the top has
+not been routed yet. Every open item is listed in `signoff/pending` with its figure.
 
 ## RTL freeze
 
@@ -47,8 +48,8 @@ run r12 (routed against the slice of r10) and its sign-off run, bench figures fr
 | top setup at SS, `func` | met | -52.1 ps, 23 endpoints, all channel inputs of the slices (views of r10) | r12, sign-off |
 | top hold, both modes | met | met | r12, sign-off |
 | top slew (0.32 ns) | met | 19 pins over at SS, worst 0.356 ns | r12, sign-off |
-| top routing | clean | 0 overflow; 2 detailed-route violations left, M2 spacing to the notch's obstruction | r12 |
-| top DRC and LVS | clean | TOPDRC; LVS passes | r12, sign-off |
+| top routing | clean | 0 overflow; 1 M2 spacing violation against the notch's obstruction in sign-off's routing check | r12 |
+| top DRC and LVS | clean | 212 M6 and 210 M7 maximum-width markers on the supply via stacks (in 259 of 1,292 windows); LVS passes | r12, sign-off |
 | flat timing, both levels' netlists and parasitics | met | setup -31.7 ps at SS (inside the slice of r10), hold -1.3 ps at FF on one channel input | r12 with r10, `make flat-timing` |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
@@ -62,9 +63,10 @@ run r12 (routed against the slice of r10) and its sign-off run, bench figures fr
 
 - The top has not been routed against the slice of r13. Its setup misses (-52.1 ps) are all on
   the slices' channel inputs, whose setup times r13's views lower by 24 to 190 ps. The next top
-  run also needs a keep-off strip for cells along the notch's walls (two detailed-route
-  violations against the notch's obstruction), repair of slew on its extracted parasitics, and
-  more supply for the slices (IR drop 3.44%).
+  run also needs a keep-off strip for cells along the notch's walls (one routing violation
+  against the notch's obstruction), repair of slew on its extracted parasitics, supply via
+  stacks whose M6 and M7 pads keep to the 0.64 um maximum width, and more supply for the slices
+  (IR drop 3.44%).
 - Flat timing shows a hold miss of 1.3 ps at FF on ``ch3_rdata[242]`` into the slice of r10,
   which its views showed as +6.6 ps. The channel inputs need a larger hold margin in the slice.
 - Slice slew: 30 pins over 0.2 ns at SS after the ECO. A second round of repair on the new
