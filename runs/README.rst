@@ -160,8 +160,19 @@ figures were renewed with ``--only lock,design,bench --record`` after the bench 
      - 0 (detailed route and ECO); sign-off's routing and drc pass
      - 139.968 x 181.44 um, 58.6% utilization
 
+   * - r14
+     - ppe_slice
+     - bf53b82 with an ECO slew margin of 20%
+     - ECO and extraction; stopped
+     - -83.7 (flow, extracted, SS)
+     - -1,004
+     - +29.4 (SS)
+     - 0
+     - 0 (ECO)
+     - 139.968 x 181.44 um; not adopted, the flow keeps r13's ECO
+
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
 ``r09_top_final_pins.rst``, ``r10_slice_routed.rst``, ``r11_top_routing.rst``, ``r12_top_routed.rst``
 (with ``r12_signoff_comber_ppe.txt`` and ``r12_flat_timing.txt``), ``r13_slice_channel.rst`` (with
-``r13_signoff_ppe_slice.txt``).
+``r13_signoff_ppe_slice.txt``), ``r14_slice_eco_margin.rst``.

@@ -69,8 +69,9 @@ run r12 (routed against the slice of r10) and its sign-off run, bench figures fr
   (IR drop 3.44%).
 - Flat timing shows a hold miss of 1.3 ps at FF on ``ch3_rdata[242]`` into the slice of r10,
   which its views showed as +6.6 ps. The channel inputs need a larger hold margin in the slice.
-- Slice slew: 30 pins over 0.2 ns at SS after the ECO. A second round of repair on the new
-  extraction is the next step.
+- Slice slew: 30 pins over 0.2 ns at SS after the ECO. An ECO with a 20% slew margin (r14)
+  cleared the estimate but left setup at -83.7 ps once routed, and was not adopted. A repair of
+  slew alone with setup held, or a second round on the new extraction, is the next trial.
 - The locked IR drop limit (2% on every net) is tighter than the requirements' 3% for core VDD.
   The top misses both.
 - The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
