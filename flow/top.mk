@@ -138,7 +138,7 @@ top-cts: top-stitch
 top-route: top-cts
 	$(call top_stage,groute,$(TOP_CTS_DB),$(TOP_GROUTE_DB),$(TOP_CLOSURE))
 	$(call top_stage,sensor_hold,$(TOP_GROUTE_DB),$(TOP_HOLD_DB),$(TOP_CLOSURE))
-	$(call top_stage,droute,$(TOP_HOLD_DB),$(TOP_DROUTE_DB),$(TOP_CLOSURE))
+	$(call top_stage,droute,$(TOP_HOLD_DB),$(TOP_DROUTE_DB),$(TOP_CLOSURE) $(TOP_STAGES)/notch_wall.tcl)
 	STAGE_IN=$(TOP_DROUTE_DB) STAGE_OUT=$(TOP_BUILD)/5_2_droute.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_droute -build $(TOP_BUILD) \
 	  -inputs "$(TOP_DROUTE_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_2_droute.spef" -env "STAGE_IN STAGE_OUT" \
 	  -script flow/common/extract.tcl

@@ -2,9 +2,11 @@
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_closure.tcl]
+source [file join [file dirname [info script]] notch_wall.tcl]
 
 read_db $::env(STAGE_IN)
 if {![grt::have_routes]} { error "the database has no global route" }
+notch_wall_rules
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set reports [file dirname $::env(STAGE_OUT)]/reports

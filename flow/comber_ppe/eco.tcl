@@ -1,5 +1,5 @@
-# comber_ppe repair on the routed top's extracted parasitics, then the changed nets and the
-# detailed route's last violations routed again
+# comber_ppe repair on the routed top's extracted parasitics, then every net routed again
+# from its guides
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
@@ -37,25 +37,31 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_u
 eco_legalize $before
 report_slack "repaired, placed"
 
-# The repaired nets and the nets of every violation go in one route, then up to two rounds
-# for what is left.
-set nets [lsort -unique [concat [eco_changed_nets $before] [eco_violation_nets $::env(STAGE_DRC)]]]
+# Every net is routed again from its guides once anything changed, and the antenna rounds of
+# the detailed-route stage follow. Run r18 routed only the changed nets and the violations'
+# neighbours: the router stopped on DRT-1231 at crowded scan-enable pins beside the notch, and
+# 49 to 133 violations stayed there.
 set report $reports/${tag}_drc.rpt
-eco_reroute $nets [list -output_drc $report -verbose 1]
-for {set round 0} {$round < 2 && [detailed_route_num_drvs] > 0} {incr round} {
-  set nets [eco_violation_nets $report]
-  puts "eco round $round: [llength $nets] nets in violations"
-  # Routing only the nets in violations left r18's first round at 115 twice over, in the
-  # crowded spine beside the notch, so the neighbours' wires are routed again too.
-  set nets [lsort -unique [concat $nets [eco_nearby_nets $report $eco_rip_margin]]]
-  puts "eco round $round: [llength $nets] nets with those near the violations"
-  if {![llength $nets]} break
-  global_route -start_incremental
-  set report $reports/${tag}_drc_$round.rpt
-  eco_reroute $nets [list -output_drc $report -verbose 1]
+set changed [eco_changed_nets $before]
+set earlier [eco_violation_count $::env(STAGE_DRC)]
+puts "eco: [llength $changed] changed nets, $earlier violations in the earlier route"
+if {[llength $changed] || $earlier} {
+  set route_args [list -output_drc $report -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1]
+  eco_route_all $route_args
+  elapsed "eco detailed route"
+  for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+    elapsed "eco antenna round $round"
+  }
+  set violations [detailed_route_num_drvs]
+} else {
+  global_route -end_incremental
+  file copy -force $::env(STAGE_DRC) $report
+  puts "eco: nothing changed and no violations, the routes stay"
+  set violations 0
 }
 
-set violations [detailed_route_num_drvs]
 puts "eco: $violations violations left"
 file copy -force $report $reports/${tag}_drc_last.rpt
 check_antennas -report_file $reports/${tag}_antennas.rpt

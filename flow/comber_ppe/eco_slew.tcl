@@ -1,8 +1,8 @@
 # comber_ppe slew repair on the extracted parasitics of the second ECO round: repair_design
 # counts slew on its own wire estimate, and r16 left two pins over the 0.32 ns limit at SS
 # (wire8034/A and hold8162/A). Drivers are sized on the extraction, the wires that no size
-# clears are split by a buffer clear of the slices and the sensor, the changed nets are routed
-# again, and the saved database is extracted and reported.
+# clears are split by a buffer clear of the slices and the sensor, every net is routed again from
+# its guides, and the saved database is extracted and reported.
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
@@ -36,7 +36,14 @@ eco_legalize $before
 set report $reports/5_5_slew_drc.rpt
 set changed [eco_changed_nets $before]
 if {[llength $changed] > 0} {
-  eco_reroute $changed [list -output_drc $report -verbose 1]
+  # every net from its guides, as in the ECO rounds: r18's route of the changed nets alone
+  # left 226 violations beside the notch
+  set route_args [list -output_drc $report -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1]
+  eco_route_all $route_args
+  for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
   set violations [detailed_route_num_drvs]
 } else {
   global_route -end_incremental

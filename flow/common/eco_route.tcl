@@ -135,3 +135,33 @@ proc eco_reroute {names route_args} {
   }
   error "eco: detailed route still stops on a pin without access after five attempts"
 }
+
+# Routes every signal and clock net again from its guides: the incremental global route takes
+# the changed nets, then the wires of all nets are destroyed and the detailed router starts as
+# the detailed-route stage does. On the top, an incremental detailed route stopped with DRT-1231
+# on pins that new neighbours had crowded, and routing the nets around them again left 49 to 226
+# violations (run r18); the full route of the same placement had ended with none.
+proc eco_route_all {route_args} {
+  set block [ord::get_db_block]
+  global_route -end_incremental
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
+  }
+  puts "eco: wires of $count nets destroyed, every net is routed again from its guides"
+  detailed_route {*}$route_args
+}
+
+# violations in a detailed-route list; a list that is missing stops the stage
+proc eco_violation_count {report} {
+  if {![file exists $report]} { error "eco: no violation list $report" }
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
