@@ -11,8 +11,9 @@ the slice's views from r10. Run r12 routes the top against the same views and gi
 sign-off run and flat timing, and r13 takes the slice with its decoupled channel handshakes and
 the ECO stage to GDS and a whole sign-off run.
 
-``signoff.csv`` is written by ``signoff run signoff/ppe_slice.toml --record``; its slice rows
-come from run r18's slice, which read SIGNOFF PASS (``r18_signoff_ppe_slice.txt``).
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``; its slice rows
+come from run r18's slice, which read SIGNOFF PASS (``r18_signoff_ppe_slice.txt``), and its top
+rows from run r19's top (``r19_signoff_comber_ppe.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -220,10 +221,21 @@ come from run r18's slice, which read SIGNOFF PASS (``r18_signoff_ppe_slice.txt`
      - 0
      - 0 after detailed route; 226 after the ECO and slew stages
      - new grid over the slices; IR 1.63% estimated at the grid stage
+   * - r19
+     - comber_ppe
+     - frozen
+     - sign-off, SIGNOFF FAIL with two checks open (clocks, electrical)
+     - +8.1 (sign-off)
+     - 0
+     - +5.4 (sign-off)
+     - 0
+     - 0; sign-off's routing and drc pass
+     - r18's placement and tree; notch-wall rules and a route of every net in each ECO stage; IR 1.749% in sign-off
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
 ``r09_top_final_pins.rst``, ``r10_slice_routed.rst``, ``r11_top_routing.rst``, ``r12_top_routed.rst``
 (with ``r12_signoff_comber_ppe.txt`` and ``r12_flat_timing.txt``), ``r13_slice_channel.rst`` (with
 ``r13_signoff_ppe_slice.txt``), ``r14_slice_eco_margin.rst``, ``r15_slice_second_eco.rst``, ``r16_top_routed.rst``,
-``r17_slice_slew_stage.rst``, ``r18_rebuild_top_grid.rst`` (with ``r18_signoff_ppe_slice.txt``).
+``r17_slice_slew_stage.rst``, ``r18_rebuild_top_grid.rst`` (with ``r18_signoff_ppe_slice.txt``),
+``r19_top_notch_wall.rst`` (with ``r19_signoff_comber_ppe.txt`` and ``r19_flat_timing.txt``).

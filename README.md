@@ -11,16 +11,15 @@ merges, registers and a thermal sensor macro (`comber_ppe`).
 
 The design is **not signed off**. Both levels are laid out at full size through detailed
 routing, fill and GDS. The slice (r18, rebuilt from a clean build folder) reads SIGNOFF PASS in
-its whole sign-off run. The top (r18, routed against that slice) has a new supply grid over the
-slices, which brings its estimated static drop from 2.60% to 1.63% against its 2% share, and its
-detailed route ends with no violation, but the ECO rounds after it leave 49, then 133, router
-violations in the crowded strips of spine beside the notch, and 226 after the slew stage
-(`runs/r18_rebuild_top_grid.rst`). Its finish stage reads setup +7.6 ps and hold +27.7 ps at SS on
-its own extraction, with one pin over the slew limit, and wrote GDS and views; r18's top has had
-no sign-off run, so the top's sign-off figures below are still r16's and r12's. Every open item
-is listed in `signoff/pending` with its figure.
+its whole sign-off run. The top (r19, routed against that slice) routes with no violation through
+its ECO stages, and its whole sign-off run (`runs/r19_signoff_comber_ppe.txt`) passes every check
+but two: two pins at 324 and 327 ps against the 320 ps slew limit, and the clock of the host
+port's request-pin registers, which arrives up to 167 ps after the mean where the port check
+allows 47 ps (`runs/r19_top_notch_wall.rst`). Its static drop passes at 1.75% on VDD against the
+top's 2% share, and the DRC deck passes on the windows that the run drew. Every open item is
+listed in `signoff/pending` with its figure.
 
-![The top after the ECO stages (r18)](runs/images/r18_top_routed.png)
+![The top after routing and its ECO stages (r19)](runs/images/r19_top_routed.png)
 
 ## RTL freeze
 
@@ -48,44 +47,45 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
 | slice routing, DRC, LVS | clean | 0 overflow, 0 detailed-route violations; sign-off's routing, drc and lvs pass | r18, sign-off |
 | slice gate-level simulation | passes | every test, from every seed, on both netlists | r18, sign-off |
 | slice utilization | 54% | 58.6% | r18, `make checks-slice` |
-| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (spine) | r18, r12 |
-| clock skew and insertion | no figure in the specification | slice 92.1 ps, 256.7 to 348.8 ps; top 186.4 ps, up to 591.9 ps | r18, r12, `make checks-slice checks-top` |
-| top setup at SS, `func` | met | -11.8 ps, 3 endpoints, channel inputs of the slices (views of r15) | r16, sign-off |
-| top hold, both modes | met | met | r12, sign-off |
-| top slew (0.32 ns) | met | 2 pins over at SS, worst 0.364 ns | r16, sign-off |
-| top routing | clean | 0 overflow; 1 M2 spacing violation (a via of one clock net) against the notch's obstruction in sign-off's routing check | r12, r16 |
-| top DRC and LVS | clean | 212 M6 and 210 M7 maximum-width markers on the supply via stacks (in 259 of 1,292 windows); LVS passes | r12, sign-off |
-| flat timing, both levels' netlists and parasitics | met | setup +5.8 ps at SS; hold -0.8 ps at FF on one slice output into the spine | r16 with r15, `make flat-timing` |
+| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (spine) | r18, r19 |
+| clock skew and insertion | no figure in the specification | slice 92.1 ps, 256.7 to 348.8 ps; top 295.3 ps, 424.5 to 719.7 ps | r18, r19, `make checks-slice checks-top` |
+| top setup, both modes | met | met, worst +8.1 ps at SS in `func` (views of r18) | r19, sign-off |
+| top hold, both modes | met | met, worst +5.4 ps at FF | r19, sign-off |
+| top slew (0.32 ns) | met | 2 pins over at SS, worst 0.327 ns (`hold9414/A`) | r19, sign-off |
+| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | 56 of 585 port registers over, worst 167.3 ps from the mean at SS; one clock pin at 255.2 ps at TT | r19, sign-off |
+| top routing | clean | 0 overflow, 0 detailed-route violations; sign-off's routing check passes | r19, sign-off |
+| top DRC and LVS | clean | the deck passes on the 259 of 1,292 windows that the run drew; LVS passes | r19, sign-off |
+| flat timing, both levels' netlists and parasitics | met | setup +5.8 ps at SS; hold +1.1 ps at FF, -12.9 ps at SS at 42 host write-data input registers (the views read +27.6 ps there) | r19 with r18, `make flat-timing` |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
 | coverage | 90% of lines and branches | every line and branch, two unreachable arms excluded with reasons | `make bench` |
-| channel between slices | 8 to 12 um | 8.64 um | r12, `make checks-top` |
-| centre crossing (R10) | M5 and M7 under half the tracks | M5 33.7% across the spine, 39.9% across the keep-out; M7 11.9% and 17.0% | r12, `make checks-sensor-band` |
-| static IR drop | 3% (VDD), 2% (sensor); the top's share of the VDD budget is 2% | slice passes sign-off's `ir`; top 3.44% on VDD, 3.32% on VSS in sign-off (r12); on r18's grid 1.63% and 1.58% estimated at the grid stage by `flow/comber_ppe/ir_estimate.tcl` (r16's grid: 2.60% and 2.47%) | r18, r12 |
+| channel between slices | 8 to 12 um | 8.64 um | r19, `make checks-top` |
+| centre crossing (R10) | M5 and M7 under half the tracks | M5 34.1% across the spine, 39.4% across the keep-out; M7 11.9% and 16.6% | r19, `make checks-sensor-band` |
+| static IR drop | 3% (VDD), 2% (sensor); the top's share of the VDD budget is 2% | slice passes sign-off's `ir`; top 1.749% on VDD (12.2 mV at `u_slice0`), 1.656% on VSS, 0.055% on the sensor's supply | r18, r19, sign-off |
 
 ## What is open
 
-- Top routing: the ECO rounds of r18 leave router violations in the strips of spine beside the
-  notch (49 after the first round, 133 after the second, which repaired nothing, 226 after the slew
-  stage). Each round's
-  retry after a pin loses its access point (DRT-1231) takes up a whole scan-enable net, and
-  routing the neighbours' nets too did not lower the count. A detailed route of every net from
-  the guides after the repair is the next thing to try. r18's detailed route before the ECO had none, and the notch via of
-  r12 and r16 is gone. r18 also inserted 1,611 hold buffers at the tree against r16's 1,382,
-  from the hold margin at the registers that capture from the slices, which crowds that strip
-  further.
-- Top timing, slew, clocks, IR and DRC: r18's top has finish figures (setup +7.6 ps, hold
-  +27.7 ps at SS, one slew pin) but no sign-off run, so the rows in `signoff/pending` give r16's
-  sign-off figures (and r12's for DRC). No DRC deck has been run on r18's
-  top grid.
-- Flat timing of r16 with r15 showed a hold miss of 0.8 ps at FF on one slice output into the
-  spine (`u_spine.g_pair[0].u_stage.out_flush_done[0]/D`), which the views showed as +17.3 ps.
-  The repair stages now hold the registers that capture from the slices to the slices' 24 ps
-  margin; flat timing has not been run on r18.
-- No whole top sign-off run is recorded in `runs/signoff.csv`.
+- Top clocks (r19): the host port's request-pin clock gate hangs on a leaf of the tree, so its
+  58 registers see the clock 131 ps after the mean of `clk`'s registers, and one leaf below it
+  reaches registers on both sides of the notch round its top (255 ps of clock slew at TT). The
+  port check fails at 56 of 585 port registers. The tree stage now splits clock nets that cross
+  the notch and moves the clock gates of port registers up the tree; that run had not been
+  signed off when this was written.
+- Top slew (r19): two pins at 324 and 327 ps after the slew stage's route of every net moved
+  them; the stage now sizes and splits to 20 ps under the limit.
+- Flat timing (r19 with r18): hold at SS misses by up to 12.9 ps at 42 of the host port's
+  write-data input registers. With the slices' netlists loaded, the port budgets count from a
+  slice register, about 40 ps earlier than the spine's mean that the views give, so the input
+  paths lose that much hold margin. Hold at FF and setup are met flat.
+- The DRC deck ran on 259 of the top's 1,292 windows (the sign-off run's draw); the other windows
+  have not been checked.
 - The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
   and `make checks-top` report the measured values and fail those items.
+- The slice's ECO stages were last run before the changes to `flow/common/eco_route.tcl` and
+  `flow/common/eco_slew.tcl` that the top's stages use (new procedures, and the ports left out
+  when a stage tightens the slew limit, which the slice's stages do not), so a fresh `make`
+  runs them again.
 - Mutation: the default draw passes at both levels with three survivors on the slice's
   write-line credits; a draw with seed 2 catches 26 of 30 after three new tests, and its five
   remaining survivors are argued unobservable in the design review table. The bench's 14 + 3
