@@ -114,10 +114,16 @@ proc sensor_gate_clock {sensor} {
 # A detached clock pin goes to the tree net nearest to it among those whose driver sees the
 # clock about lead ps before the spine registers' mean arrival.
 proc hang_gate_clock {iterm root lead skip} {
-  set target [expr {[mean_register_arrival_ps $skip] - $lead}]
+  hang_gate_at $iterm $root [expr {[mean_register_arrival_ps $skip] - $lead}]
+}
+
+# A detached clock pin goes to the tree net nearest to it among those whose driver sees the
+# clock about target ps after the clock's source; the slices' own clock nets are left alone.
+proc hang_gate_at {iterm root target} {
   lassign [$iterm getAvgXY] ok px py
   set best ""
   foreach net [tree_nets $root] {
+    if {[string match slice_clock_* [$net getName]]} continue
     set driver ""
     foreach other [$net getITerms] {
       if {[$other isOutputSignal]} { set driver $other }
@@ -147,4 +153,149 @@ proc pin_mean_ps {pin_name corner} {
   set found [::clock_arrival::at_vertex $vertex rise 1]
   if {![dict exists $found clk $corner]} { error "clock tree: no arrival of clk at $pin_name at $corner" }
   return [expr {[dict get $found clk $corner] * 1e12}]
+}
+
+# Clock nets whose driver is a buffer and whose loads lie on both sides of the notch, below its
+# top (with a band above it): the loads on the far side from the driver, or the fewer of the two
+# where the driver is above the notch, move to a new buffer of the driver's cell that the
+# driver's own input net feeds, placed at their mean. In run r19 one leaf of the host port's
+# request-pin clock reached registers 28 um apart across the notch by way of its top, and gave
+# one of them 255 ps of clock slew at TT and a clock 90 ps later than its neighbours'.
+proc split_notch_crossings {band} {
+  global notch_x0 notch_x1 notch_depth
+  set block [ord::get_db_block]
+  set x0 [ord::microns_to_dbu $notch_x0]
+  set x1 [ord::microns_to_dbu $notch_x1]
+  set top [ord::microns_to_dbu [expr {$notch_depth + $band}]]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set west {}
+    set east {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {![$iterm isInputSignal]} continue
+      lassign [$iterm getAvgXY] ok x y
+      if {$y >= $top} continue
+      if {$x < $x0} { lappend west $iterm } elseif {$x > $x1} { lappend east $iterm }
+    }
+    if {$driver eq "" || ![llength $west] || ![llength $east]} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      error "clock tree: [$net getName] crosses the notch from [$inst getName], which is no buffer"
+    }
+    lassign [$driver getAvgXY] ok dx dy
+    if {$dy < $top && $dx < $x0} {
+      set far $east
+    } elseif {$dy < $top && $dx > $x1} {
+      set far $west
+    } else {
+      set far [expr {[llength $west] <= [llength $east] ? $west : $east}]
+    }
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $far]
+    set location [list [ord::dbu_to_microns [expr {round($sx / $count)}]] [ord::dbu_to_microns [expr {round($sy / $count)}]]]
+    foreach iterm $far { $iterm disconnect }
+    clock_buffer [[$inst findITerm A] getNet] $far [[$inst getMaster] getName] notch_split_$split $location
+    incr split
+  }
+  puts "clock tree: $split clock nets split at the notch"
+  return $split
+}
+
+# the registers' clock pins that a clock gate's output reaches through buffers
+proc gated_clock_pins {gate} {
+  set pins {}
+  set todo [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend todo [[$inst findITerm Y] getNet]
+      } else {
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+# whether a net reaches a port directly or through one buffer
+proc net_at_port {net} {
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set other [expr {[$iterm isOutputSignal] ? [$inst findITerm A] : [$inst findITerm Y]}]
+    set far [$other getNet]
+    if {$far ne "NULL" && [llength [$far getBTerms]]} { return 1 }
+  }
+  return 0
+}
+
+# clock gates with a register behind them whose data input or output is at a port
+proc port_register_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach clock_pin [gated_clock_pins $inst] {
+      set register [$clock_pin getInst]
+      set at_port 0
+      foreach name {D QN Q} {
+        set iterm [$register findITerm $name]
+        if {$iterm ne "NULL" && [net_at_port [$iterm getNet]]} { set at_port 1 }
+      }
+      if {$at_port} {
+        lappend gates $inst
+        break
+      }
+    }
+  }
+  return $gates
+}
+
+# Port registers behind a clock gate see the clock a gate delay and a subtree later than the
+# spine's other registers, since the tree builder hangs the gate on a leaf. The signoff port
+# check wants each port register within 5% of the period of the mean (run r19: the host port's
+# request-pin registers 131 ps late on average). Each such gate on the root's tree whose
+# registers' mean arrival lies more than tolerance ps from the mean arrival of clk's registers
+# (as the constraints count it, at SS) moves up the tree by the difference.
+proc align_port_gates {root tolerance} {
+  set moved 0
+  set tree [tree_nets $root]
+  foreach gate [port_register_gates] {
+    set clock_net [[$gate findITerm CLK] getNet]
+    if {$clock_net eq "NULL" || $clock_net ni $tree} continue
+    estimate_parasitics -placement
+    set mean [spine_mean_ps ss]
+    set pins [gated_clock_pins $gate]
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [clock_arrival_ps "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]}]
+    }
+    set group [expr {$sum / [llength $pins]}]
+    set excess [expr {$group - $mean}]
+    set clock_pin [$gate findITerm CLK]
+    set now [clock_arrival_ps "[$gate getName]/CLK"]
+    puts [format "clock tree: %s gates %d registers, %.1f ps against the mean %.1f ps, CLK at %.1f ps" \
+      [$gate getName] [llength $pins] $group $mean $now]
+    if {abs($excess) <= $tolerance} continue
+    $clock_pin disconnect
+    hang_gate_at $clock_pin $root [expr {$now - $excess}]
+    detailed_placement
+    incr moved
+  }
+  puts "clock tree: $moved clock gates of port registers moved"
 }

@@ -31,6 +31,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -repair_clock_nets -apply_ndr none
 elapsed clock_tree_synthesis
 set_propagated_clock [all_clocks]
+split_notch_crossings $notch_split_band
 
 # slice pins: one buffer between each pair, both fed from one beside the sensor, midway, and that
 # one from a buffer at the clock port
@@ -67,6 +68,8 @@ for {set round 0} {$round < 3} {incr round} {
 # The sensor's clock gate sits at its clock pin and joins the tree one gate delay ahead of the
 # registers that capture the sensor's code.
 hang_gate_clock $sensor_gate $sensor_gate_root $sensor_gate_lead {ppe_slice tv_sensor}
+detailed_placement
+align_port_gates $root $port_gate_tolerance
 detailed_placement
 estimate_parasitics -placement
 

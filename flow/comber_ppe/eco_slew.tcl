@@ -26,11 +26,20 @@ set reports [file dirname $::env(STAGE_OUT)]/reports
 foreach corner {ss ff} { read_spef -corner $corner $::env(STAGE_SPEF) }
 report_slack "routed, before slew repair"
 
+# Drivers are sized, and wires split, to 20 ps under the library's 320 ps limit, since this
+# stage routes every net again: in run r19 the new routes put two pins that had been under the
+# limit at 324 and 327 ps (_14014_/Y, hold9414/A). The saved database is judged at the limit.
+set slew_limit 320
+set slew_margin 20
+set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+set ::eco_slew_margin_set 1
 set before [eco_snapshot]
 global_route -start_incremental
 set resized [eco_slew_resize]
 set inserted [eco_slew_split BUFx4f 2.0]
 puts "eco_slew: $resized drivers resized, $inserted buffers inserted"
+set_max_transition $slew_limit [current_design]
+set ::eco_slew_margin_set 0
 eco_legalize $before
 
 set report $reports/5_5_slew_drc.rpt

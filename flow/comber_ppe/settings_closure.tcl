@@ -14,6 +14,11 @@ set min_clock_layer M4
 set delay_buffer BUFx12_ASAP7_75t_L
 set delay_step 24
 set sensor_gate_lead 30
+# clock nets that reach loads on both sides of the notch, up to this far above its top, are split
+set notch_split_band 10.0
+# clock gates of port registers move up the tree when their registers' mean arrival lies further
+# than this from the spine's mean (the signoff port check allows 5% of the period, 47 ps)
+set port_gate_tolerance 15
 
 # Repair
 set setup_margin 5

@@ -10,6 +10,7 @@
 
 # {pin limit slew} of every max-slew violator in the report; a line of the report's table
 # that does not parse stops the stage
+set ::eco_slew_margin_set 0
 proc slew_violators {} {
   sta::with_output_to_variable report { report_check_types -max_slew -violators -digits 2 }
   set violators {}
@@ -19,6 +20,9 @@ proc slew_violators {} {
     if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *" $line]} continue
     if {[string match "---*" $line]} { set in_table 1; continue }
     if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      # A stage that tightens the design's limit for a margin leaves the ports out: they have no
+      # library limit, and the design-level one would judge them too.
+      if {$::eco_slew_margin_set && [string first / $pin] < 0} continue
       lappend violators [list $pin $limit $slew]
       continue
     }
