@@ -119,7 +119,21 @@ proc hang_gate_clock {iterm root lead skip} {
 
 # A detached clock pin goes to the tree net nearest to it among those whose driver sees the
 # clock about target ps after the clock's source; the slices' own clock nets are left alone.
-proc hang_gate_at {iterm root target} {
+# Manhattan distance between two points (database units), round the notch's top where they lie
+# on its two sides below it
+proc notch_distance {x y px py} {
+  global notch_x0 notch_x1 notch_depth
+  set x0 [ord::microns_to_dbu $notch_x0]
+  set x1 [ord::microns_to_dbu $notch_x1]
+  set top [ord::microns_to_dbu $notch_depth]
+  set across [expr {($x < $x0 && $px > $x1) || ($x > $x1 && $px < $x0)}]
+  if {$across && $y < $top && $py < $top} {
+    return [expr {abs($x - $px) + ($top - $y) + ($top - $py)}]
+  }
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+proc hang_gate_at {iterm root target {ps_per_um 0.5}} {
   lassign [$iterm getAvgXY] ok px py
   set best ""
   foreach net [tree_nets $root] {
@@ -131,8 +145,8 @@ proc hang_gate_at {iterm root target} {
     if {$driver eq ""} continue
     set arrival [clock_arrival_ps "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     lassign [$driver getAvgXY] ok x y
-    set distance [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
-    set score [expr {abs($arrival - $target) + 0.5 * $distance}]
+    set distance [ord::dbu_to_microns [notch_distance $x $y $px $py]]
+    set score [expr {abs($arrival - $target) + $ps_per_um * $distance}]
     if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $arrival $distance] }
   }
   lassign $best score net arrival distance
@@ -271,8 +285,13 @@ proc port_register_gates {} {
 # check wants each port register within 5% of the period of the mean (run r19: the host port's
 # request-pin registers 131 ps late on average). Each such gate on the root's tree whose
 # registers' mean arrival lies more than tolerance ps from the mean arrival of clk's registers
-# (as the constraints count it, at SS) moves up the tree by the difference.
-proc align_port_gates {root tolerance} {
+# (as the constraints count it, at SS) moves up the tree by the difference and by bias ps more,
+# since the routed subtree below such a gate came out later than the tree stage's estimate (run
+# r20's first tree: the request-pin registers 31 ps after the mean once routed, where the gate
+# had been moved by the full estimated difference). A farther tree net costs ps_per_um in the
+# choice, with the way round the notch counted: with the sensor gate's 0.5 ps/um, the
+# request-pin gate stayed on its own leaf.
+proc align_port_gates {root tolerance bias ps_per_um} {
   set moved 0
   set tree [tree_nets $root]
   foreach gate [port_register_gates] {
@@ -293,9 +312,49 @@ proc align_port_gates {root tolerance} {
       [$gate getName] [llength $pins] $group $mean $now]
     if {abs($excess) <= $tolerance} continue
     $clock_pin disconnect
-    hang_gate_at $clock_pin $root [expr {$now - $excess}]
+    hang_gate_at $clock_pin $root [expr {$now - $excess - $bias}] $ps_per_um
     detailed_placement
     incr moved
   }
   puts "clock tree: $moved clock gates of port registers moved"
+}
+
+# Before the tree: the registers of each clock gate that lie beside the notch on the side where
+# fewer of them are move across it, to the mirror image of their place (legalized afterwards),
+# and so does the gate itself if it sits on that side. In run r20's first tree, the one register
+# of the host port's request-pin gate west of the notch (in_req_data_q[54]) still saw the clock
+# 106 ps after the mean, since even a buffer of its own is fed round the notch's top.
+proc gather_gated_registers {band} {
+  global notch_x0 notch_x1 notch_depth
+  set block [ord::get_db_block]
+  set x0 [ord::microns_to_dbu $notch_x0]
+  set x1 [ord::microns_to_dbu $notch_x1]
+  set top [ord::microns_to_dbu [expr {$notch_depth + $band}]]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set west {}
+    set east {}
+    foreach pin [gated_clock_pins $gate] {
+      set inst [$pin getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      lassign [$inst getLocation] x y
+      if {$y >= $top} continue
+      if {$x < $x0} { lappend west $inst } elseif {$x > $x1} { lappend east $inst }
+    }
+    if {![llength $west] || ![llength $east]} continue
+    set few [expr {[llength $west] < [llength $east] ? $west : $east}]
+    lassign [$gate getLocation] gx gy
+    if {$gy < $top && (($gx < $x0 && $few eq $west) || ($gx > $x1 && $few eq $east))} { lappend few $gate }
+    foreach inst $few {
+      lassign [$inst getLocation] x y
+      set mirror [expr {$x0 + $x1 - $x - [[$inst getMaster] getWidth]}]
+      $inst setLocation $mirror $y
+      puts [format "clock tree: %s moves across the notch from x %.3f to %.3f um (gate %s)" [$inst getName] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $mirror] [$gate getName]]
+      incr moved
+    }
+  }
+  puts "clock tree: $moved cells moved across the notch to their clock gate's registers"
+  return $moved
 }

@@ -27,6 +27,7 @@ set sensor_gate_root [$sensor_gate getNet]
 $sensor_gate disconnect
 
 repair_clock_inverters
+if {[gather_gated_registers $notch_split_band]} { detailed_placement }
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable \
   -repair_clock_nets -apply_ndr none
 elapsed clock_tree_synthesis
@@ -69,7 +70,7 @@ for {set round 0} {$round < 3} {incr round} {
 # registers that capture the sensor's code.
 hang_gate_clock $sensor_gate $sensor_gate_root $sensor_gate_lead {ppe_slice tv_sensor}
 detailed_placement
-align_port_gates $root $port_gate_tolerance
+align_port_gates $root $port_gate_tolerance $port_gate_bias $port_gate_ps_per_um
 detailed_placement
 estimate_parasitics -placement
 

@@ -19,6 +19,8 @@ set notch_split_band 10.0
 # clock gates of port registers move up the tree when their registers' mean arrival lies further
 # than this from the spine's mean (the signoff port check allows 5% of the period, 47 ps)
 set port_gate_tolerance 15
+set port_gate_bias 20
+set port_gate_ps_per_um 0.1
 
 # Repair
 set setup_margin 5
