@@ -8,13 +8,19 @@
 #   where the host port's read-data pins stand 0.24 um apart, a VIA67 landing 69 nm from the wall
 #   was left as a violation. Nothing is drawn in the notch, so each routing layer's obstruction
 #   gets that layer's minimum width as its design-rule width, and the router keeps the layer's
-#   minimum spacing from the wall.
+#   minimum spacing from the wall (a via landing wider than the minimum still wants the wide
+#   spacing, which the next point covers).
 # - On the west wall the last M3 track lies 18 nm from the wall. A wire there is legal, but the
 #   M2 landing of a VIA23 on it reaches 13 nm from the wall; the router ran a net's trunk up that
-#   track and left the via. Each track that runs along a wall with its wire closer than twice the
-#   layer's spacing to it is obstructed over the wall's length.
+#   track and left the via. Each track that runs along a wall with its wire closer than
+#   notch_wall_reach to it is obstructed over the wall's length. Run r21's detailed route left a
+#   VIA67 on the M7 track 80 nm from the east wall: its 54 nm M6 landing is itself wide, so it
+#   wants M6's 72 nm from the wall and had 69. With the reach at twice the layer's spacing (64 nm
+#   on M7) that track stayed open; 0.1 um covers the landings of every via on these layers.
+set notch_wall_reach 0.1
+
 proc notch_wall_rules {} {
-  global notch_x0 notch_x1 notch_depth min_routing_layer max_routing_layer
+  global notch_x0 notch_x1 notch_depth min_routing_layer max_routing_layer notch_wall_reach
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set x0 [ord::microns_to_dbu $notch_x0]
@@ -42,7 +48,7 @@ proc notch_wall_rules {} {
     set grid [$block findTrackGrid $layer]
     if {$grid eq "NULL"} { error "notch_wall_rules: no tracks on [$layer getName]" }
     set half [expr {[$layer getWidth] / 2}]
-    set reach [expr {2 * [$layer getSpacing]}]
+    set reach [ord::microns_to_dbu $notch_wall_reach]
     set boxes {}
     if {[$layer getDirection] eq "VERTICAL"} {
       foreach x [$grid getGridX] {
