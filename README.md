@@ -11,15 +11,16 @@ merges, registers and a thermal sensor macro (`comber_ppe`).
 
 The design is **not signed off**. Both levels are laid out at full size through detailed
 routing, fill and GDS. The slice (r18, rebuilt from a clean build folder) reads SIGNOFF PASS in
-its whole sign-off run. The top (r19, routed against that slice) routes with no violation through
-its ECO stages, and its whole sign-off run (`runs/r19_signoff_comber_ppe.txt`) passes every check
-but two: two pins at 324 and 327 ps against the 320 ps slew limit, and the clock of the host
-port's request-pin registers, which arrives up to 167 ps after the mean where the port check
-allows 47 ps (`runs/r19_top_notch_wall.rst`). Its static drop passes at 1.75% on VDD against the
-top's 2% share, and the DRC deck passes on the windows that the run drew. Every open item is
-listed in `signoff/pending` with its figure.
+its whole sign-off run. The top has two whole sign-off runs on clean routes against that slice.
+r19 (`runs/r19_top_notch_wall.rst`) passes every check but clocks (56 of 585 port registers late,
+behind the host port's request-pin clock gate) and electrical (2 pins over the slew limit). r21
+(`runs/r21_top_port_clocks.rst`), the flow as committed, moves that gate up the tree, which
+leaves one register 0.6 ps over the port-skew limit and one clock pin at 68.7 ps of slew at TT;
+but its slew stage's new 20 ps margin left 18 pins over the slew limit and setup at -2.2 ps. Both
+runs pass routing, DRC (on the windows that the run drew), LVS and static drop (1.75% on VDD
+against the top's 2% share). Every open item is listed in `signoff/pending` with its figure.
 
-![The top after routing and its ECO stages (r19)](runs/images/r19_top_routed.png)
+![The top after routing and its ECO stages (r21)](runs/images/r21_top_routed.png)
 
 ## RTL freeze
 
@@ -49,12 +50,12 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
 | slice utilization | 54% | 58.6% | r18, `make checks-slice` |
 | SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (spine) | r18, r19 |
 | clock skew and insertion | no figure in the specification | slice 92.1 ps, 256.7 to 348.8 ps; top 295.3 ps, 424.5 to 719.7 ps | r18, r19, `make checks-slice checks-top` |
-| top setup, both modes | met | met, worst +8.1 ps at SS in `func` (views of r18) | r19, sign-off |
-| top hold, both modes | met | met, worst +5.4 ps at FF | r19, sign-off |
-| top slew (0.32 ns) | met | 2 pins over at SS, worst 0.327 ns (`hold9414/A`) | r19, sign-off |
-| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | 56 of 585 port registers over, worst 167.3 ps from the mean at SS; one clock pin at 255.2 ps at TT | r19, sign-off |
-| top routing | clean | 0 overflow, 0 detailed-route violations; sign-off's routing check passes | r19, sign-off |
-| top DRC and LVS | clean | the deck passes on the 259 of 1,292 windows that the run drew; LVS passes | r19, sign-off |
+| top setup, both modes | met | r21: -2.2 ps at SS in `func`, 2 endpoints (`ch1_wdata_ready`); r19: met, +8.1 ps | r21, r19, sign-off |
+| top hold, both modes | met | met, worst +5.0 ps at FF (r19: +5.4 ps) | r21, r19, sign-off |
+| top slew (0.32 ns) | met | r21: 18 pins over at SS, worst 0.341 ns (`place6682/A`); r19: 2 pins, 0.327 ns | r21, r19, sign-off |
+| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | r21: 1 of 585 port registers over at SS, 47.7 ps (limit 47.15); one clock pin at 68.7 ps at TT; r19: 56 registers, 167.3 ps, 255.2 ps | r21, r19, sign-off |
+| top routing | clean | 0 overflow, 0 detailed-route violations; sign-off's routing check passes | r19, r21, sign-off |
+| top DRC and LVS | clean | the deck passes on the 259 of 1,292 windows that each run drew; LVS passes | r19, r21, sign-off |
 | flat timing, both levels' netlists and parasitics | met | setup +5.8 ps at SS; hold +1.1 ps at FF, -12.9 ps at SS at 42 host write-data input registers (the views read +27.6 ps there) | r19 with r18, `make flat-timing` |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
@@ -66,20 +67,21 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
 
 ## What is open
 
-- Top clocks (r19): the host port's request-pin clock gate hangs on a leaf of the tree, so its
-  58 registers see the clock 131 ps after the mean of `clk`'s registers, and one leaf below it
-  reaches registers on both sides of the notch round its top (255 ps of clock slew at TT). The
-  port check fails at 56 of 585 port registers. The tree stage now splits clock nets that cross
-  the notch and moves the clock gates of port registers up the tree; that run had not been
-  signed off when this was written.
-- Top slew (r19): two pins at 324 and 327 ps after the slew stage's route of every net moved
-  them; the stage now sizes and splits to 20 ps under the limit.
+- Top slew and setup (r21): the `eco_slew` stage sizes and splits to 20 ps under the 320 ps limit,
+  since in r19 its route of every net moved two pins over. In r21 it sized 41 drivers up, and the
+  nets that feed the larger cells went over: 18 pins at SS (worst 0.341 ns), and setup fell to
+  -2.2 ps at two endpoints. The sizing judges only the violating pins; it needs a check of the
+  fan-in nets, or the margin goes.
+- Top clocks (r21): one port register (`host_wd_credit`) 0.6 ps over the 47.15 ps port-skew
+  limit at SS, and one clock pin at 68.7 ps of slew at TT (limit 60). r19, before the host port's
+  request-pin gate moved up the tree, had 56 registers over, up to 167 ps.
+- Flat timing has run on r19 only, not on r21.
 - Flat timing (r19 with r18): hold at SS misses by up to 12.9 ps at 42 of the host port's
   write-data input registers. With the slices' netlists loaded, the port budgets count from a
   slice register, about 40 ps earlier than the spine's mean that the views give, so the input
   paths lose that much hold margin. Hold at FF and setup are met flat.
-- The DRC deck ran on 259 of the top's 1,292 windows (the sign-off run's draw); the other windows
-  have not been checked.
+- The DRC deck ran on 259 of the top's 1,292 windows in each run (the sign-off run's draw); the
+  other windows have not been checked.
 - The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
   and `make checks-top` report the measured values and fail those items.
 - The slice's ECO stages were last run before the changes to `flow/common/eco_route.tcl` and
