@@ -125,6 +125,7 @@ TOP_DROUTE_DB := $(TOP_BUILD)/5_2_droute.odb
 TOP_ECO_DB := $(TOP_BUILD)/5_3_eco.odb
 TOP_ECO2_DB := $(TOP_BUILD)/5_4_eco.odb
 TOP_SLEW_DB := $(TOP_BUILD)/5_5_slew.odb
+TOP_SLEW2_DB := $(TOP_BUILD)/5_6_slew.odb
 TOP_FINAL_DB := $(TOP_BUILD)/final.odb
 
 .PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-picture
@@ -145,11 +146,22 @@ top-route: top-cts
 	STAGE_DRC=$(TOP_BUILD)/reports/droute_drc.rpt STAGE_SPEF=$(TOP_BUILD)/5_2_droute.spef \
 	  $(call top_stage,eco,$(TOP_DROUTE_DB),$(TOP_ECO_DB),$(TOP_CLOSURE) flow/common/eco_route.tcl $(TOP_BUILD)/reports/droute_drc.rpt $(TOP_BUILD)/5_2_droute.spef)
 
+# $(call top_slew,ROUND,NAME,INPUT,INPUT_SPEF,OUTPUT): a round of flow/comber_ppe/eco_slew.tcl,
+# which writes the extraction of its output as eco_slewROUND_check.spef for the next round
+define top_slew
+	SLEW_ROUND=$(1) STAGE_SPEF=$(4) STAGE_IN=$(3) STAGE_OUT=$(5) $(TOP_ENV) $(TOP_RUN) -name comber_ppe_$(2) -build $(TOP_BUILD) \
+	  -inputs "$(3) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_CLOSURE) flow/common/eco_route.tcl flow/common/eco_slew.tcl $(4)" \
+	  -outputs "$(5) $(TOP_BUILD)/eco_slew$(1)_check.spef" -env "$(TOP_STAGE_ENV) SLEW_ROUND STAGE_SPEF" \
+	  -script $(TOP_STAGES)/eco_slew.tcl
+endef
+
 # A second round on the first round's extraction: the first round's legalization moved cells up
 # to 13 um and its routes came out longer than estimated, so that r16's finish stage read
 # -11.8 ps at the channel inputs where the repair had left +14.9 ps. Then slew repair on the
 # second round's extraction, since repair_design does not see every pin that extraction shows
-# over its limit (r16: wire8034/A and hold8162/A).
+# over its limit (r16: wire8034/A and hold8162/A), and a second slew round on the first one's
+# extraction that routes only the nets it changes (r21: the first round's route of every net put
+# one net of 62 loads over the limit).
 top-eco: top-route
 	STAGE_IN=$(TOP_ECO_DB) STAGE_OUT=$(TOP_BUILD)/5_3_eco.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_eco -build $(TOP_BUILD) \
 	  -inputs "$(TOP_ECO_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_3_eco.spef" -env "STAGE_IN STAGE_OUT" \
@@ -159,11 +171,11 @@ top-eco: top-route
 	STAGE_IN=$(TOP_ECO2_DB) STAGE_OUT=$(TOP_BUILD)/5_4_eco.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_eco2 -build $(TOP_BUILD) \
 	  -inputs "$(TOP_ECO2_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_4_eco.spef" -env "STAGE_IN STAGE_OUT" \
 	  -script flow/common/extract.tcl
-	STAGE_SPEF=$(TOP_BUILD)/5_4_eco.spef \
-	  $(call top_stage,eco_slew,$(TOP_ECO2_DB),$(TOP_SLEW_DB),$(TOP_CLOSURE) flow/common/eco_route.tcl flow/common/eco_slew.tcl $(TOP_BUILD)/5_4_eco.spef)
+	$(call top_slew,1,eco_slew,$(TOP_ECO2_DB),$(TOP_BUILD)/5_4_eco.spef,$(TOP_SLEW_DB))
+	$(call top_slew,2,eco_slew2,$(TOP_SLEW_DB),$(TOP_BUILD)/eco_slew1_check.spef,$(TOP_SLEW2_DB))
 
 top-final: top-eco
-	$(call top_stage,finish,$(TOP_SLEW_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
+	$(call top_stage,finish,$(TOP_SLEW2_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
 
 top-picture: top-final
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(TOP_FINAL_DB) STAGE_OUT=$(TOP_BUILD)/comber_ppe_routed.png $(TOP_ENV) \

@@ -358,3 +358,52 @@ proc gather_gated_registers {band} {
   puts "clock tree: $moved cells moved across the notch to their clock gate's registers"
   return $moved
 }
+
+# After the tree: a register whose clock pin lies more than reach um from its leaf buffer moves to
+# the nearest leaf of the same tree (the same name after clkbuf_leaf_N_) where that one is at
+# least gain um nearer, counted round the notch. Run r21's tree left five registers of the
+# ungated tree 46 to 65 um from their leaves where another leaf stood 4 to 37 um away; one of
+# them saw 68.7 ps of clock slew at TT (slice_cfg_valid[1] of the second pair), and another was
+# the one port register over the port skew limit (host_wd_credit).
+proc reattach_distant_sinks {reach gain} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> family]} { dict lappend leaves $family $inst }
+  }
+  set reach_dbu [ord::microns_to_dbu $reach]
+  set gain_dbu [ord::microns_to_dbu $gain]
+  set moved 0
+  dict for {family buffers} $leaves {
+    foreach buffer $buffers {
+      set output [$buffer findITerm Y]
+      set net [$output getNet]
+      if {$net eq "NULL"} continue
+      lassign [$output getAvgXY] ok dx dy
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "CLK"} continue
+        set sink [$iterm getInst]
+        if {[string match ICG* [[$sink getMaster] getName]] || [[$sink getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] ok px py
+        set distance [notch_distance $dx $dy $px $py]
+        if {$distance <= $reach_dbu} continue
+        set best ""
+        foreach other $buffers {
+          if {$other eq $buffer} continue
+          lassign [[$other findITerm Y] getAvgXY] ok ox oy
+          set other_distance [notch_distance $ox $oy $px $py]
+          if {$best eq "" || $other_distance < [lindex $best 0]} { set best [list $other_distance $other] }
+        }
+        if {$best eq "" || [lindex $best 0] > $distance - $gain_dbu} continue
+        lassign $best other_distance other
+        $iterm disconnect
+        $iterm connect [[$other findITerm Y] getNet]
+        puts [format "clock tree: %s moves from %s (%.1f um) to %s (%.1f um)" [$sink getName] [$buffer getName] \
+          [ord::dbu_to_microns $distance] [$other getName] [ord::dbu_to_microns $other_distance]]
+        incr moved
+      }
+    }
+  }
+  puts "clock tree: $moved registers moved to a nearer leaf"
+  return $moved
+}

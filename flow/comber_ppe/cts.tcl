@@ -32,6 +32,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink
   -repair_clock_nets -apply_ndr none
 elapsed clock_tree_synthesis
 set_propagated_clock [all_clocks]
+reattach_distant_sinks $leaf_reach $leaf_gain
 split_notch_crossings $notch_split_band
 
 # slice pins: one buffer between each pair, both fed from one beside the sensor, midway, and that

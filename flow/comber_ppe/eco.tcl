@@ -8,13 +8,19 @@ source [file join [file dirname [info script]] settings_closure.tcl]
 source [file join [file dirname [info script]] open.tcl]
 
 open_top $::env(STAGE_IN) {ss ff}
+# The extraction comes before the constraints, since the port budgets count from the register
+# nearest the mean clock arrival as the SDC is read, and a register chosen on the wire estimate
+# need not be nearest the mean on the extraction. The SPEF is read once more after the SDC,
+# whose set_load is timed wrongly until then.
+foreach corner {ss ff} { read_spef -corner $corner $::env(STAGE_SPEF) }
 read_constraints_after_tree $sdc
+foreach corner {ss ff} { read_spef -corner $corner $::env(STAGE_SPEF) }
 sensor_hold_in_ff_only
 # On the routed database the hold margin is smaller and stays at the slices' clock pins. With the
 # full margin, run r18's first round added 113 to 119 hold buffers at the host port's write-data
 # registers beside the notch, whose real slack was at least +1.4 ps, and 116 router violations
 # stayed there through three rounds. The tree and global-route stages repair to the full margin.
-set_clock_uncertainty -hold $slice_pin_hold_uncertainty [get_pins u_slice*/clk]
+pin_hold_uncertainty [get_pins u_slice*/clk] $slice_pin_hold_uncertainty
 set_wire_parasitics
 set_top_layers
 foreach {layer adjustment} $route_layer_adjustments {
@@ -25,7 +31,6 @@ set reports [file dirname $::env(STAGE_OUT)]/reports
 set tag [file rootname [file tail $::env(STAGE_OUT)]]
 
 # slew, setup and hold
-foreach corner {ss ff} { read_spef -corner $corner $::env(STAGE_SPEF) }
 report_slack "routed, before repair"
 report_check_types -max_slew -violators
 set before [eco_snapshot]

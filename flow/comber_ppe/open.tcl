@@ -34,7 +34,7 @@ proc sensor_hold_in_ff_only {} {
 # clock pins of the registers that capture from the slices' outputs get the same margin.
 proc slice_pin_hold_margin {} {
   global slice_pin_hold_uncertainty
-  set_clock_uncertainty -hold $slice_pin_hold_uncertainty [get_pins u_slice*/clk]
+  pin_hold_uncertainty [get_pins u_slice*/clk] $slice_pin_hold_uncertainty
   set outputs [get_pins -filter "direction == output" u_slice*/*]
   set ends [find_timing_paths -through $outputs -path_delay min -group_path_count 1000000 \
     -endpoint_path_count 1 -unique_paths_to_endpoint]
@@ -45,6 +45,22 @@ proc slice_pin_hold_margin {} {
     lappend clock_pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock"]
   }
   if {[llength $clock_pins] == 0} { error "no register captures from the slices' outputs" }
-  set_clock_uncertainty -hold $slice_pin_hold_uncertainty $clock_pins
+  pin_hold_uncertainty $clock_pins $slice_pin_hold_uncertainty
   puts "hold margin: [llength [get_pins u_slice*/clk]] slice clock pins and [llength $clock_pins] capturing clock pins"
+}
+
+# Hold uncertainty on clock pins. An uncertainty set on a pin replaces the clock's for both
+# checks, so the pins get the SDC's setup uncertainty again: with the hold value alone, every
+# repair session up to run r21 timed setup at the slices' pins with no uncertainty, 30 ps short
+# of sign-off (r21's ECO rounds read +27.3 ps at u_slice1/ch_wdata_ready where sign-off read
+# -2.2 ps). The setup value is read from the SDC's one set_clock_uncertainty -setup line.
+proc pin_hold_uncertainty {pins hold} {
+  global sdc
+  set handle [open $sdc]
+  set text [read $handle]
+  close $handle
+  set values [regexp -all -inline -line {^\s*set_clock_uncertainty\s+-setup\s+([0-9.]+)\s} $text]
+  if {[llength $values] != 2} { error "pin_hold_uncertainty: $sdc has [expr {[llength $values] / 2}] set_clock_uncertainty -setup lines, not one" }
+  set_clock_uncertainty -setup [lindex $values 1] $pins
+  set_clock_uncertainty -hold $hold $pins
 }

@@ -14,6 +14,10 @@ set min_clock_layer M4
 set delay_buffer BUFx12_ASAP7_75t_L
 set delay_step 24
 set sensor_gate_lead 30
+# a register further than this from its leaf buffer moves to a leaf of the same tree that is at
+# least leaf_gain nearer
+set leaf_reach 30.0
+set leaf_gain 15.0
 # clock nets that reach loads on both sides of the notch, up to this far above its top, are split
 set notch_split_band 10.0
 # clock gates of port registers move up the tree when their registers' mean arrival lies further

@@ -2,8 +2,9 @@
 # slew on its own wire estimate and does not see every pin that the extraction shows over the
 # limit, so these procedures take the violators from the extracted timing itself:
 #   eco_slew_resize  each violating net's driver takes the smallest larger cell of its family
-#                    and Vt that clears the net, judged on the extracted wires, which a resize
-#                    leaves valid; where none clears it, the size that comes closest;
+#                    and Vt that clears the net and keeps the nets that feed it clear, judged on
+#                    the extracted wires, which a resize leaves valid; where none does, the size
+#                    that comes closest;
 #   eco_slew_split   a load that is still over the limit is split off behind a buffer halfway
 #                    along the wire from its driver, outside the macros;
 #   eco_slew_check   the saved database extracted in the same session, and its violators.
@@ -11,6 +12,9 @@
 # {pin limit slew} of every max-slew violator in the report; a line of the report's table
 # that does not parse stops the stage
 set ::eco_slew_margin_set 0
+# the round's tag in the names of the buffers that a stage inserts, so that a second round's
+# names are new
+set ::eco_slew_round 1
 proc slew_violators {} {
   sta::with_output_to_variable report { report_check_types -max_slew -violators -digits 2 }
   set violators {}
@@ -104,14 +108,35 @@ proc dont_used {cell_name} {
   return 0
 }
 
-# worst slew over the limit (ps) among the named pins, 0 when none is over
+# worst slew over the limit (ps) among the named pins, 0 when none is over; names compare
+# without the escapes that some carry
 proc worst_excess {names} {
+  set plain [lmap name $names {string map {\\ {}} $name}]
   set worst 0
   foreach violator [slew_violators] {
     lassign $violator pin limit slew
-    if {$pin in $names} { set worst [expr {max($worst, $slew - $limit)}] }
+    if {[string map {\\ {}} $pin] in $plain} { set worst [expr {max($worst, $slew - $limit)}] }
   }
   return $worst
+}
+
+# the loads of the nets that drive an instance's inputs, as the timer names them: a larger cell
+# has a larger input, and those nets' slews count in its choice (in run r21, sizing alone was
+# judged on the driven net)
+proc fanin_loads {inst} {
+  set names {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} { lappend names "[[$load getInst] getName]/[[$load getMTerm] getName]" }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} { lappend names [$bterm getName] }
+    }
+  }
+  return $names
 }
 
 # 1 when the point (database units) lies within halo of a macro
@@ -146,38 +171,49 @@ proc eco_slew_resize {} {
   dict for {inst_name names} $by_driver {
     set inst [$block findInst $inst_name]
     set original [[$inst getMaster] getName]
+    # the driven net's pins and the loads of the nets that feed the driver
+    set judged [concat $names [fanin_loads $inst]]
     set best $original
-    set best_excess [worst_excess $names]
+    set best_excess [worst_excess $judged]
     foreach cell [larger_cells [$inst getMaster]] {
       replace_cell $inst_name $cell
-      set excess [worst_excess $names]
+      set excess [worst_excess $judged]
       if {$excess < $best_excess} { set best $cell; set best_excess $excess }
       if {$excess == 0} break
     }
     replace_cell $inst_name $best
     if {$best ne $original} { incr resized }
-    puts [format "eco_slew: %s %s -> %s, %.1f ps over afterwards" $inst_name $original $best $best_excess]
+    puts [format "eco_slew: %s %s -> %s, %.1f ps over afterwards on its net and its inputs' nets" \
+      $inst_name $original $best $best_excess]
   }
   return $resized
 }
 
-# Splits each wire whose load is still over its limit with a buffer (size without its Vt, such
-# as BUFx4f; the Vt is the driver's, RVT behind a port) halfway from the driver, or as near
-# halfway as lies halo um clear of every macro, on the straight line or else on either L-shaped
-# path; returns the number of buffers inserted.
+# Splits each wire whose loads are still over their limit: the violating loads of one net move
+# together behind one buffer (size without its Vt, such as BUFx4f; the Vt is the driver's, RVT
+# behind a port) halfway from the driver to their centre, or as near halfway as lies halo um
+# clear of every macro, on the straight line or else on either L-shaped path; returns the number
+# of buffers inserted. (Run r21 left 17 loads of one net over the limit, which a buffer for each
+# load would have split one at a time.)
 proc eco_slew_split {buffer_size halo_um} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set halo [expr {round($halo_um * $dbu)}]
   set inserted 0
+  set by_net {}
   foreach violator [slew_violators] {
     set name [lindex $violator 0]
     set pin [odb_pin $name]
     set net [pin_net $pin]
-    set driver [net_driver $net]
-    if {$pin eq $driver} {
+    if {$pin eq [net_driver $net]} {
       puts "eco_slew: $name drives its net; no buffer splits its wire"
       continue
     }
+    dict lappend by_net [$net getName] [list $name $pin]
+  }
+  set block [ord::get_db_block]
+  dict for {net_name loads} $by_net {
+    set net [$block findNet $net_name]
+    set driver [net_driver $net]
     if {[string match "*dbBTerm*" $driver]} {
       lassign [pin_center $driver] dx dy
       set vt _ASAP7_75t_R
@@ -186,7 +222,20 @@ proc eco_slew_split {buffer_size halo_um} {
       set vt [lindex [regexp -inline {_ASAP7_75t_[A-Z]+$} [[[$driver getInst] getMaster] getName]] 0]
       if {$vt eq ""} { set vt _ASAP7_75t_R }
     }
-    if {[string match "*dbBTerm*" $pin]} { lassign [pin_center $pin] lx ly } else { lassign [$pin getAvgXY] ok lx ly }
+    set sx 0
+    set sy 0
+    set sta_pins {}
+    set names {}
+    foreach load $loads {
+      lassign $load name pin
+      if {[string match "*dbBTerm*" $pin]} { lassign [pin_center $pin] x y } else { lassign [$pin getAvgXY] ok x y }
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+      lappend sta_pins {*}[expr {[string match "*dbBTerm*" $pin] ? [get_ports [$pin getName]] : [get_pins $name]}]
+      lappend names $name
+    }
+    set lx [expr {$sx / [llength $loads]}]
+    set ly [expr {$sy / [llength $loads]}]
     set place {}
     foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
       set x [expr {round($dx + $fraction * ($lx - $dx))}]
@@ -213,14 +262,13 @@ proc eco_slew_split {buffer_size halo_um} {
       }
     }
     if {$place eq {}} {
-      puts "eco_slew: no place clear of the macros along the wire to $name"
+      puts "eco_slew: no place clear of the macros along the wire to $names"
       continue
     }
-    set sta_pin [expr {[string match "*dbBTerm*" $pin] ? [get_ports [$pin getName]] : [get_pins $name]}]
-    set buffer_name eco_slew_buf_$inserted
-    insert_buffer -net [get_nets -of_objects $sta_pin] -load_pins $sta_pin -buffer_cell ${buffer_size}$vt \
-      -location $place -buffer_name $buffer_name -net_name eco_slew_net_$inserted
-    puts [format "eco_slew: %s behind %s at (%.3f, %.3f)" $name $buffer_name {*}$place]
+    set buffer_name eco_slew_buf_${::eco_slew_round}_$inserted
+    insert_buffer -net [get_nets -of_objects [lindex $sta_pins 0]] -load_pins $sta_pins -buffer_cell ${buffer_size}$vt \
+      -location $place -buffer_name $buffer_name -net_name eco_slew_net_${::eco_slew_round}_$inserted
+    puts [format "eco_slew: %d loads of %s behind %s at (%.3f, %.3f): %s" [llength $names] $net_name $buffer_name {*}$place $names]
     incr inserted
   }
   return $inserted
