@@ -160,8 +160,8 @@ endef
 # -11.8 ps at the channel inputs where the repair had left +14.9 ps. Then slew repair on the
 # second round's extraction, since repair_design does not see every pin that extraction shows
 # over its limit (r16: wire8034/A and hold8162/A), and a second slew round on the first one's
-# extraction that routes only the nets it changes (r21: the first round's route of every net put
-# one net of 62 loads over the limit).
+# extraction that swaps Vt flavours and routes nothing (r21: the first round's route of every
+# net put one net of 62 loads over the limit).
 top-eco: top-route
 	STAGE_IN=$(TOP_ECO_DB) STAGE_OUT=$(TOP_BUILD)/5_3_eco.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_eco -build $(TOP_BUILD) \
 	  -inputs "$(TOP_ECO_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_3_eco.spef" -env "STAGE_IN STAGE_OUT" \

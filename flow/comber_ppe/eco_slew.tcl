@@ -5,10 +5,14 @@
 # and reported. Two rounds (SLEW_ROUND):
 #   1  on the second ECO round's extraction; every net is routed again from its guides, as in the
 #      ECO rounds;
-#   2  on the first round's extraction; only the changed nets are routed again, so that the
-#      other nets keep the routes that the extraction measured. Run r21's single round routed
-#      every net again, and one net of 62 loads that had been under the limit came out 25 ps
-#      over it (net6685), as two pins had in r19.
+#   2  on the first round's extraction; a driver only takes the same cell in a faster Vt, whose
+#      footprint and pins are its own, so that every route stays as the extraction measured it.
+#      Run r21's single round routed every net again, and one net of 62 loads that had been
+#      under the limit came out 25 ps over it (net6685), as two pins had in r19. Run r22's first
+#      round left two pins 0.6 and 1.3 ps over; its second round sized their drivers up and
+#      routed the changed nets, the router lost every wire when it stopped on DRT-1231 at an
+#      untouched pin, and the full route that followed ended with 6 shorts where the request
+#      buses pass the notch's top.
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
@@ -43,40 +47,49 @@ report_slack "routed, before slew repair round $round"
 # Sized and split at the library's limit. Run r21 sized to 20 ps under it, and the 41 larger
 # drivers loaded the nets that feed them; the violators that it left came from the new routes,
 # which no margin of that size covers.
-set before [eco_snapshot]
-global_route -start_incremental
-set resized [eco_slew_resize]
-set inserted [eco_slew_split BUFx4f 2.0]
-puts "eco_slew round $round: $resized drivers resized, $inserted buffers inserted"
-eco_legalize $before
+if {$round == 1} {
+  set before [eco_snapshot]
+  global_route -start_incremental
+  set resized [eco_slew_resize]
+  set inserted [eco_slew_split BUFx4f 2.0]
+  puts "eco_slew round $round: $resized drivers resized, $inserted buffers inserted"
+  eco_legalize $before
 
-set report $reports/5_5_slew${round}_drc.rpt
-set changed [eco_changed_nets $before]
-set route_args [list -output_drc $report -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1]
-if {[llength $changed] == 0} {
-  global_route -end_incremental
-  set violations 0
-} else {
-  if {$round == 1} {
+  set report $reports/5_5_slew${round}_drc.rpt
+  set changed [eco_changed_nets $before]
+  set route_args [list -output_drc $report -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1]
+  if {[llength $changed] == 0} {
+    global_route -end_incremental
+    set violations 0
+  } else {
     # every net from its guides, as in the ECO rounds: r18's route of the changed nets alone
     # left 226 violations beside the notch, before the notch wall's tracks were obstructed
     eco_route_all $route_args
-  } else {
-    eco_reroute $changed $route_args
-    if {[detailed_route_num_drvs] > 0} {
-      puts "eco_slew round $round: [detailed_route_num_drvs] violations after the changed nets' route; every net is routed again from its guides"
-      global_route -start_incremental
-      eco_route_all $route_args
+    for {set pass 0} {$pass < $antenna_iterations && [check_antennas]} {incr pass} {
+      repair_antennas
+      detailed_route {*}$route_args
     }
+    set violations [detailed_route_num_drvs]
   }
-  for {set pass 0} {$pass < $antenna_iterations && [check_antennas]} {incr pass} {
-    repair_antennas
-    detailed_route {*}$route_args
+  puts "eco_slew round $round detailed route: [llength $changed] nets changed, $violations violations"
+  check_antennas -report_file $reports/5_5_slew${round}_antennas.rpt
+} else {
+  # a Vt swap moves no cell, which the snapshot confirms
+  set before [eco_snapshot]
+  set swapped [eco_slew_resize faster_flavours]
+  puts "eco_slew round $round: $swapped drivers in a faster Vt, no routing"
+  set block [ord::get_db_block]
+  dict for {name entry} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco_slew round $round: $name is gone" }
+    if {[list {*}[$inst getLocation] [$inst getOrient]] ne [lrange $entry 1 end]} { error "eco_slew round $round: $name moved" }
+    set master [[$inst getMaster] getName]
+    regsub {_ASAP7_75t_[A-Z]+$} $master {} now
+    regsub {_ASAP7_75t_[A-Z]+$} [lindex $entry 0] {} was
+    if {$now ne $was} { error "eco_slew round $round: $name changed from [lindex $entry 0] to $master" }
   }
-  set violations [detailed_route_num_drvs]
+  if {[llength [$block getInsts]] != [dict size $before]} { error "eco_slew round $round: the cell count changed" }
 }
-puts "eco_slew round $round detailed route: [llength $changed] nets changed, $violations violations"
-check_antennas -report_file $reports/5_5_slew${round}_antennas.rpt
 global_connect
 save_stage $::env(STAGE_OUT)
 

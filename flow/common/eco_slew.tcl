@@ -5,6 +5,7 @@
 #                    and Vt that clears the net and keeps the nets that feed it clear, judged on
 #                    the extracted wires, which a resize leaves valid; where none does, the size
 #                    that comes closest;
+#                    or, for a stage that keeps the routes, the same cell in a faster Vt;
 #   eco_slew_split   a load that is still over the limit is split off behind a buffer halfway
 #                    along the wire from its driver, outside the macros;
 #   eco_slew_check   the saved database extracted in the same session, and its violators.
@@ -101,6 +102,23 @@ proc larger_cells {master} {
   return [lmap entry [lsort -integer -index 1 $candidates] {lindex $entry 0}]
 }
 
+# the same cell in the faster Vt flavours than its own (RVT, then LVT, then SLVT), slowest first;
+# the flavours have the same footprint and pins, so a swap leaves placement and routes valid
+proc faster_flavours {master} {
+  set name [$master getName]
+  if {![regexp {^(.+_ASAP7_75t_)([A-Z]+)$} $name -> base vt]} { return {} }
+  set order {R L SL}
+  set at [lsearch -exact $order $vt]
+  if {$at < 0} { return {} }
+  set candidates {}
+  foreach faster [lrange $order [expr {$at + 1}] end] {
+    set cell_name $base$faster
+    if {[dont_used $cell_name] || [[ord::get_db] findMaster $cell_name] eq "NULL"} continue
+    lappend candidates $cell_name
+  }
+  return $candidates
+}
+
 proc dont_used {cell_name} {
   foreach pattern $::dont_use {
     if {[string match $pattern $cell_name]} { return 1 }
@@ -150,9 +168,11 @@ proc in_macro {x y halo} {
 }
 
 
-# Sizes the drivers of the nets that the extracted timing shows over their slew limits; returns
-# the number of drivers resized. The caller has the extracted parasitics loaded.
-proc eco_slew_resize {} {
+# Sizes the drivers of the nets that the extracted timing shows over their slew limits, among the
+# cells that candidates (a procedure of the driver's master) lists: larger_cells, or
+# faster_flavours for a swap that keeps the routes; returns the number of drivers changed. The
+# caller has the extracted parasitics loaded.
+proc eco_slew_resize {{candidates larger_cells}} {
   set violators [slew_violators]
   puts "eco_slew: [llength $violators] pins over their slew limit on the extracted parasitics"
   foreach violator $violators { puts "  [join $violator { }]" }
@@ -175,7 +195,7 @@ proc eco_slew_resize {} {
     set judged [concat $names [fanin_loads $inst]]
     set best $original
     set best_excess [worst_excess $judged]
-    foreach cell [larger_cells [$inst getMaster]] {
+    foreach cell [$candidates [$inst getMaster]] {
       replace_cell $inst_name $cell
       set excess [worst_excess $judged]
       if {$excess < $best_excess} { set best $cell; set best_excess $excess }
