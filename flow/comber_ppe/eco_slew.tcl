@@ -50,8 +50,8 @@ report_slack "routed, before slew repair round $round"
 if {$round == 1} {
   set before [eco_snapshot]
   global_route -start_incremental
-  set resized [eco_slew_resize]
-  set inserted [eco_slew_split BUFx4f 2.0]
+  set resized [eco_slew_resize larger_cells 1]
+  set inserted [eco_slew_split_by_net BUFx4f 2.0]
   puts "eco_slew round $round: $resized drivers resized, $inserted buffers inserted"
   eco_legalize $before
 
@@ -76,7 +76,7 @@ if {$round == 1} {
 } else {
   # a Vt swap moves no cell, which the snapshot confirms
   set before [eco_snapshot]
-  set swapped [eco_slew_resize faster_flavours]
+  set swapped [eco_slew_resize faster_flavours 1]
   puts "eco_slew round $round: $swapped drivers in a faster Vt, no routing"
   set block [ord::get_db_block]
   dict for {name entry} $before {

@@ -2,19 +2,20 @@
 # slew on its own wire estimate and does not see every pin that the extraction shows over the
 # limit, so these procedures take the violators from the extracted timing itself:
 #   eco_slew_resize  each violating net's driver takes the smallest larger cell of its family
-#                    and Vt that clears the net and keeps the nets that feed it clear, judged on
-#                    the extracted wires, which a resize leaves valid; where none does, the size
-#                    that comes closest;
-#                    or, for a stage that keeps the routes, the same cell in a faster Vt;
+#                    and Vt that clears the net (and, where asked, keeps the nets that feed it
+#                    clear), judged on the extracted wires, which a resize leaves valid; where
+#                    none does, the size that comes closest; or, for a stage that keeps the
+#                    routes, the same cell in a faster Vt;
 #   eco_slew_split   a load that is still over the limit is split off behind a buffer halfway
-#                    along the wire from its driver, outside the macros;
+#                    along the wire from its driver, outside the macros (eco_slew_split_by_net:
+#                    one buffer for the violating loads of each net);
 #   eco_slew_check   the saved database extracted in the same session, and its violators.
 
 # {pin limit slew} of every max-slew violator in the report; a line of the report's table
 # that does not parse stops the stage
 set ::eco_slew_margin_set 0
-# the round's tag in the names of the buffers that a stage inserts, so that a second round's
-# names are new
+# the round's tag in the names of the buffers that eco_slew_split_by_net inserts, so that a
+# second round's names are new
 set ::eco_slew_round 1
 proc slew_violators {} {
   sta::with_output_to_variable report { report_check_types -max_slew -violators -digits 2 }
@@ -170,9 +171,10 @@ proc in_macro {x y halo} {
 
 # Sizes the drivers of the nets that the extracted timing shows over their slew limits, among the
 # cells that candidates (a procedure of the driver's master) lists: larger_cells, or
-# faster_flavours for a swap that keeps the routes; returns the number of drivers changed. The
-# caller has the extracted parasitics loaded.
-proc eco_slew_resize {{candidates larger_cells}} {
+# faster_flavours for a swap that keeps the routes; with feeding 1, a size is judged on the
+# loads of the nets that feed the driver too. Returns the number of drivers changed. The caller
+# has the extracted parasitics loaded.
+proc eco_slew_resize {{candidates larger_cells} {feeding 0}} {
   set violators [slew_violators]
   puts "eco_slew: [llength $violators] pins over their slew limit on the extracted parasitics"
   foreach violator $violators { puts "  [join $violator { }]" }
@@ -191,8 +193,9 @@ proc eco_slew_resize {{candidates larger_cells}} {
   dict for {inst_name names} $by_driver {
     set inst [$block findInst $inst_name]
     set original [[$inst getMaster] getName]
-    # the driven net's pins and the loads of the nets that feed the driver
-    set judged [concat $names [fanin_loads $inst]]
+    # the driven net's pins, and with feeding the loads of the nets that feed the driver
+    set judged $names
+    if {$feeding} { lappend judged {*}[fanin_loads $inst] }
     set best $original
     set best_excess [worst_excess $judged]
     foreach cell [$candidates [$inst getMaster]] {
@@ -203,19 +206,82 @@ proc eco_slew_resize {{candidates larger_cells}} {
     }
     replace_cell $inst_name $best
     if {$best ne $original} { incr resized }
-    puts [format "eco_slew: %s %s -> %s, %.1f ps over afterwards on its net and its inputs' nets" \
-      $inst_name $original $best $best_excess]
+    puts [format "eco_slew: %s %s -> %s, %.1f ps over afterwards%s" $inst_name $original $best $best_excess \
+      [expr {$feeding ? " on its net and its inputs' nets" : ""}]]
   }
   return $resized
 }
 
-# Splits each wire whose loads are still over their limit: the violating loads of one net move
-# together behind one buffer (size without its Vt, such as BUFx4f; the Vt is the driver's, RVT
-# behind a port) halfway from the driver to their centre, or as near halfway as lies halo um
-# clear of every macro, on the straight line or else on either L-shaped path; returns the number
+# Splits each wire whose load is still over its limit with a buffer (size without its Vt, such
+# as BUFx4f; the Vt is the driver's, RVT behind a port) halfway from the driver, or as near
+# halfway as lies halo um clear of every macro, on the straight line or else on either L-shaped
+# path; returns the number of buffers inserted.
+proc eco_slew_split {buffer_size halo_um} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set halo [expr {round($halo_um * $dbu)}]
+  set inserted 0
+  foreach violator [slew_violators] {
+    set name [lindex $violator 0]
+    set pin [odb_pin $name]
+    set net [pin_net $pin]
+    set driver [net_driver $net]
+    if {$pin eq $driver} {
+      puts "eco_slew: $name drives its net; no buffer splits its wire"
+      continue
+    }
+    if {[string match "*dbBTerm*" $driver]} {
+      lassign [pin_center $driver] dx dy
+      set vt _ASAP7_75t_R
+    } else {
+      lassign [$driver getAvgXY] ok dx dy
+      set vt [lindex [regexp -inline {_ASAP7_75t_[A-Z]+$} [[[$driver getInst] getMaster] getName]] 0]
+      if {$vt eq ""} { set vt _ASAP7_75t_R }
+    }
+    if {[string match "*dbBTerm*" $pin]} { lassign [pin_center $pin] lx ly } else { lassign [$pin getAvgXY] ok lx ly }
+    set place {}
+    foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
+      set x [expr {round($dx + $fraction * ($lx - $dx))}]
+      set y [expr {round($dy + $fraction * ($ly - $dy))}]
+      if {![in_macro $x $y $halo]} { set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]; break }
+    }
+    set length [expr {abs($lx - $dx) + abs($ly - $dy)}]
+    foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
+      if {$place ne {}} break
+      set run [expr {$fraction * $length}]
+      foreach first {x y} {
+        if {$first eq "x"} {
+          set leg [expr {min($run, abs($lx - $dx))}]
+          set x [expr {round($dx + ($lx >= $dx ? $leg : -$leg))}]
+          set rest [expr {$run - $leg}]
+          set y [expr {round($dy + ($ly >= $dy ? $rest : -$rest))}]
+        } else {
+          set leg [expr {min($run, abs($ly - $dy))}]
+          set y [expr {round($dy + ($ly >= $dy ? $leg : -$leg))}]
+          set rest [expr {$run - $leg}]
+          set x [expr {round($dx + ($lx >= $dx ? $rest : -$rest))}]
+        }
+        if {![in_macro $x $y $halo]} { set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]; break }
+      }
+    }
+    if {$place eq {}} {
+      puts "eco_slew: no place clear of the macros along the wire to $name"
+      continue
+    }
+    set sta_pin [expr {[string match "*dbBTerm*" $pin] ? [get_ports [$pin getName]] : [get_pins $name]}]
+    set buffer_name eco_slew_buf_$inserted
+    insert_buffer -net [get_nets -of_objects $sta_pin] -load_pins $sta_pin -buffer_cell ${buffer_size}$vt \
+      -location $place -buffer_name $buffer_name -net_name eco_slew_net_$inserted
+    puts [format "eco_slew: %s behind %s at (%.3f, %.3f)" $name $buffer_name {*}$place]
+    incr inserted
+  }
+  return $inserted
+}
+
+# As eco_slew_split, but the violating loads of one net move together behind one buffer, halfway
+# from the driver to their centre, with names that carry ::eco_slew_round; returns the number
 # of buffers inserted. (Run r21 left 17 loads of one net over the limit, which a buffer for each
 # load would have split one at a time.)
-proc eco_slew_split {buffer_size halo_um} {
+proc eco_slew_split_by_net {buffer_size halo_um} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set halo [expr {round($halo_um * $dbu)}]
   set inserted 0
