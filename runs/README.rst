@@ -13,7 +13,7 @@ the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``; its slice rows
 come from run r18's slice, which read SIGNOFF PASS (``r18_signoff_ppe_slice.txt``), and its top
-rows from run r21's top (``r21_signoff_comber_ppe.txt``).
+rows from run r22's top, which read SIGNOFF PASS (``r22_signoff_comber_ppe.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -241,6 +241,16 @@ rows from run r21's top (``r21_signoff_comber_ppe.txt``).
      - 0
      - 0; sign-off's routing and drc pass
      - port-register clock gates up the tree (1 of 585 port registers over, by 0.6 ps); slew stage's margin left 18 pins over
+   * - r22
+     - comber_ppe
+     - frozen
+     - sign-off, SIGNOFF PASS
+     - +12.8 (sign-off)
+     - 0
+     - +6.5 (sign-off)
+     - 0
+     - 0; sign-off's routing and drc pass
+     - setup uncertainty kept at the slices' pins in repair; distant registers moved to nearer leaves; second slew round by Vt swap
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -249,4 +259,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r13_signoff_ppe_slice.txt``), ``r14_slice_eco_margin.rst``, ``r15_slice_second_eco.rst``, ``r16_top_routed.rst``,
 ``r17_slice_slew_stage.rst``, ``r18_rebuild_top_grid.rst`` (with ``r18_signoff_ppe_slice.txt``),
 ``r19_top_notch_wall.rst`` (with ``r19_signoff_comber_ppe.txt`` and ``r19_flat_timing.txt``),
-``r21_top_port_clocks.rst`` (with ``r21_signoff_comber_ppe.txt``).
+``r21_top_port_clocks.rst`` (with ``r21_signoff_comber_ppe.txt``), ``r22_top_signoff_pass.rst`` (with
+``r22_signoff_comber_ppe.txt`` and ``r22_flat_timing.txt``).

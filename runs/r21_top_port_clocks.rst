@@ -52,6 +52,13 @@ given a check of the fan-in nets. The finish stage read setup -2.2 ps and hold +
 its own extraction, with 4,389 of 103,174 cells in SLVT (4.3%). The picture is
 ``images/r21_top_routed.png``.
 
+Correction, from run r22's reading of this run's logs: the explanation above is wrong.
+``place6682/A`` and the ``A2`` pins are loads of ``net6685``, whose driver and loads were not
+sized here; the net was over the limit on the detailed route's extraction (340 ps), under 300 ps
+on eco2's, and over again (345 ps) after this stage routed every net again. The setup figure
+below was not caused by the sizing either: every repair session timed setup at the slices' pins
+without the SDC's uncertainty (``r22_top_signoff_pass.rst``).
+
 Sign-off
 --------
 

@@ -9,18 +9,17 @@ merges, registers and a thermal sensor macro (`comber_ppe`).
 
 ![The slice after detailed routing (r17; r18 drew the same picture)](runs/images/r17_slice_routed.png)
 
-The design is **not signed off**. Both levels are laid out at full size through detailed
-routing, fill and GDS. The slice (r18, rebuilt from a clean build folder) reads SIGNOFF PASS in
-its whole sign-off run. The top has two whole sign-off runs on clean routes against that slice.
-r19 (`runs/r19_top_notch_wall.rst`) passes every check but clocks (56 of 585 port registers late,
-behind the host port's request-pin clock gate) and electrical (2 pins over the slew limit). r21
-(`runs/r21_top_port_clocks.rst`), the flow as committed, moves that gate up the tree, which
-leaves one register 0.6 ps over the port-skew limit and one clock pin at 68.7 ps of slew at TT;
-but its slew stage's new 20 ps margin left 18 pins over the slew limit and setup at -2.2 ps. Both
-runs pass routing, DRC (on the windows that the run drew), LVS and static drop (1.75% on VDD
-against the top's 2% share). Every open item is listed in `signoff/pending` with its figure.
+Both levels are laid out at full size through detailed routing, fill and GDS, and each reads
+**SIGNOFF PASS** in a whole sign-off run of the machine's `signoff` command, in `func` and
+`shift`: the slice in run r18 (rebuilt from a clean build folder) and the top in run r22
+(`runs/r22_top_signoff_pass.rst`), against that slice's views. The top passes setup by 12.8 ps
+at SS and hold by 6.5 ps at FF, port skew (42.2 ps against 47.15 ps) and clock slew (53.9 ps
+against 60 ps at TT), slew, routing, DRC (on the windows that the run drew), LVS and static drop
+(1.749% on VDD against the top's 2% share). The project's own flat timing of both levels'
+netlists still misses hold at SS at some of the host port's input registers (below), and
+`signoff/pending` holds no sign-off item.
 
-![The top after routing and its ECO stages (r21)](runs/images/r21_top_routed.png)
+![The top after routing and its ECO stages (r22)](runs/images/r22_top_routed.png)
 
 ## RTL freeze
 
@@ -48,46 +47,46 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
 | slice routing, DRC, LVS | clean | 0 overflow, 0 detailed-route violations; sign-off's routing, drc and lvs pass | r18, sign-off |
 | slice gate-level simulation | passes | every test, from every seed, on both netlists | r18, sign-off |
 | slice utilization | 54% | 58.6% | r18, `make checks-slice` |
-| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (spine) | r18, r19 |
-| clock skew and insertion | no figure in the specification | slice 92.1 ps, 256.7 to 348.8 ps; top 295.3 ps, 424.5 to 719.7 ps | r18, r19, `make checks-slice checks-top` |
-| top setup, both modes | met | r21: -2.2 ps at SS in `func`, 2 endpoints (`ch1_wdata_ready`); r19: met, +8.1 ps | r21, r19, sign-off |
-| top hold, both modes | met | met, worst +5.0 ps at FF (r19: +5.4 ps) | r21, r19, sign-off |
-| top slew (0.32 ns) | met | r21: 18 pins over at SS, worst 0.341 ns (`place6682/A`); r19: 2 pins, 0.327 ns | r21, r19, sign-off |
-| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | r21: 1 of 585 port registers over at SS, 47.7 ps (limit 47.15); one clock pin at 68.7 ps at TT; r19: 56 registers, 167.3 ps, 255.2 ps | r21, r19, sign-off |
-| top routing | clean | 0 overflow, 0 detailed-route violations; sign-off's routing check passes | r19, r21, sign-off |
-| top DRC and LVS | clean | the deck passes on the 259 of 1,292 windows that each run drew; LVS passes | r19, r21, sign-off |
-| flat timing, both levels' netlists and parasitics | met | setup +5.8 ps at SS; hold +1.1 ps at FF, -12.9 ps at SS at 42 host write-data input registers (the views read +27.6 ps there) | r19 with r18, `make flat-timing` |
+| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (spine) | r18, r22 |
+| clock skew and insertion | no figure in the specification | slice 92.1 ps, 256.7 to 348.8 ps; top 170.2 ps, 415.0 to 585.2 ps | r18, r22, `make checks-slice checks-top` |
+| top setup, both modes | met | met, worst +12.8 ps at SS in `func` (`ch1_wdata_ready`); r21: -2.2 ps | r22, sign-off |
+| top hold, both modes | met | met, worst +6.5 ps at FF | r22, sign-off |
+| top slew (0.32 ns) | met | met, no pin over at any corner; r21: 18 pins over | r22, sign-off |
+| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | met: port skew at most 42.2 ps at SS (limit 47.15), 0 of 585 port registers over; clock slew at most 53.9 ps at TT; r21: 1 register over, 68.7 ps | r22, sign-off |
+| top routing | clean | 0 overflow, 0 detailed-route violations; sign-off's routing check passes | r22, sign-off |
+| top DRC and LVS | clean | the deck passes on the 259 of 1,292 windows that each run drew; LVS passes | r22, sign-off |
+| flat timing, both levels' netlists and parasitics | met | setup +5.8 ps at SS; hold +1.5 ps at FF, -7.4 ps at SS at 18 host write-data input registers (the views read +28.0 ps there; r19: -12.9 ps at 42) | r22 with r18, `make flat-timing` |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
 | coverage | 90% of lines and branches | every line and branch, two unreachable arms excluded with reasons | `make bench` |
-| channel between slices | 8 to 12 um | 8.64 um | r19, `make checks-top` |
-| centre crossing (R10) | M5 and M7 under half the tracks | M5 34.1% across the spine, 39.4% across the keep-out; M7 11.9% and 16.6% | r19, `make checks-sensor-band` |
-| static IR drop | 3% (VDD), 2% (sensor); the top's share of the VDD budget is 2% | slice passes sign-off's `ir`; top 1.749% on VDD (12.2 mV at `u_slice0`), 1.656% on VSS, 0.055% on the sensor's supply | r18, r19, sign-off |
+| channel between slices | 8 to 12 um | 8.64 um | r22, `make checks-top` |
+| centre crossing (R10) | M5 and M7 under half the tracks | M5 34.4% across the spine, 39.7% across the keep-out; M7 11.4% and 16.4% | r22, `make checks-sensor-band` |
+| static IR drop | 3% (VDD), 2% (sensor); the top's share of the VDD budget is 2% | slice passes sign-off's `ir`; top 1.749% on VDD (12.2 mV at `u_slice0`), 1.656% on VSS, 0.055% on the sensor's supply | r18, r22, sign-off |
 
 ## What is open
 
-- Top slew and setup (r21): the `eco_slew` stage sizes and splits to 20 ps under the 320 ps limit,
-  since in r19 its route of every net moved two pins over. In r21 it sized 41 drivers up, and the
-  nets that feed the larger cells went over: 18 pins at SS (worst 0.341 ns), and setup fell to
-  -2.2 ps at two endpoints. The sizing judges only the violating pins; it needs a check of the
-  fan-in nets, or the margin goes.
-- Top clocks (r21): one port register (`host_wd_credit`) 0.6 ps over the 47.15 ps port-skew
-  limit at SS, and one clock pin at 68.7 ps of slew at TT (limit 60). r19, before the host port's
-  request-pin gate moved up the tree, had 56 registers over, up to 167 ps.
-- Flat timing has run on r19 only, not on r21.
-- Flat timing (r19 with r18): hold at SS misses by up to 12.9 ps at 42 of the host port's
-  write-data input registers. With the slices' netlists loaded, the port budgets count from a
-  slice register, about 40 ps earlier than the spine's mean that the views give, so the input
-  paths lose that much hold margin. Hold at FF and setup are met flat.
+- Flat timing (r22 with r18): hold at SS misses by up to 7.4 ps at 18 of the host port's
+  write-data input registers (r19: 12.9 ps at 42). With the slices' netlists loaded, the port
+  budgets count from the mean arrival of every register, most of them inside the slices. The
+  top's tree lines the slices' latest register (the view's `max_clock_tree_path`, 333.1 ps) up
+  with the spine's mean, and the slices' registers span 213.9 to 333.1 ps of insertion, so
+  their mean leads the spine's: the flat figures read 35.4 ps less hold at those registers than
+  the views do. Hold at FF and setup are met flat. Balancing the tree to the slices' mean
+  register instead, or more hold margin at those input registers at SS alone, would answer it;
+  neither has been tried.
+- The top's repair sessions load SS and FF together. With both loaded, the fast libraries warn
+  that some arcs of the slow ones are missing (STA-1111) on this machine's kit; sign-off times
+  one corner at a time, and the flow's figures have agreed with it since r22's change of
+  uncertainty.
 - The DRC deck ran on 259 of the top's 1,292 windows in each run (the sign-off run's draw); the
   other windows have not been checked.
 - The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
   and `make checks-top` report the measured values and fail those items.
-- The slice's ECO stages were last run before the changes to `flow/common/eco_route.tcl` and
-  `flow/common/eco_slew.tcl` that the top's stages use (new procedures, and the ports left out
-  when a stage tightens the slew limit, which the slice's stages do not), so a fresh `make`
-  runs them again.
+- The slice's ECO stages were last run (r18) before later changes to `flow/common/eco_route.tcl`
+  and `flow/common/eco_slew.tcl`: new procedures that only the top's stages call, and the
+  slice's calls keep their r18 behaviour. A fresh `make` runs those slice stages again; that
+  they repeat r18 exactly has not been run.
 - Mutation: the default draw passes at both levels with three survivors on the slice's
   write-line credits; a draw with seed 2 catches 26 of 30 after three new tests, and its five
   remaining survivors are argued unobservable in the design review table. The bench's 14 + 3
