@@ -102,3 +102,8 @@ procedures it ran in r18 and the top's stage asks for the new ones (6c92a77); th
 again from its slew stage with that commit, and both slew databases, the final DEF and the
 final netlist came out byte for byte as signed off (SHA-256 compared), so the finish stage and
 the views were up to date.
+
+The slice's ECO stages, whose stamps those procedure files also feed, were run again from
+r18's detailed route in a second work tree with the same commit: ``5_3_eco.odb`` and
+``5_5_slew.odb`` came out byte for byte as in r18, and the finish stage and views were up to
+date.

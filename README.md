@@ -83,10 +83,10 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
   other windows have not been checked.
 - The specification gives no figure for clock skew or insertion delay, so `make checks-slice`
   and `make checks-top` report the measured values and fail those items.
-- The slice's ECO stages were last run (r18) before later changes to `flow/common/eco_route.tcl`
-  and `flow/common/eco_slew.tcl`: new procedures that only the top's stages call, and the
-  slice's calls keep their r18 behaviour. A fresh `make` runs those slice stages again; that
-  they repeat r18 exactly has not been run.
+- Stage stamps: `flow/common/eco_route.tcl` and `flow/common/eco_slew.tcl` changed after r18
+  (procedures that only the top's stages call), so a build folder from r18 runs the slice's ECO
+  stages again. Run from r18's database with commit 6c92a77, they gave the same `5_3_eco.odb`
+  and `5_5_slew.odb`, byte for byte, so the slice's finish stage and views stayed up to date.
 - Mutation: the default draw passes at both levels with three survivors on the slice's
   write-line credits; a draw with seed 2 catches 26 of 30 after three new tests, and its five
   remaining survivors are argued unobservable in the design review table. The bench's 14 + 3
