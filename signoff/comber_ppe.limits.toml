@@ -82,3 +82,8 @@ min = 30.5
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 8
+
+# Outline fixed at RTL freeze: 338.688 x 371.52 um bounding box, less the south notch
+[[goal]]
+figure = "die_area_um2"
+max = 125830

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline fixed at RTL freeze: 139.968 x 181.44 um
+[[goal]]
+figure = "die_area_um2"
+max = 25396
