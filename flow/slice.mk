@@ -116,6 +116,8 @@ slice-views: slice-final
 	SLICE_VIEW_CORNER=ss $(call slice_stage,view_ss,timing_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_ss.lib,$(SLICE_SDC) $(B)/final.spef)
 	SLICE_VIEW_CORNER=tt $(call slice_stage,view_tt,timing_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_tt.lib,$(SLICE_SDC) $(B)/final.spef)
 	SLICE_VIEW_CORNER=ff $(call slice_stage,view_ff,timing_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_ff.lib,$(SLICE_SDC) $(B)/final.spef)
+	SLICE_VIEW_CORNER=ss $(call slice_stage,clock_ss,clock_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_ss.clock,$(SLICE_SDC) $(B)/final.spef flow/ppe_slice/timing_view.tcl)
+	SLICE_VIEW_CORNER=ff $(call slice_stage,clock_ff,clock_view,$(SLICE_VIEW_DB),$(B)/views/ppe_slice_ff.clock,$(SLICE_SDC) $(B)/final.spef flow/ppe_slice/timing_view.tcl)
 
 # Global placement leaves cells inside the keep-outs until legalization, so CI checks the detailed placement.
 slice-ci: slice-detail

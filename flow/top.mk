@@ -134,7 +134,7 @@ top-stitch: top-place
 	$(call top_stage,stitch,$(TOP_PLACE_DB),$(TOP_STITCH_DB),$(TOP_CLOSURE) flow/common/scan_stitch.tcl)
 
 top-cts: top-stitch
-	$(call top_stage,cts,$(TOP_STITCH_DB),$(TOP_CTS_DB),$(TOP_CLOSURE) flow/common/clock_tree.tcl $(TOP_STAGES)/clock_balance.tcl /opt/signoff/sdc.tcl)
+	$(call top_stage,cts,$(TOP_STITCH_DB),$(TOP_CTS_DB),$(TOP_CLOSURE) flow/common/clock_tree.tcl $(TOP_STAGES)/clock_balance.tcl /opt/signoff/sdc.tcl $(TOP_SLICE_VIEWS)/ppe_slice_ss.clock)
 
 top-route: top-cts
 	$(call top_stage,groute,$(TOP_CTS_DB),$(TOP_GROUTE_DB),$(TOP_CLOSURE))

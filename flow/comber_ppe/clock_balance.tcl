@@ -1,14 +1,18 @@
 # Clock balance of the top against the slices' own trees
 
-# insertion delay of a hardened block's clock pin, from its Liberty view (max_clock_tree_path, rise)
-proc view_insertion_ps {liberty} {
-  set handle [open $liberty]
+# A figure of a hardened block's clock view (flow/ppe_slice/clock_view.tcl), in ps: for example
+# mean_register_arrival_ps, the mean arrival of its clock at its registers from its clock pin, as
+# the block's constraints count it. The top balances on it, since the block's port budgets count
+# from that mean.
+proc clock_view_figure {file key} {
+  set handle [open $file]
   set text [read $handle]
   close $handle
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} $text -> value]} {
-    error "clock tree: no max_clock_tree_path in $liberty"
+  set found [regexp -all -inline -line "^$key (\\S+)\$" $text]
+  if {[llength $found] != 2 || ![string is double -strict [lindex $found 1]]} {
+    error "clock tree: $file gives no single figure $key"
   }
-  return $value
+  return [lindex $found 1]
 }
 
 # the net that the clock port drives, behind its input buffer if it has one

@@ -17,8 +17,11 @@ set_top_layers
 
 # The tree is built for the spine alone. The four slice pins then hang on a small tree of their
 # own whose branches are mirror images, and a delay goes in series ahead of the spine's tree (or
-# of the slices' one), so that the slices' registers, one insertion delay behind their pins, see
-# the clock with the spine's.
+# of the slices' one), so that the slices' registers, on the mean one insertion delay behind their
+# pins, see the clock with the spine's. The slice's port budgets count from its registers' mean
+# arrival (its clock view), so the mean, not the latest register, is lined up. Up to run r22 the
+# tree balanced on the view's max_clock_tree_path (333.1 ps at SS against a mean of 282.6 ps), and
+# the slices' registers led the spine's by that difference.
 set slices {u_slice0 u_slice1 u_slice2 u_slice3}
 set detached [detach_macro_clocks ppe_slice clk]
 set root [lindex $detached 0 1]
@@ -53,7 +56,7 @@ clock_buffer $mid_net $lower $clock_root_buffer slice_clock_lower [list $centre_
 clock_buffer $mid_net $upper $clock_root_buffer slice_clock_upper [list $centre_x $upper_y]
 global_connect
 
-set insertion [view_insertion_ps $slice_views/ppe_slice_ss.lib]
+set insertion [clock_view_figure $slice_views/ppe_slice_ss.clock mean_register_arrival_ps]
 for {set round 0} {$round < 3} {incr round} {
   detailed_placement
   estimate_parasitics -placement
@@ -61,7 +64,7 @@ for {set round 0} {$round < 3} {incr round} {
   set arrivals [lmap slice $slices {pin_mean_ps $slice/clk ss}]
   set pins [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set lag [expr {$pins + $insertion - $spine}]
-  puts [format "clock tree: spine registers %.1f ps, slice pins %s ps, slice insertion %.1f ps, slices lag by %.1f ps" \
+  puts [format "clock tree: spine registers %.1f ps, slice pins %s ps, slice registers' mean %.1f ps behind the pin, slices lag by %.1f ps" \
     $spine [join [lmap value $arrivals {format %.1f $value}] /] $insertion $lag]
   set count [expr {int(round(abs($lag) / $delay_step))}]
   if {$count == 0} break
