@@ -961,13 +961,69 @@ Clocking
 registers alone. The four slice clock pins, at the middle of each slice's inner edge, hang on a
 small tree of their own: a buffer at the clock port, one beside the sensor midway between the
 pairs, and one between the two pins of each pair, so the four branches are mirror images and
-the pins see the clock within 1 ps of each other. A delay of series buffers then goes ahead of
-the spine's tree until the spine's mean register arrival equals the slice pins' arrival plus
-the slice's insertion delay (``max_clock_tree_path`` in its Liberty view, 330 ps at SS in
-r10). Both figures are taken as the constraints count them, the mean of early and late arrival
-at SS. The slice's own tree leaves the SRAM clock pins off while it is built and then hangs each
+the pins see the clock within 1 ps of each other at placement. A delay of series buffers then
+goes ahead of the spine's tree until the spine's mean register arrival equals the slice pins'
+arrival plus the mean arrival of the slice's registers behind its pin, because the slice's port
+budgets count from that mean. The slice's views stage writes the mean beside its Liberty view
+(``ppe_slice_ss.clock``, 282.6 ps at SS in r18). Both figures are taken as the constraints count
+them, the mean of early and late arrival at SS. Up to run r22 the tree balanced on the view's
+``max_clock_tree_path`` (333.1 ps), the slice's latest register. The slices' registers then
+came about 50 ps before the spine's, which cost setup on the die ports into the slices and, in
+flat timing, which counts the die ports from the mean of all registers, hold at the host port. The slice's own tree leaves the SRAM clock pins off while it is built and then hangs each
 one on the tree net nearest to it whose arrival is 60 ps ahead of the registers' mean, which
 meets the SRAMs' 50 ps input hold without delay cells.
+
+Clock budgets
+-------------
+
+The figures below are at SS in ``func``. An arrival is the mean of early and late arrival with
+the SDC's derates, counted from the level's clock pin (for the slice, driven with the 70 ps edge
+that its views are written with). SRAMs, the sensor and clock gates are not counted as
+registers. ``make checks-slice`` and ``make checks-top`` hold each level to them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Figure
+     - Budget
+     - Derivation
+   * - slice registers' mean behind the ``clk`` pin
+     - at most 480 ps
+     - The channel budget holds 45 ps for 5% of derate on the spine's tree and on the slice's
+       pin tree. The spine's tree is as deep as the pin's arrival P plus this mean, so
+       0.05 (2P + mean) may be at most 45 ps, and with P about 210 ps the mean may be 480 ps.
+   * - slice registers about their mean
+     - within 47.2 ps either way
+     - 5% of the period, the window that the port-skew limit sets for port registers, taken for
+       every register so that a register that gains a port path needs no new tree
+   * - skew among the slice's registers
+     - at most 94.3 ps
+     - twice the window
+   * - spine registers about their mean, and their skew
+     - 47.2 ps, 94.3 ps
+     - as for the slice
+   * - spine registers' mean plus the slices' pin arrival
+     - at most 900 ps
+     - the same 45 ps of derate, 5% of the two trees
+   * - each slice's registers' mean (its pin's arrival plus the slice's mean) against the
+       spine's mean
+     - within 14 ps either way
+     - Flat timing counts the die ports from the mean of all registers, 85% of which are in the
+       slices, so a balance error e moves that reference by 0.85 e. The spine's port registers
+       are aligned to within 35 ps of the spine's mean (next paragraph), which leaves 12 ps of
+       the 47.2 ps port window, and 12 / 0.85 is 14 ps.
+   * - ``pclk`` registers
+     - 500 ps either way, skew 1 ns
+     - 5% and 10% of the 10 ns period
+
+The flow sets some offsets on purpose, and they are not counted against the window. Each SRAM
+clock pin in the slice hangs on a tree net 60 ps ahead of the registers' mean, for the SRAMs'
+input hold. The sensor's clock gate joins the tree 30 ps ahead of the capture registers' leaf.
+At the top, a clock gate whose registers sit on a port path and arrive more than 15 ps from the
+spine's mean moves up the tree by the difference and 20 ps more, so those registers come up to
+20 ps early, which is inside the window. The slices' clock pins themselves arrive about 210 ps
+after the clock port, one slice mean ahead of the spine's registers.
 
 ``sensor_clk`` is made by an ICG (ICGx4) in the sensor interface that passes one ``clk``
 pulse in 16. It is declared on the ICG's output as a clock generated from ``clk`` with edges

@@ -8,20 +8,21 @@ if {![info exists ::env(FLOW_HOME)]} { set ::env(FLOW_HOME) /opt/orfs/flow }
 if {![info exists ::env(ASAP7_USE_VT)]} { set ::env(ASAP7_USE_VT) "LVT RVT SLVT" }
 source $root/flow/common/session.tcl
 
-# Limits in ps for each level, from the specification. None is given there yet, so each
-# item reports its figure and fails. CHECK_CLOCK_SKEW_PS and CHECK_CLOCK_INSERTION_PS can
-# only tighten a limit, or stand in for a missing one in the fault runs.
-set limits {
-  ppe_slice  {skew {} insertion {}}
-  comber_ppe {skew {} insertion {}}
-}
+# Budgets from the specification (Clocking, clock budgets), as fractions of each clock's period:
+# every register of a level within 5% of the period of the level's mean, so skew at most 10%.
+# The slice's mean may be at most 480 ps behind its pin. At the top, the spine's mean and the
+# slices' pin arrival together carry at most 900 ps of tree (5% of it is the 45 ps of derate that
+# the channel budget holds), and each slice's registers' mean lies within 14 ps of the spine's.
+# The CHECK_CLOCK_*_PS variables can only tighten a budget; the fault runs use them.
+set window_share 0.05
+set slice_insertion_budget 480.0
+set derated_tree_budget 900.0
+set balance_budget 14.0
 
 set work $root/build/checks
 if {[info exists ::env(CHECK_WORK)]} { set work $::env(CHECK_WORK) }
 
-proc limit_of {level figure variable} {
-  global limits
-  set limit [dict get $limits $level $figure]
+proc limit_of {limit variable} {
   set source "the specification"
   if {[info exists ::env($variable)] && $::env($variable) ne ""} {
     if {$limit eq "" || $::env($variable) < $limit} {
@@ -32,23 +33,26 @@ proc limit_of {level figure variable} {
   return [list $limit $source]
 }
 
-# Late rise arrival (ps) at a clock pin, from the clock's rising edge at its source
-proc rise_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
-  if {$path eq "NULL" || $path eq ""} { return "" }
-  return [sta::time_sta_ui [$path arrival]]
+# Arrival (ps) of a clock's rising edge at a clock pin, the mean of early and late arrival with the
+# SDC's derates, as the constraints count the port budgets' reference
+proc rise_arrival {pin clock} {
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  # The sensor's clock pin sees only sensor_clk, generated from clk behind its gate.
+  if {![dict exists $found $clock] && [dict size $found] == 1} { set clock [lindex [dict keys $found] 0] }
+  if {![dict exists $found $clock]} { return "" }
+  set corners [dict get $found $clock]
+  if {[dict size $corners] != 1} { error "expected one corner, got [dict keys $corners]" }
+  return [expr {[lindex [dict values $corners] 0] * 1e12}]
 }
 
-# Clock-tree insertion delay (ps) that a Liberty view gives for one of its cells, min or max
-proc view_insertion {file side} {
+# A figure of the slice's clock view, in ps
+proc clock_view_figure {file key} {
   set handle [open $file]
   set text [read $handle]
   close $handle
-  set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"}]
-  if {![regexp $pattern $text -> value]} { error "$file gives no ${side}_clock_tree_path" }
-  if {![regexp {time_unit\s*:\s*"1ps"} $text]} { error "$file is not in ps" }
-  return $value
+  set found [regexp -all -inline -line "^$key (\\S+)\$" $text]
+  if {[llength $found] != 2 || ![string is double -strict [lindex $found 1]]} { error "$file gives no single figure $key" }
+  return [lindex $found 1]
 }
 
 set db_file [check_db_file]
@@ -56,7 +60,7 @@ if {[catch {
   read_db $db_file
   set block [ord::get_db_block]
   set level [$block getName]
-  if {![dict exists $limits $level]} { error "block $level is neither ppe_slice nor comber_ppe" }
+  if {$level ni {ppe_slice comber_ppe}} { error "block $level is neither ppe_slice nor comber_ppe" }
   set routing [routing_state]
   note database "$db_file, $level, $routing"
 
@@ -64,18 +68,21 @@ if {[catch {
   read_kit_libs ss
   if {$level eq "comber_ppe"} {
     source $root/flow/comber_ppe/settings.tcl
-    set slice_view $root/$slice_views/ppe_slice_ss.lib
-    if {[file pathtype $slice_views] eq "absolute"} { set slice_view $slice_views/ppe_slice_ss.lib }
-    if {![file exists $slice_view]} { error "no slice view $slice_view" }
+    if {[file pathtype $slice_views] ne "absolute"} { set slice_views $root/$slice_views }
+    set slice_view $slice_views/ppe_slice_ss.lib
+    set slice_clock_view $slice_views/ppe_slice_ss.clock
+    foreach file [list $slice_view $slice_clock_view] { if {![file exists $file]} { error "no slice view $file" } }
     read_liberty $root/[dict get $sensor_libs ss]
     read_liberty $slice_view
   }
+  # The slice is measured as its views are written: no driver at the pins, and the clock pin
+  # driven with the top's slew at SS (70 ps, flow/ppe_slice/timing_view.tcl).
   set ::env(SIGNOFF_MODE) func
+  if {$level eq "ppe_slice"} { set ::env(SLICE_VIEW_CORNER) ss }
   read_constraints $root/constraints/$level.sdc
+  if {$level eq "ppe_slice"} { set_input_transition 70 [get_ports clk] }
   set_wire_parasitics
   set_propagated_clock [all_clocks]
-  # Insertion delay and skew are physical figures, so the derates are left out.
-  unset_timing_derate
 
   # Register clock pins by clock: flops, SRAMs, the sensor and, at the top, the slices' clock pins.
   # Clock gates are part of the tree.
@@ -135,29 +142,27 @@ if {[catch {
   note parasitics $parasitics
   sta::find_timing_cmd 1
 
-  # Slices' registers at the top: their pin's arrival plus the view's tree, min and max
-  set slice_tree {}
+  # Slices' registers at the top: their pin's arrival plus the mean of the slice's clock view
+  set slice_mean ""
   if {$level eq "comber_ppe"} {
-    set slice_tree [list [view_insertion $slice_view min] [view_insertion $slice_view max]]
-    note slice_view [format "%s: insertion %.1f to %.1f ps" $slice_view {*}$slice_tree]
+    set slice_mean [clock_view_figure $slice_clock_view mean_register_arrival_ps]
+    note slice_view [format "%s: registers' mean %.1f ps behind the pin" $slice_clock_view $slice_mean]
   }
   if {!$tree} { note tree "no clock tree: $widest_net drives $widest sinks" }
 
-  # Skew and insertion delay count registers. The SRAMs and the sensor join the tree at offsets
-  # of their own (the SRAMs early, for hold), so they are listed against the registers' mean.
+  # Skew, window and insertion count flops. The SRAMs and the sensor join the tree at offsets of
+  # their own (the SRAMs early, for hold), so they are listed against the registers' mean.
   set registers {}
+  set slice_pins {}
   array set macro_arrival {}
   dict for {name pins} $sinks {
     foreach pin $pins {
-      set arrival [rise_arrival $pin]
+      set arrival [rise_arrival $pin $name]
       if {$arrival eq ""} { error "no $name edge arrives at [get_full_name $pin]" }
       set cell [get_property [get_cells -of_objects $pin] ref_name]
       set master [[ord::get_db] findMaster $cell]
       if {$cell eq "ppe_slice"} {
-        note slice_pin [format "%s at %.1f ps" [get_full_name $pin] $arrival]
-        foreach side $slice_tree side_name {min max} {
-          dict lappend registers $name [list [expr {$arrival + $side}] "[get_full_name $pin]+$side_name"]
-        }
+        dict set slice_pins [get_full_name $pin] $arrival
       } elseif {$master ne "NULL" && [$master isBlock]} {
         set macro_arrival([get_full_name $pin]) $arrival
         lappend macro_clocks([get_full_name $pin]) $name
@@ -176,26 +181,45 @@ if {[catch {
     set mean [expr {[tcl::mathop::+ {*}[lmap item $arrivals {lindex $item 0}]] / [llength $arrivals]}]
     dict set means $name $mean
     set skew [expr {$latest - $earliest}]
-    set figures [format "%d registers, insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps, earliest %s, latest %s" \
-      [llength $arrivals] $earliest $latest $mean $skew $earliest_pin $latest_pin]
+    set offset [expr {max($mean - $earliest, $latest - $mean)}]
+    set figures [format "%d registers, insertion %.1f to %.1f ps (mean %.1f ps), skew %.1f ps, window %.1f ps about the mean, earliest %s, latest %s" \
+      [llength $arrivals] $earliest $latest $mean $skew $offset $earliest_pin $latest_pin]
     if {!$judged} {
       set reason [expr {$tree ? "needs a routed database" : "needs a clock tree"}]
       not_judged skew.$name "$reason; $parasitics: $figures"
+      not_judged window.$name $reason
       not_judged insertion.$name $reason
       continue
     }
-    lassign [limit_of $level skew CHECK_CLOCK_SKEW_PS] skew_limit skew_source
-    lassign [limit_of $level insertion CHECK_CLOCK_INSERTION_PS] insertion_limit insertion_source
-    if {$skew_limit eq ""} {
-      result 0 skew.$name "$figures; the specification gives no skew limit"
-    } else {
-      result [expr {$skew <= $skew_limit}] skew.$name [format "at most %s ps (%s); %s" $skew_limit $skew_source $figures]
+    set period [get_property [get_clocks $name] period]
+    lassign [limit_of [expr {2 * $window_share * $period}] CHECK_CLOCK_SKEW_PS] skew_limit skew_source
+    result [expr {$skew <= $skew_limit}] skew.$name [format "at most %.1f ps (%s); %s" $skew_limit $skew_source $figures]
+    lassign [limit_of [expr {$window_share * $period}] CHECK_CLOCK_WINDOW_PS] window_limit window_source
+    result [expr {$offset <= $window_limit}] window.$name \
+      [format "every register within %.1f ps of the mean (%s); %.1f ps before it at the earliest, %.1f ps after it at the latest" \
+        $window_limit $window_source [expr {$mean - $earliest}] [expr {$latest - $mean}]]
+    if {$name ne "clk"} continue
+
+    # insertion: the slice's mean behind its pin; at the top, the spine's mean and the slices' pins
+    if {$level eq "ppe_slice"} {
+      lassign [limit_of $slice_insertion_budget CHECK_CLOCK_INSERTION_PS] insertion_limit insertion_source
+      result [expr {$mean <= $insertion_limit}] insertion.$name \
+        [format "registers' mean %.1f ps behind the clock pin, at most %.1f ps (%s)" $mean $insertion_limit $insertion_source]
+      continue
     }
-    if {$insertion_limit eq ""} {
-      result 0 insertion.$name [format "%.1f ps at the latest register; the specification gives no insertion delay limit" $latest]
-    } else {
-      result [expr {$latest <= $insertion_limit}] insertion.$name \
-        [format "%.1f ps at the latest register, at most %s ps (%s)" $latest $insertion_limit $insertion_source]
+    if {![dict size $slice_pins]} { error "no slice clock pin on clk" }
+    set latest_pin [tcl::mathfunc::max {*}[dict values $slice_pins]]
+    lassign [limit_of [expr {$derated_tree_budget - $latest_pin}] CHECK_CLOCK_INSERTION_PS] insertion_limit insertion_source
+    result [expr {$mean <= $insertion_limit}] insertion.$name \
+      [format "spine registers' mean %.1f ps, at most %.1f ps (%s: %.0f ps less the latest slice pin, %.1f ps)" \
+        $mean $insertion_limit $insertion_source $derated_tree_budget $latest_pin]
+    lassign [limit_of $balance_budget CHECK_CLOCK_BALANCE_PS] balance_limit balance_source
+    dict for {pin arrival} $slice_pins {
+      set slice [lindex [split $pin /] 0]
+      set lead [expr {$arrival + $slice_mean - $mean}]
+      result [expr {abs($lead) <= $balance_limit}] balance.$slice \
+        [format "registers' mean at %.1f ps (pin %.1f + %.1f), %+.1f ps from the spine's, at most %.1f ps either way (%s)" \
+          [expr {$arrival + $slice_mean}] $arrival $slice_mean $lead $balance_limit $balance_source]
     }
   }
 

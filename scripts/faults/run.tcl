@@ -13,7 +13,7 @@ set faults {
   slice_utilization  ppe_slice  check_floorplan     {utilization}
   slvt_swap          ppe_slice  check_floorplan     {vt.slvt}
   slice_pin          ppe_slice  check_floorplan     {pins.sides}
-  clock_delay        ppe_slice  check_clocks        {skew.clk}
+  clock_delay        ppe_slice  check_clocks        {skew.clk window.clk}
   clock_insertion    ppe_slice  check_clocks        {insertion.clk}
   top_outline        comber_ppe check_top_floorplan {outline.die}
   top_notch          comber_ppe check_top_floorplan {outline.notch}
@@ -25,7 +25,7 @@ set faults {
   top_sensor_wire    comber_ppe check_top_floorplan {sensor.wires}
   top_port           comber_ppe check_top_floorplan {pins.sides}
   slvt_swap          comber_ppe check_top_floorplan {vt.slvt}
-  clock_delay        comber_ppe check_clocks        {skew.clk}
+  clock_delay        comber_ppe check_clocks        {skew.clk window.clk}
   clock_insertion    comber_ppe check_clocks        {insertion.clk}
 }
 set inputs [dict create ppe_slice $option(-slice) comber_ppe $option(-top)]
@@ -74,7 +74,8 @@ foreach {fault level check items} $faults {
     continue
   }
 
-  # The clock check has no limit of its own yet, so both runs take the input's own figures plus 10 ps.
+  # The clock budgets leave room that a planted fault need not use up, so both runs tighten them
+  # to the input's own skew and registers' mean plus 10 ps.
   set limits {}
   if {$check eq "check_clocks"} {
     set measured $out/${level}_clocks_measured.log
@@ -82,7 +83,7 @@ foreach {fault level check items} $faults {
       openroad $measured scripts/$check.tcl CHECK_DB=$input CHECK_WORK=$out
     }
     set skew [largest $measured {skew ([0-9.]+) ps}]
-    set insertion [largest $measured {insertion [-0-9.]+ to ([0-9.]+) ps}]
+    set insertion [largest $measured {\(mean ([0-9.]+) ps\)}]
     if {$skew eq "" || $insertion eq ""} {
       puts "fault $tag: not shown, no clock figures on the input ($measured)"
       incr missed

@@ -70,7 +70,39 @@ set text [list \
   [format "%-6s %-6s %-6s %-24s %12s %12s %12s" mode corner check figure flat views "flat - views"] \
   {*}$compare_rows]
 
+# Verdict on the flat figures. A miss listed in signoff/pending as flat_timing.MODE.CORNER.CHECK
+# stays open; a listed item that passes fails, so that its row goes.
+set pending {}
+set list [file join [file dirname [info script]] .. .. signoff pending]
+if {[file exists $list]} {
+  set handle [open $list]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^flat_timing\.(\S+)} $line -> item]} { lappend pending $item }
+  }
+  close $handle
+}
+set failures 0
+set verdicts {}
+foreach session $sessions {
+  set flat [load $out/$session/flat/result.txt]
+  lassign [split $session _] mode corner
+  foreach check {setup hold} {
+    set item $mode.$corner.$check
+    set wns [value $flat ${check}_wns]
+    if {![string is double -strict $wns]} { error "flat summary: $session $check WNS is not a number: $wns" }
+    set met [expr {$wns >= 0}]
+    set listed [expr {$item in $pending}]
+    set word [expr {$met ? ($listed ? "FAIL" : "ok") : ($listed ? "open" : "FAIL")}]
+    if {$word eq "FAIL"} { incr failures }
+    set note [expr {$met && $listed ? " (met, but signoff/pending still lists it)" : ""}]
+    lappend verdicts [format "%-4s flat_timing.%-18s WNS %s ps, %s failing endpoints%s" $word $item $wns \
+      [value $flat ${check}_failing] $note]
+  }
+}
+lappend text "" {*}$verdicts "flat_timing: $failures failed"
+
 set handle [open $out/summary.txt w]
 puts $handle [join $text \n]
 close $handle
 puts [join $text \n]
+exit [expr {$failures ? 1 : 0}]
