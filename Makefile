@@ -60,11 +60,12 @@ signoff: all
 	$(MAKE) signoff-slice signoff-top
 	$(MAKE) checks-slice checks-top checks-sensor-band scan-sim-slice scan-sim-top flat-timing
 
+# SIGNOFF_ARGS=--record writes the figures into runs/signoff.csv
 signoff-slice:
-	$(SIGNOFF) run signoff/ppe_slice.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/ppe_slice.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/comber_ppe.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/comber_ppe.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and the sensor's views
 HANDOFF := build/handoff
