@@ -58,7 +58,7 @@ ci: bench mutants xcheck slice-ci early-ci
 .PHONY: signoff signoff-slice signoff-top handoff
 signoff: all
 	$(MAKE) signoff-slice signoff-top
-	$(MAKE) checks-slice checks-top checks-sensor-band scan-sim-slice scan-sim-top flat-timing
+	$(MAKE) checks-slice checks-top checks-sensor-band checks-handoff scan-sim-slice scan-sim-top flat-timing
 
 signoff-slice:
 	$(SIGNOFF) run signoff/ppe_slice.toml -j $(THREADS)

@@ -16,53 +16,6 @@ proc box_text {box} {
   return [format "(%.3f, %.3f) to (%.3f, %.3f)" [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# Track positions of a layer in its preferred direction: {offset pitch direction}
-proc track_grid {layer_name} {
-  set block [ord::get_db_block]
-  set layer [[[ord::get_db] getTech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  if {$grid eq "NULL"} { error "no track grid on $layer_name" }
-  if {[$layer getDirection] eq "HORIZONTAL"} {
-    lassign [$grid getGridPatternY 0] origin count step
-  } else {
-    lassign [$grid getGridPatternX 0] origin count step
-  }
-  return [list [um $origin] [um $step] [$layer getDirection]]
-}
-
-# Boxes of a wire on the named layers that overlap the box x0 y0 x1 y1 (dbu), as "LAYER x y"
-proc wire_hits {wire layers x0 y0 x1 y1} {
-  set hits {}
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        lassign [$shape getViaXY] via_x via_y
-        set boxes {}
-        foreach box [$via getBoxes] {
-          lappend boxes [list [[$box getTechLayer] getName] [expr {$via_x + [$box xMin]}] [expr {$via_y + [$box yMin]}] \
-            [expr {$via_x + [$box xMax]}] [expr {$via_y + [$box yMax]}]]
-        }
-      } else {
-        set boxes [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-      }
-      foreach box $boxes {
-        lassign $box layer bx0 by0 bx1 by1
-        if {$layer in $layers && $bx0 < $x1 && $bx1 > $x0 && $by0 < $y1 && $by1 > $y0} {
-          lappend hits [format "%s %.3f %.3f" $layer [um $bx0] [um $by0]]
-        }
-      }
-    }
-  }
-  return $hits
-}
-
 set db_file [check_db_file]
 if {[catch {read_db $db_file} message]} { abort "reading $db_file: $message" }
 if {[catch {

@@ -1,5 +1,6 @@
 # The project's own layout checks; included by the top Makefile and run from the repository root.
-# make checks-slice [CHECK_DB=...], make checks-top [CHECK_DB=...], make checks-faults
+# make checks-slice [CHECK_DB=...], make checks-top [CHECK_DB=...], make checks-faults,
+# make checks-handoff [CHECK_DB=... CHECK_LEF=...], make checks-handoff-fault
 
 CHECKS_BUILD   := build/checks
 CHECKS_THREADS := 4
@@ -54,3 +55,17 @@ checks-sensor-band-fault:
 	@if python3 scripts/check_sensor_band.py $(CHECKS_BUILD)/faults/sensor_band.def; then \
 	  echo "fault sensor_band: the check passed a keep-out full of M5 wires"; exit 1; \
 	else echo "fault sensor_band: the check failed, as it must"; fi
+
+# the slice's LEF in both orientations of the routed top, and the check on bad copies of the LEF
+.PHONY: checks-handoff checks-handoff-fault
+checks-handoff: CHECK_DB ?= build/comber_ppe/final.odb
+checks-handoff: export CHECK_LEF ?= build/ppe_slice/views/ppe_slice.lef
+checks-handoff:
+	$(call run_checks,comber_ppe,$(CHECK_DB),check_slice_orientation)
+
+checks-handoff-fault: CHECK_DB ?= build/comber_ppe/final.odb
+checks-handoff-fault: CHECK_LEF ?= build/ppe_slice/views/ppe_slice.lef
+checks-handoff-fault:
+	@mkdir -p $(CHECKS_BUILD)/faults
+	$(CHECKS_ENV) tclsh scripts/faults/slice_lef.tcl -db $(CHECK_DB) -lef $(CHECK_LEF) -out $(CHECKS_BUILD)/faults \
+	  -threads $(CHECKS_THREADS)
