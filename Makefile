@@ -66,15 +66,16 @@ signoff-slice:
 signoff-top:
 	$(SIGNOFF) run signoff/comber_ppe.toml -j $(THREADS)
 
-# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and the sensor's views
+# GDS, LEF, Liberty, netlist, SPEF and SDC of each level, and the sensor's views. The SPEF and
+# the SDC come from the sign-off runs, so this follows make signoff and builds nothing itself.
 HANDOFF := build/handoff
-handoff: all
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ppe_slice $(HANDOFF)/comber_ppe $(HANDOFF)/tv_sensor
-	cp build/ppe_slice/final.gds build/ppe_slice/final.v build/ppe_slice/final.spef build/ppe_slice/views/* \
-	  constraints/ppe_slice.sdc $(HANDOFF)/ppe_slice/
-	cp build/comber_ppe/final.gds build/comber_ppe/final.v build/comber_ppe/final.spef build/comber_ppe/views/* \
-	  constraints/comber_ppe.sdc $(HANDOFF)/comber_ppe/
-	cp views/tv_sensor.lef views/tv_sensor_*.lib models/tv_sensor.sv $(HANDOFF)/tv_sensor/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+HANDOFF_SLICE_BUILD ?= build/ppe_slice
+HANDOFF_TOP_BUILD ?= build/comber_ppe
+HANDOFF_SLICE_SIGNOFF ?= build/signoff/ppe_slice
+HANDOFF_TOP_SIGNOFF ?= build/signoff/comber_ppe
+handoff:
+	python3 flow/handoff.py --out $(HANDOFF) --slice-build $(HANDOFF_SLICE_BUILD) --top-build $(HANDOFF_TOP_BUILD) \
+	  --slice-signoff $(HANDOFF_SLICE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF)
+	$(MAKE) checks-handoff CHECK_DB=$(HANDOFF_TOP_BUILD)/final.odb CHECK_LEF=$(HANDOFF)/ppe_slice/ppe_slice.lef || \
+	  { rm -rf $(HANDOFF); echo "FAIL handoff: the slice's LEF does not hold in the top, nothing handed off"; exit 1; }
 	cat $(HANDOFF)/MANIFEST
