@@ -158,3 +158,129 @@ Budgets
 
 The slice's own port budgets, derived from these and from the spine's wires, are given in the
 specification's section on timing budgets. They hold in both orientations of the slice.
+
+Slice orientations
+==================
+
+The four slices are copies of one hardened ``ppe_slice``, and they share one LEF, one Liberty
+view per corner, one netlist, one SPEF and one constraint set. The east copies are placed R0
+and the west copies MY, mirrored about the vertical axis, so that each channel port faces its
+own die edge and every spine pin faces the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Edges
+   * - ``u_slice0``
+     - SW
+     - MY
+     - channel 0 pins on the west edge, spine pins on the east edge
+   * - ``u_slice1``
+     - SE
+     - R0
+     - channel 1 pins on the east edge, spine pins on the west edge
+   * - ``u_slice2``
+     - NW
+     - MY
+     - channel 2 pins on the west edge, spine pins on the east edge
+   * - ``u_slice3``
+     - NE
+     - R0
+     - channel 3 pins on the east edge, spine pins on the west edge
+
+The LEF gives the slice as it sits R0, with the spine edge at x = 0, and declares
+``SYMMETRY X Y``, so a placement in MY is legal. A pin at x in the LEF lies at 139.968 − x from
+the left edge of a MY copy, at the same y. The slice's pins are all horizontal M4 pins on its
+east and west edges, so the mirror keeps each one on its M4 track, and the 8.64 µm grid of the
+slices' offsets keeps the upper pair on track as well. The timing views, the netlist and the
+SPEF do not depend on orientation. The top's GDS holds four references to the slice's cell,
+the west ones mirrored about the y axis, so a flattened layout gets the mirror from it. A new
+placement of the copies must keep the west copies MY and the east copies R0, or the channel
+pins face the spine.
+
+``make checks-handoff`` holds the handed-off LEF to the routed top. It reads the LEF as text,
+places every pin shape by each copy's orientation and requires the orientation to be allowed
+by ``SYMMETRY``, each signal pin to lie on the top's tracks for its layer with a top wire of
+its net on the placed shape, and each supply pin to be reached by the top's grid. On r22's top
+with r18's slice LEF every copy passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Item, per copy
+     - ``u_slice0`` (MY)
+     - ``u_slice1`` (R0)
+     - ``u_slice2`` (MY)
+     - ``u_slice3`` (R0)
+   * - signal pins off the top's tracks
+     - 0 of 1,214
+     - 0 of 1,214
+     - 0 of 1,214
+     - 0 of 1,214
+   * - signal pins with no top wire on them
+     - 0 of 1,214
+     - 0 of 1,214
+     - 0 of 1,214
+     - 0 of 1,214
+   * - M6 shapes of VDD and of VSS under the top's stacks
+     - 25 of 42 each
+     - 25 of 42 each
+     - 25 of 42 each
+     - 25 of 42 each
+
+The stacks land only where the top's M9 straps cross the slice's M6 straps, so no copy has
+stacks on every one of its M6 shapes. ``make checks-handoff-fault`` runs the check on three
+bad copies of the LEF (``SYMMETRY X`` alone, and ``req_valid`` moved up by one and by half an
+M4 track), and it fails on each.
+
+Hand-off views
+==============
+
+``make handoff`` writes ``build/handoff`` after ``make signoff``, from both levels' routed
+databases and their sign-off runs, and fails without writing anything when a file is missing or
+when a sign-off run judged another database than the one handed off. ``MANIFEST`` lists every
+file with its sha256, and ``README`` beside it says what each file is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Files
+     - Contents
+   * - ``NAME.gds``, ``NAME.lef``, ``NAME.v``
+     - layout, abstract and netlist of ``ppe_slice`` and of ``comber_ppe``
+   * - ``NAME_ss.lib``, ``NAME_tt.lib``, ``NAME_ff.lib``
+     - timing views at each corner
+   * - ``NAME_ss.spef``, ``NAME_tt.spef``, ``NAME_ff.spef``
+     - sign-off's extraction of the routed layout
+   * - ``NAME_func.sdc``, ``NAME_shift.sdc``, ``NAME.sdc``, ``sdc.tcl``
+     - constraints of each mode: the mode's file sets the mode and reads the level's
+       constraints, which read the sign-off installation's ``sdc.tcl`` beside them
+   * - ``NAME_MODE_CORNER_effective.sdc``
+     - the same constraints as sign-off read them at each corner, in plain SDC
+   * - ``ppe_slice_ss.clock``, ``ppe_slice_ff.clock``
+     - the slice's clock arrival at its registers, which the top's tree balances against
+   * - ``tv_sensor/``
+     - the sensor's LEF, Liberty at each corner and behavioural model, written from its data
+       sheet
+
+The ASAP7 kit has a single set of extraction rules, so there is one extraction and no
+minimum or maximum RC corner. The three SPEF files of a level are that one extraction,
+identical byte for byte, handed off one per corner because sign-off times each corner on its
+own file. The maximum and minimum RC of the specification's corner table are therefore the
+same extraction, and SS and FF differ only in their Liberty.
+
+The port budgets count from the registers' mean clock arrival, which ``sdc.tcl`` measures on
+the propagated tree. A mode's SDC therefore runs only in OpenSTA or OpenROAD, after the
+Liberty, the netlist and the SPEF are read, and the SPEF must be read again after it. Read
+that way on r18's slice and r22's top at SS in ``func``, with the kit's Liberty, the SDC gave
+the sign-off slack: +5.82 ps setup and +29.63 ps hold on the slice, +12.97 ps setup (sign-off
++12.80 ps) and +28.00 ps hold on the top. TT, FF and ``shift`` were not read this way. For any
+other timer, each effective file holds the resolved constraints. The effective files of one
+mode differ between corners only in the register that the port delays refer to, which is the
+register nearest the mean arrival at that corner, so each corner needs its own file.
