@@ -25,7 +25,7 @@ SIGNOFF_OUT := build/signoff-runs
 # The top reads the slice's views, so it starts in a second make once they exist.
 all:
 	$(MAKE) slice-gds slice-views slice-picture
-	$(MAKE) top-gds top-views top-picture
+	$(MAKE) top-gds top-views top-picture top-picture-merged
 
 # sign-off groups that need only the sources
 lock:

@@ -183,6 +183,20 @@ top-picture: top-final
 	  -inputs "$(TOP_FINAL_DB) $(TOP_STAGES)/picture.tcl" -outputs "$(TOP_BUILD)/comber_ppe_routed.png" \
 	  -env "STAGE_IN STAGE_OUT" -command "openroad -no_splash -gui $(TOP_STAGES)/picture.tcl"
 
+# The whole engine from the top's GDS with the slice's GDS merged in, for the README. The SRAMs
+# and the sensor have no layout, so their outlines come from their LEF.
+PYTHON_EXE ?= python3
+TOP_PICTURE_GDS ?= $(TOP_BUILD)/final.gds
+TOP_PICTURE_SLICE_GDS ?= build/ppe_slice/final.gds
+TOP_PICTURE_MERGED ?= $(TOP_BUILD)/comber_ppe_merged.png
+TOP_PICTURE_LEFS := $(foreach ram,fakeram7_256x34 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef) \
+  $(TOP_SENSOR_LEF)
+
+.PHONY: top-picture-merged
+top-picture-merged:
+	$(PYTHON_EXE) flow/comber_ppe/picture_merged.py --top $(TOP_PICTURE_GDS) --slice $(TOP_PICTURE_SLICE_GDS) \
+	  --lef $(TOP_PICTURE_LEFS) --out $(TOP_PICTURE_MERGED)
+
 TOP_GDS_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SENSOR_LEF)) $(TOP_SLICE_LEF)
 TOP_GDS_FILES := $(SLICE_GDS) build/ppe_slice/final.gds
 

@@ -7,6 +7,8 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
+![The whole engine from r22's GDS with r18's slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r22_top_merged.png)
+
 ![The slice after detailed routing (r17; r18 drew the same picture)](runs/images/r17_slice_routed.png)
 
 Both levels are laid out at full size through detailed routing, fill and GDS, and each reads
