@@ -25,7 +25,7 @@ def sha256(path):
 
 
 def level_files(name, build, signoff):
-    """{handed-off name: source} of one level, in the order of the MANIFEST."""
+    """{handed-off name: source} of one level"""
     files = {
         name + ".gds": os.path.join(build, "final.gds"),
         name + ".lef": os.path.join(build, "views", name + ".lef"),
@@ -43,7 +43,7 @@ def level_files(name, build, signoff):
 
 
 def without_reference(path):
-    """The SDC's lines in order, with the reference register of every port delay left out."""
+    """The SDC's lines, sorted, with the reference register of every port delay left out"""
     with open(path) as handle:
         text = handle.read()
     return sorted(re.sub(r"-reference_pin \[get_pins \{[^}]*\}\]", "-reference_pin REGISTER", text).splitlines())
