@@ -11,19 +11,19 @@ comber_ppe,bench_steady_end_ns,6966.4
 comber_ppe,bench_steady_start_ns,3194.4
 comber_ppe,bench_write_bytes_per_cycle,32
 comber_ppe,bench_write_lines_held_peak,20
-comber_ppe,cell_area_um2,3647.32
+comber_ppe,cell_area_um2,3672.28
 comber_ppe,core_area_um2,125829
 comber_ppe,die_area_um2,125829
 comber_ppe,excepted_endpoints,3774
 comber_ppe,exceptions,10
-comber_ppe,hold_slack_ns,0.006536
+comber_ppe,hold_slack_ns,0.006405
 comber_ppe,max_delays_ns,5.943
 comber_ppe,period_ns,0.943
-comber_ppe,power_mw,192.107
-comber_ppe,setup_slack_ns,0.012796
+comber_ppe,power_mw,192.096
+comber_ppe,setup_slack_ns,0.049708
 comber_ppe,synth_cells,12861
 comber_ppe,timed_endpoints,31468
-comber_ppe,wire_length_um,361154
+comber_ppe,wire_length_um,361126
 ppe_slice,bench_cycles,12894
 ppe_slice,bench_hit_latency_cycles,7
 ppe_slice,bench_promote_lines_per_cycle,0.33
