@@ -78,10 +78,16 @@ First review
      - high
      - A WRITE or commit is issued only if the entries in use and the writers in flight stay
        below 16.
-     - ``+test=table``: "table: 14 + 3 burst and its neighbours" (13 to 16 WRITEs, then 3),
-       with the table's assertion that every allocation finds an entry; model runs
-       ``pipeline_full_table`` and ``pipeline_no_intake_stop``
-     - pass; model passes, and fails without the rule ("no free pending-update entry")
+     - ``+test=table``: "table: full table, merge and drain" (six rounds of WRITEs to 24
+       resident pages of slice 1, each with a READ behind it, merges into pages already in
+       the table, then a READ of every written line), replayed from the channel commands;
+       "table: 14 + 3 burst and its neighbours" (13 to 16 WRITEs, then 3); the table's
+       assertion that every allocation finds an entry; model runs ``pipeline_full_table``
+       and ``pipeline_no_intake_stop``
+     - pass; every round reaches 16 entries, 24 cycles of intake stop and 5 merges at an
+       occupancy of 16 in all (``bench_table_entries_peak``, ``bench_table_stop_cycles``,
+       ``bench_table_full_merges``); model passes, and fails without the rule ("no free
+       pending-update entry")
    * - R6
      - At one line every two cycles each way per slice, a 50/50 mix reads the single-port tag
        and vector SRAMs every cycle, so the table never drains and the slice falls to two
@@ -250,6 +256,27 @@ Second review
        credit", "core reset: host leaves reset after the engine, one read credit"; model run
        ``messages_plan_read_credit``
      - pass; model deadlocks with the old rule and passes with the fix
+
+Full table
+==========
+
+The bench sees the table only through the channel. In "table: full table, merge and drain"
+every request is a hit that gives one command and ``ch1_cmd_ready`` stays high, so each lookup
+is issued exactly 3 edges before its command is launched (stage A ends at edge 4, ``ch_cmd`` is
+launched at edge 7). The bench then replays the table edge by edge with the rules of the
+specification's pending-update table: a WRITE's update enters the table 2 edges after its
+issue, a cycle with no lookup drains the lowest pending entry, a drained entry is freed one edge
+later unless a merge arrives, and an allocation takes the lowest free entry. The replay fails
+the run if an update would find all 16 entries in use, if a round stays below 16 entries, or if
+the table has not drained 40 cycles after the last read.
+
+We checked the replay once against the RTL's own entry bits, through a probe that is not part
+of the bench: the two agree at all 845 edges of the six rounds. The replay fails on a copy of the
+RTL whose intake stop is left out ("finds all 16 entries in use", with wrong read data as
+well), and on a copy of the case with 12 WRITE pages a round ("held at most 10 entries"). The
+same probe read at most 7 entries in "table: 14 + 3 burst and its neighbours" and 11 in "table:
+merge beside a drain, table part full". The sustained runs of ``+test=slice_rate`` fill the
+table too, but nothing there checks it.
 
 Coverage
 ========

@@ -1259,6 +1259,152 @@ module comber_ppe_tb;
   // ------------------------------------------------------------------
   // pending-update table
 
+  typedef struct {
+    bit    valid;
+    bit    pending;
+    bit    held;
+    page_t page;
+  } table_entry_t;
+
+  typedef struct {
+    int peak;
+    int full_edges;
+    int stop_cycles;
+    int full_merges;
+    int empty_edge;
+  } table_replay_t;
+
+  // Replays one slice's table from its ports, by the rules of the specification's
+  // pending-update table. Every request must be a hit that gives one command, and
+  // ch_cmd_ready must stay high, so that each lookup is issued 3 edges before its
+  // command is launched (stage A ends at edge 4, ch_cmd at edge 7). A cycle with no
+  // lookup then drains the lowest pending entry, and allocations take the lowest free one.
+  function automatic table_replay_t replay_table(int slice, logic [1:0] ops[$], page_t pages[$], int lines[$]);
+    table_replay_t result;
+    table_entry_t entries [16];
+    longint unsigned issue_edge [$];
+    longint unsigned first;
+    longint unsigned last;
+    int next;
+
+    result = '{peak: 0, full_edges: 0, stop_cycles: 0, full_merges: 0, empty_edge: -1};
+    foreach (entries[k])
+      entries[k] = '{valid: 0, pending: 0, held: 0, page: '0};
+
+    // commands against requests
+    if (bench::command_log[slice].size() != ops.size() || bench::request_log[slice].size() != ops.size()) begin
+      bench::fail($sformatf("table replay: %0d requests, %0d taken and %0d commands logged on slice %0d",
+                            ops.size(), bench::request_log[slice].size(), bench::command_log[slice].size(), slice));
+      return result;
+    end
+    foreach (ops[i]) begin
+      command_log_t entry;
+      logic [61:0] raw;
+      entry = bench::command_log[slice][i];
+      raw = bench::raw_addr(pages[i], lines[i]);
+      if ((ops[i] == OP_WRITE && (entry.op != CH_WRITE || entry.addr != raw))
+          || (ops[i] != OP_WRITE && (entry.op == CH_WRITE
+              || (entry.addr != raw && entry.addr != bench::record_addr(pages[i], lines[i], bench::pages[pages[i]].code))))) begin
+        bench::fail($sformatf("table replay: command %0d on slice %0d is %s %h, not that of request %0d (op %0d, page %h line %0d)",
+                              i, slice, bench::op_name(entry.op), entry.addr, i, ops[i], pages[i], lines[i]));
+        return result;
+      end
+      issue_edge.push_back(entry.launch - 3);
+      if (entry.launch < bench::request_log[slice][i] + 7 || (i > 0 && entry.launch <= bench::command_log[slice][i - 1].launch)) begin
+        bench::fail($sformatf("table replay: command %0d on slice %0d launched at edge %0d, request taken at edge %0d",
+                              i, slice, entry.launch, bench::request_log[slice][i]));
+        return result;
+      end
+    end
+
+    first = issue_edge[0];
+    last = issue_edge[issue_edge.size() - 1] + 40;
+    next = 0;
+    for (longint unsigned at_edge = first; at_edge <= last; at_edge++) begin
+      bit issued;
+      int writer;
+      int drain;
+      int target;
+      int occupied;
+      int waiting;
+
+      // lookup of this cycle, update of the writer two stages ahead
+      while (next < issue_edge.size() && issue_edge[next] < at_edge)
+        next++;
+      issued = next < issue_edge.size() && issue_edge[next] == at_edge;
+      writer = -1;
+      foreach (issue_edge[i])
+        if (issue_edge[i] + 2 == at_edge && ops[i] == OP_WRITE)
+          writer = i;
+
+      // occupancy as rule 5 counts it: entries in use and writers still to update
+      occupied = 0;
+      foreach (entries[k])
+        occupied += entries[k].valid;
+      foreach (issue_edge[i])
+        if (ops[i] == OP_WRITE && issue_edge[i] < at_edge && issue_edge[i] + 2 >= at_edge)
+          occupied++;
+
+      // the oldest request that has reached the slice and waits
+      waiting = -1;
+      if (!issued && next < issue_edge.size() && bench::request_log[slice][next] + 4 <= at_edge)
+        waiting = next;
+      if (waiting >= 0 && ops[waiting] == OP_WRITE && occupied >= 16)
+        result.stop_cycles++;
+
+      drain = -1;
+      if (!issued)
+        for (int k = 15; k >= 0; k--)
+          if (entries[k].pending)
+            drain = k;
+
+      target = -1;
+      if (writer >= 0) begin
+        foreach (entries[k])
+          if (entries[k].valid && entries[k].page == pages[writer])
+            target = k;
+        if (target >= 0) begin
+          if (occupied >= 16)
+            result.full_merges++;
+        end else begin
+          for (int k = 15; k >= 0; k--)
+            if (!entries[k].valid)
+              target = k;
+          if (target < 0) begin
+            bench::fail($sformatf("table replay: the WRITE of page %h at edge %0d finds all 16 entries in use",
+                                  pages[writer], at_edge));
+            return result;
+          end
+          entries[target].page = pages[writer];
+        end
+      end
+
+      foreach (entries[k])
+        if (k == target) begin
+          entries[k].valid = 1;
+          entries[k].pending = 1;
+          entries[k].held = 0;
+        end else if (k == drain) begin
+          entries[k].pending = 0;
+          entries[k].held = 1;
+        end else if (entries[k].held) begin
+          entries[k].valid = 0;
+          entries[k].held = 0;
+        end
+
+      occupied = 0;
+      foreach (entries[k])
+        occupied += entries[k].valid;
+      if (occupied > result.peak)
+        result.peak = occupied;
+      if (occupied == 16)
+        result.full_edges++;
+      if (occupied == 0 && next >= issue_edge.size() && result.empty_edge < 0)
+        result.empty_edge = int'(at_edge - first);
+    end
+    return result;
+  endfunction
+
   task automatic test_table();
     page_t pool [$];
     page_t burst_pool [$];
@@ -1357,6 +1503,104 @@ module comber_ppe_tb;
       end
       for (int i = 0; i < first + 3; i++)
         bench::push_request(OP_READ, burst_pool[i], lines[i], 1);
+      wait_idle();
+    end
+
+    // R5 at its limit. WRITEs to 24 resident pages, each with a READ behind it, fill
+    // all 16 entries while the lookups behind them keep the SRAMs busy. Later WRITEs
+    // to pages already in the table merge while the stop holds, and a READ of every
+    // written line follows. The table is replayed from the channel commands.
+    bench::set_case("table: full table, merge and drain");
+    begin
+      page_t full_pool [$];
+      page_t reader_pool [$];
+      int peak;
+      int stop_cycles;
+      int full_merges;
+
+      make_pool(full_pool, 4'b0010, 24, -1, 0);
+      make_pool(reader_pool, 4'b0010, 4, -1, 50);
+      warm(full_pool);
+      warm(reader_pool);
+      peak = 0;
+      stop_cycles = 0;
+      full_merges = 0;
+
+      // Reads pass the waiting writes at the controller, so its queue never holds cmd_ready low.
+      bench::mem_read_bypass = 1;
+
+      for (int round = 0; round < 6; round++) begin
+        logic [1:0] ops [$];
+        page_t pages [$];
+        int lines [$];
+        int first_line [24];
+        int merge_from;
+        int merge_step;
+        table_replay_t replay;
+
+        merge_from = 10 + round;
+        merge_step = 1 + round % 3;
+        for (int i = 0; i < 24; i++) begin
+          int older;
+          first_line[i] = int'(bench::rand_below(64));
+          ops.push_back(OP_WRITE);
+          pages.push_back(full_pool[i]);
+          lines.push_back(first_line[i]);
+          ops.push_back(OP_READ);
+          pages.push_back(reader_pool[i % 4]);
+          lines.push_back(int'(bench::rand_below(64)));
+          if (i >= merge_from && (i - round) % merge_step == 0) begin
+            older = i - 10 - round / 2;
+            ops.push_back(OP_WRITE);
+            pages.push_back(full_pool[older]);
+            lines.push_back((first_line[older] + 32) % 64);
+            ops.push_back(OP_READ);
+            pages.push_back(full_pool[older]);
+            lines.push_back(first_line[older]);
+          end
+        end
+        for (int i = 0; i < 24; i++) begin
+          ops.push_back(OP_READ);
+          pages.push_back(full_pool[i]);
+          lines.push_back(first_line[i]);
+        end
+
+        settle(8);
+        bench::command_log[1].delete();
+        bench::request_log[1].delete();
+        bench::log_commands = 1;
+        foreach (ops[i])
+          bench::push_request(ops[i], pages[i], lines[i], 1);
+        wait_idle();
+        wait_cycles(40);
+        bench::log_commands = 0;
+
+        replay = replay_table(1, ops, pages, lines);
+        bench::info($sformatf("round %0d: peak %0d entries, %0d edges with 16, %0d cycles of intake stop, %0d merges at an occupancy of 16, empty %0d edges after the first lookup",
+                              round, replay.peak, replay.full_edges, replay.stop_cycles, replay.full_merges, replay.empty_edge));
+        if (replay.peak != 16)
+          bench::fail($sformatf("round %0d: the table held at most %0d entries, so the case did not reach its limit", round, replay.peak));
+        if (replay.empty_edge < 0)
+          bench::fail($sformatf("round %0d: the table had not drained 40 cycles after the last read", round));
+        if (replay.peak > peak)
+          peak = replay.peak;
+        stop_cycles += replay.stop_cycles;
+        full_merges += replay.full_merges;
+      end
+      bench::mem_read_bypass = 0;
+
+      $display("FIGURE table_entries_peak %0d", peak);
+      $display("FIGURE table_stop_cycles %0d", stop_cycles);
+      $display("FIGURE table_full_merges %0d", full_merges);
+      if (stop_cycles == 0 || full_merges == 0)
+        bench::fail($sformatf("full table: %0d cycles of intake stop and %0d merges at an occupancy of 16, expected both",
+                              stop_cycles, full_merges));
+
+      // every line again, now from the SRAMs
+      foreach (full_pool[i])
+        for (int line = 0; line < 64; line++)
+          if (bench::pages[full_pool[i]].wrote[line])
+            bench::push_request(OP_READ, full_pool[i], line);
       wait_idle();
     end
 
