@@ -218,6 +218,8 @@ module comber_ppe_tb;
   // ------------------------------------------------------------------
   // port monitors
 
+  bit              log_request_credits = 0;
+  longint unsigned request_credit_log [$];
   longint unsigned rd_beats = 0;
   longint unsigned wd_beats = 0;
   longint unsigned last_channel_activity = 0;
@@ -264,6 +266,9 @@ module comber_ppe_tb;
     if (reset_seen && rst_n && since_release + last_reset_edges > RESET_GRACE && !bench::enable_started
         && (ch0_cmd_valid || ch1_cmd_valid || ch2_cmd_valid || ch3_cmd_valid))
       bench::fail("channel command before CTRL.ENABLE was written");
+
+    if (log_request_credits && host_req_credit)
+      request_credit_log.push_back(bench::cycle - 1);
 
     if (host_rd_valid)
       rd_beats++;
@@ -1809,6 +1814,47 @@ module comber_ppe_tb;
 
   task automatic test_backpressure();
     page_t pool [$];
+    page_t stream_pool [$];
+
+    // A slice holds at most 17 host lines against its 32 write-line credits, so the
+    // router never waits for one. With a WRITE every two cycles to one slice, every
+    // request must leave the host port's queue at edge 1 and its credit come back at
+    // edge 2. A credit count that wrapped through zero would hold a WRITE back.
+    bench::set_case("back-pressure: WRITE streams, no wait for a write-line credit");
+    make_pool(stream_pool, 4'hF, 8, -1, 25);
+    warm(stream_pool);
+    for (int slice = 0; slice < 4; slice++) begin
+      int late;
+      late = 0;
+      settle(8);
+      bench::request_log[slice].delete();
+      request_credit_log.delete();
+      bench::log_commands = 1;
+      log_request_credits = 1;
+      for (int i = 0; i < 1000; i++) begin
+        page_t page;
+        page = stream_pool[4 * (i % 8) + slice];
+        bench::push_request(OP_WRITE, page, int'(bench::rand_below(64)), 2);
+      end
+      wait_idle();
+      wait_cycles(4);
+      bench::log_commands = 0;
+      log_request_credits = 0;
+      if (request_credit_log.size() != bench::request_log[slice].size()) begin
+        bench::fail($sformatf("WRITE stream to slice %0d: %0d requests taken, %0d request credits returned",
+                              slice, bench::request_log[slice].size(), request_credit_log.size()));
+      end else begin
+        foreach (request_credit_log[i])
+          if (request_credit_log[i] != bench::request_log[slice][i] + 2) begin
+            if (late == 0)
+              bench::fail($sformatf("WRITE stream to slice %0d: request %0d taken at edge %0d, its credit returned at edge %0d, not 2 edges later",
+                                    slice, i, bench::request_log[slice][i], request_credit_log[i]));
+            late++;
+          end
+      end
+      bench::info($sformatf("WRITE stream to slice %0d: %0d requests, %0d credits late", slice, request_credit_log.size(), late));
+      bench::command_log[slice].delete();
+    end
 
     bench::set_case("back-pressure: warm pages, shared indices");
     make_pool(pool, 4'hF, 6, -1, 25);
