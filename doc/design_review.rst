@@ -84,7 +84,7 @@ First review
        "table: 14 + 3 burst and its neighbours" (13 to 16 WRITEs, then 3); the table's
        assertion that every allocation finds an entry; model runs ``pipeline_full_table``
        and ``pipeline_no_intake_stop``
-     - pass; every round reaches 16 entries, 24 cycles of intake stop and 5 merges at an
+     - pass; every round reaches 16 entries, 30 cycles of intake stop and 5 merges at an
        occupancy of 16 in all (``bench_table_entries_peak``, ``bench_table_stop_cycles``,
        ``bench_table_full_merges``); model passes, and fails without the rule ("no free
        pending-update entry")
@@ -266,14 +266,19 @@ is issued exactly 3 edges before its command is launched (stage A ends at edge 4
 launched at edge 7). The bench then replays the table edge by edge with the rules of the
 specification's pending-update table: a WRITE's update enters the table 2 edges after its
 issue, a cycle with no lookup drains the lowest pending entry, a drained entry is freed one edge
-later unless a merge arrives, and an allocation takes the lowest free entry. The replay fails
-the run if an update would find all 16 entries in use, if a round stays below 16 entries, or if
-the table has not drained 40 cycles after the last read.
+later unless a merge arrives, and an allocation takes the lowest free entry. It also keeps the
+RTL's registered occupancy count (rule 5), and a request reaches the slice 2 edges after its
+``host_req_credit`` is launched. The replay fails the run if an update would find all 16
+entries in use, if a WRITE is issued with the count at 16, if a request waits at the slice
+while the count is below 16 or the request is not a WRITE, if a round stays below 16 entries,
+or if the table has not drained 40 cycles after the last read. In all six rounds every cycle in
+which a request waits is one of intake stop, so the replay follows the table exactly.
 
 We checked the replay once against the RTL's own entry bits, through a probe that is not part
 of the bench: the two agree at all 845 edges of the six rounds. The replay fails on a copy of the
 RTL whose intake stop is left out ("finds all 16 entries in use", with wrong read data as
-well), and on a copy of the case with 12 WRITE pages a round ("held at most 10 entries"). The
+well), on a copy with seed-2 mutant 21 (below, "waited ... with the occupancy count at 15"), and
+on a copy of the case with 12 WRITE pages a round ("held at most 10 entries"). The
 same probe read at most 7 entries in "table: 14 + 3 burst and its neighbours" and 11 in "table:
 merge beside a drain, table part full". The sustained runs of ``+test=slice_rate`` fill the
 table too, but nothing there checks it.
@@ -309,6 +314,19 @@ plus page × 72 carries twice past bit 42. Slice 3's compressed base now sits ju
 In ``+test=decompress`` the case "decompress: highest pages, compressed address carries twice"
 adds the two highest local pages of slice 3, and "decompress: every line of every page" then
 reads all their lines.
+
+The flush's wait for the table (``rtl/slice/ppe_index_ctrl.sv`` line 137, ``S_FLUSH_DRAIN``
+while an entry is still in use) was reached only when a flush happened to land on a slice with
+entries pending. In ``+test=flush`` the case "flush: entries still pending when the pipeline is
+empty" now reaches it on purpose. A stream of WRITEs to 12 resident pages of slice 2, each with
+a READ behind it, is running when FLUSH is written, so most pages have pending entries when
+intake stops. The pipeline is empty 4 edges after the last lookup, and the table replay counts
+the entries still in use at the next edge, when the walk may start. The run fails if there are
+none, and it does on a copy of the case whose WRITEs are READs. In its own run the replay
+counted 7 entries there. We also built the bench with Verilator's line and branch coverage
+outside the sign-off command and ran ``+test=flush`` alone: the arm's branch point counts 9
+cycles over the four slices (``BRDA:137,0,1,9``), and 2 before the case was added, both in
+"flush: in mid-traffic, round 1".
 
 The two points left cannot be reached from the engine's ports.
 

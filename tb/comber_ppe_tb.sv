@@ -1272,11 +1272,13 @@ module comber_ppe_tb;
   } table_entry_t;
 
   typedef struct {
+    bit done;
     int peak;
     int full_edges;
     int stop_cycles;
     int full_merges;
     int empty_edge;
+    int left_at_walk;
   } table_replay_t;
 
   // Replays one slice's table from its ports, by the rules of the specification's
@@ -1284,25 +1286,37 @@ module comber_ppe_tb;
   // ch_cmd_ready must stay high, so that each lookup is issued 3 edges before its
   // command is launched (stage A ends at edge 4, ch_cmd at edge 7). A cycle with no
   // lookup then drains the lowest pending entry, and allocations take the lowest free one.
-  function automatic table_replay_t replay_table(int slice, logic [1:0] ops[$], page_t pages[$], int lines[$]);
+  // With a count, only the first count requests and commands are replayed, as when a
+  // flush stops the slice after them.
+  function automatic table_replay_t replay_table(int slice, logic [1:0] ops[$], page_t pages[$], int lines[$], int count = -1);
     table_replay_t result;
     table_entry_t entries [16];
     longint unsigned issue_edge [$];
     longint unsigned first;
     longint unsigned last;
     int next;
+    int last_valid;
+    bit last_allocated;
 
-    result = '{peak: 0, full_edges: 0, stop_cycles: 0, full_merges: 0, empty_edge: -1};
+    result = '{done: 0, peak: 0, full_edges: 0, stop_cycles: 0, full_merges: 0, empty_edge: -1, left_at_walk: -1};
     foreach (entries[k])
       entries[k] = '{valid: 0, pending: 0, held: 0, page: '0};
 
     // commands against requests
-    if (bench::command_log[slice].size() != ops.size() || bench::request_log[slice].size() != ops.size()) begin
+    if (count < 0 && (bench::command_log[slice].size() != ops.size() || bench::request_log[slice].size() != ops.size())) begin
       bench::fail($sformatf("table replay: %0d requests, %0d taken and %0d commands logged on slice %0d",
                             ops.size(), bench::request_log[slice].size(), bench::command_log[slice].size(), slice));
       return result;
     end
-    foreach (ops[i]) begin
+    if (count < 0)
+      count = ops.size();
+    if (bench::command_log[slice].size() < count || bench::request_log[slice].size() < count || request_credit_log.size() < count
+        || ops.size() < count) begin
+      bench::fail($sformatf("table replay: %0d requests to replay, %0d taken and %0d commands logged on slice %0d",
+                            count, bench::request_log[slice].size(), bench::command_log[slice].size(), slice));
+      return result;
+    end
+    for (int i = 0; i < count; i++) begin
       command_log_t entry;
       logic [61:0] raw;
       entry = bench::command_log[slice][i];
@@ -1315,6 +1329,11 @@ module comber_ppe_tb;
         return result;
       end
       issue_edge.push_back(entry.launch - 3);
+      if (request_credit_log[i] < bench::request_log[slice][i] + 2 || entry.launch < request_credit_log[i] + 5) begin
+        bench::fail($sformatf("table replay: request %0d on slice %0d taken at edge %0d, its credit at edge %0d and its command at edge %0d",
+                              i, slice, bench::request_log[slice][i], request_credit_log[i], entry.launch));
+        return result;
+      end
       if (entry.launch < bench::request_log[slice][i] + 7 || (i > 0 && entry.launch <= bench::command_log[slice][i - 1].launch)) begin
         bench::fail($sformatf("table replay: command %0d on slice %0d launched at edge %0d, request taken at edge %0d",
                               i, slice, entry.launch, bench::request_log[slice][i]));
@@ -1325,6 +1344,8 @@ module comber_ppe_tb;
     first = issue_edge[0];
     last = issue_edge[issue_edge.size() - 1] + 40;
     next = 0;
+    last_valid = 0;
+    last_allocated = 0;
     for (longint unsigned at_edge = first; at_edge <= last; at_edge++) begin
       bit issued;
       int writer;
@@ -1332,6 +1353,8 @@ module comber_ppe_tb;
       int target;
       int occupied;
       int waiting;
+      int count;
+      int in_use;
 
       // lookup of this cycle, update of the writer two stages ahead
       while (next < issue_edge.size() && issue_edge[next] < at_edge)
@@ -1344,18 +1367,47 @@ module comber_ppe_tb;
 
       // occupancy as rule 5 counts it: entries in use and writers still to update
       occupied = 0;
+      if (at_edge == issue_edge[issue_edge.size() - 1] + 5) begin
+        result.left_at_walk = 0;
+        foreach (entries[k])
+          result.left_at_walk += entries[k].valid;
+      end
       foreach (entries[k])
         occupied += entries[k].valid;
       foreach (issue_edge[i])
         if (ops[i] == OP_WRITE && issue_edge[i] < at_edge && issue_edge[i] + 2 >= at_edge)
           occupied++;
 
-      // the oldest request that has reached the slice and waits
+      // The RTL's registered count: entries in use a cycle ago, the allocation at the last
+      // edge, and the writers then in A and R. A freed entry is counted one cycle more.
+      in_use = 0;
+      foreach (entries[k])
+        in_use += entries[k].valid;
+      count = last_valid + int'(last_allocated);
+      foreach (issue_edge[i])
+        if (ops[i] == OP_WRITE && (issue_edge[i] + 1 == at_edge || issue_edge[i] + 2 == at_edge))
+          count++;
+      last_valid = in_use;
+
+      if (issued && ops[next] == OP_WRITE && count >= 16) begin
+        bench::fail($sformatf("table replay: a WRITE of page %h was issued at edge %0d with the occupancy count at %0d",
+                              pages[next], at_edge, count));
+        return result;
+      end
+
+      // The oldest request that has reached the slice and waits. It left the host port's
+      // queue an edge before its request credit was launched, and can be issued 2 edges
+      // after that launch at the earliest.
       waiting = -1;
-      if (!issued && next < issue_edge.size() && bench::request_log[slice][next] + 4 <= at_edge)
+      if (!issued && next < issue_edge.size() && request_credit_log[next] + 2 <= at_edge)
         waiting = next;
-      if (waiting >= 0 && ops[waiting] == OP_WRITE && occupied >= 16)
+      if (waiting >= 0 && ops[waiting] == OP_WRITE && count >= 16)
         result.stop_cycles++;
+      if (waiting >= 0 && (ops[waiting] != OP_WRITE || count < 16)) begin
+        bench::fail($sformatf("table replay: request %0d (op %0d, page %h) waited at edge %0d with the occupancy count at %0d",
+                              waiting, ops[waiting], pages[waiting], at_edge, count));
+        return result;
+      end
 
       drain = -1;
       if (!issued)
@@ -1383,6 +1435,7 @@ module comber_ppe_tb;
           entries[target].page = pages[writer];
         end
       end
+      last_allocated = writer >= 0 && !entries[target].valid;
 
       foreach (entries[k])
         if (k == target) begin
@@ -1407,6 +1460,7 @@ module comber_ppe_tb;
       if (occupied == 0 && next >= issue_edge.size() && result.empty_edge < 0)
         result.empty_edge = int'(at_edge - first);
     end
+    result.done = 1;
     return result;
   endfunction
 
@@ -1573,19 +1627,22 @@ module comber_ppe_tb;
         settle(8);
         bench::command_log[1].delete();
         bench::request_log[1].delete();
+        request_credit_log.delete();
         bench::log_commands = 1;
+        log_request_credits = 1;
         foreach (ops[i])
           bench::push_request(ops[i], pages[i], lines[i], 1);
         wait_idle();
         wait_cycles(40);
         bench::log_commands = 0;
+        log_request_credits = 0;
 
         replay = replay_table(1, ops, pages, lines);
         bench::info($sformatf("round %0d: peak %0d entries, %0d edges with 16, %0d cycles of intake stop, %0d merges at an occupancy of 16, empty %0d edges after the first lookup",
                               round, replay.peak, replay.full_edges, replay.stop_cycles, replay.full_merges, replay.empty_edge));
-        if (replay.peak != 16)
+        if (replay.done && replay.peak != 16)
           bench::fail($sformatf("round %0d: the table held at most %0d entries, so the case did not reach its limit", round, replay.peak));
-        if (replay.empty_edge < 0)
+        if (replay.done && replay.empty_edge < 0)
           bench::fail($sformatf("round %0d: the table had not drained 40 cycles after the last read", round));
         if (replay.peak > peak)
           peak = replay.peak;
@@ -1798,6 +1855,71 @@ module comber_ppe_tb;
       hold_and_poll(start, "commands wait for cmd_ready");
       bench::mem_hold_cmd_ready[bench::slice_of(page)] = 0;
       wait_flush_done(start, 1);
+    end
+
+    // The walk waits while the table still holds entries (S_FLUSH_DRAIN). A stream of
+    // WRITEs to 12 pages of slice 2, each with a READ behind it, leaves no cycle to
+    // drain, so most pages are pending when FLUSH stops intake. The pipeline is empty
+    // 4 edges after the last lookup, and the walk may start at the next edge; the
+    // replay of the table from the channel commands must still count entries there.
+    bench::set_case("flush: entries still pending when the pipeline is empty");
+    begin
+      page_t drain_pool [$];
+      page_t reader_pool [$];
+      logic [1:0] ops [$];
+      page_t pages [$];
+      int lines [$];
+      int stopped_after;
+      table_replay_t replay;
+
+      make_pool(drain_pool, 4'b0100, 12, -1, 0);
+      make_pool(reader_pool, 4'b0100, 4, -1, 50);
+      warm(drain_pool);
+      warm(reader_pool);
+      bench::mem_read_bypass = 1;
+      settle();
+      for (int i = 0; i < 160; i++) begin
+        ops.push_back(OP_WRITE);
+        pages.push_back(drain_pool[i % 12]);
+        lines.push_back(int'(bench::rand_below(64)));
+        ops.push_back(OP_READ);
+        pages.push_back(reader_pool[i % 4]);
+        lines.push_back(int'(bench::rand_below(64)));
+      end
+      bench::command_log[2].delete();
+      bench::request_log[2].delete();
+      request_credit_log.delete();
+      bench::log_commands = 1;
+      log_request_credits = 1;
+      foreach (ops[i])
+        bench::push_request(ops[i], pages[i], lines[i], 1);
+      wait_cycles(100);
+      start = bench::cycle;
+      apb_write(REG_CTRL, 32'h3);
+      wait_flush_done(start, 0);
+      wait_idle();
+      bench::log_commands = 0;
+      log_request_credits = 0;
+      bench::mem_read_bypass = 0;
+
+      // the lookups before the flush, up to its first metadata write-back
+      stopped_after = 0;
+      foreach (bench::command_log[2][i]) begin
+        page_t page;
+        int line;
+        if (bench::decode_addr(2, bench::command_log[2][i].addr, page, line) == REGION_META)
+          break;
+        stopped_after++;
+      end
+      replay = replay_table(2, ops, pages, lines, stopped_after);
+      bench::info($sformatf("%0d of %0d requests before the flush, %0d entries in use as the walk waits", stopped_after, ops.size(), replay.left_at_walk));
+      if (stopped_after >= ops.size() - 8)
+        bench::fail($sformatf("test error: the flush stopped slice 2 after %0d of %0d requests, not in mid-stream", stopped_after, ops.size()));
+      else if (replay.done && replay.left_at_walk <= 0)
+        bench::fail("flush: the table was empty when the pipeline emptied, so the walk never waited for it");
+
+      settle();
+      flush_engine(1);
     end
 
     bench::set_case("flush: nothing dirty");
