@@ -218,6 +218,8 @@ module comber_ppe_tb;
   // ------------------------------------------------------------------
   // port monitors
 
+  int              reset_edge = 0;
+  int              reset_transfers = 0;
   bit              log_request_credits = 0;
   longint unsigned request_credit_log [$];
   longint unsigned rd_beats = 0;
@@ -269,6 +271,36 @@ module comber_ppe_tb;
 
     if (log_request_credits && host_req_credit)
       request_credit_log.push_back(bench::cycle - 1);
+
+    // Edge 1 of a core reset is the first at which rst_n is low, where the slices' boundary
+    // registers take it. From edge 2 until the init sweep can have ended, no channel
+    // transfer may complete, even with a controller whose ready is still up. The first
+    // such reset of a run fails it, and later ones are listed.
+    reset_edge = rst_n ? last_reset_edges + int'(since_release) : core_reset_edges;
+    if (reset_seen && reset_edge >= 2 && (!rst_n || since_release <= SWEEP_CYCLES)) begin
+      string taken;
+      taken = "";
+      for (int ch = 0; ch < 4; ch++) begin
+        string kinds;
+        kinds = "";
+        if (channel_taken(ch) & 3'b100)
+          kinds = {kinds, " command"};
+        if (channel_taken(ch) & 3'b010)
+          kinds = {kinds, " write beat"};
+        if (channel_taken(ch) & 3'b001)
+          kinds = {kinds, " read beat"};
+        if (kinds != "")
+          taken = {taken, $sformatf(" channel %0d:%s;", ch, kinds)};
+      end
+      if (taken != "") begin
+        reset_transfers++;
+        if (reset_transfers == 1)
+          bench::fail($sformatf("transferred at edge %0d of a core reset (rst_n %0b), after the slices' reset asserted at edge 1:%s",
+                                reset_edge, rst_n, taken));
+        else
+          bench::info($sformatf("transferred at edge %0d of a core reset (rst_n %0b):%s", reset_edge, rst_n, taken));
+      end
+    end
 
     if (host_rd_valid)
       rd_beats++;
@@ -427,22 +459,24 @@ module comber_ppe_tb;
       software_init();
   endtask
 
-  // rst_n low across exactly one rising edge of clk
+  // rst_n low across exactly one rising edge of clk. The reference is rebuilt one edge
+  // later, because a controller with a reset lag still completes writes at that edge.
   task automatic core_pulse();
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b0;
     host_rst_n = 1'b0;
     @(posedge clk);
-    bench::drop_outstanding();
-    bench::raw_write_log.delete();
-    bench::quiet_channels = 0;
-    bench::rebuild_from_dram();
     channel_hold = 1'b1;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     host_rst_n = 1'b1;
-    repeat (2) @(posedge clk);
+    @(posedge clk);
+    bench::drop_outstanding();
+    bench::raw_write_log.delete();
+    bench::quiet_channels = 0;
+    bench::rebuild_from_dram();
+    @(posedge clk);
     #(period_ns * 0.3);
     channel_hold = 1'b0;
     bench::last_progress = bench::cycle;
@@ -2392,7 +2426,71 @@ module comber_ppe_tb;
     apb_read(REG_STATUS, data);
     if (!data[0])
       bench::fail("STATUS.INIT_DONE low after traffic");
+
+    // Channel outputs from the edge at which the slice's reset asserts. Each channel in
+    // turn holds its write data, then its commands, so that a beat and a command wait
+    // at the slice. Both readies come back at the edge before rst_n falls, and the
+    // controllers' channel logic runs for one edge into the reset, as the slice's own
+    // does. Nothing may be transferred from edge 2 of the reset on.
+    bench::mem_reset_lag = 1;
+    for (int slice = 0; slice < 4; slice++)
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        int waited;
+        logic [1:0] waiting;
+        if (pulse)
+          bench::set_case($sformatf("core reset: channel %0d outputs from the reset edge, one-cycle pulse", slice));
+        else
+          bench::set_case($sformatf("core reset: channel %0d outputs from the reset edge, 8-cycle reset", slice));
+        traffic_pool = pool;
+        traffic_on = 1;
+        wait_cycles(150);
+        bench::mem_hold_wdata_ready[slice] = 1;
+        waited = 0;
+        while (!channel_waiting(slice)[0] && waited < 400) begin
+          @(negedge clk);
+          waited++;
+        end
+        bench::mem_hold_cmd_ready[slice] = 1;
+        wait_cycles(12);
+        @(negedge clk);
+        waiting = channel_waiting(slice);
+        if (waiting != 2'b11)
+          bench::fail($sformatf("test error: before the reset channel %0d has a command waiting %0b, a write beat waiting %0b",
+                                slice, waiting[1], waiting[0]));
+        bench::mem_hold_wdata_ready[slice] = 0;
+        bench::mem_hold_cmd_ready[slice] = 0;
+        if (pulse)
+          core_pulse();
+        else begin
+          @(posedge clk);
+          core_reset(8);
+        end
+        wait_cycles(300);
+        traffic_on = 0;
+        wait_idle();
+      end
+    bench::mem_reset_lag = 0;
   endtask
+
+  // command, write beat and read beat transferred at this edge
+  function automatic logic [2:0] channel_taken(int channel);
+    case (channel)
+      0: return {ch0_cmd_valid && ch0_cmd_ready, ch0_wdata_valid && ch0_wdata_ready, ch0_rdata_valid && ch0_rdata_ready};
+      1: return {ch1_cmd_valid && ch1_cmd_ready, ch1_wdata_valid && ch1_wdata_ready, ch1_rdata_valid && ch1_rdata_ready};
+      2: return {ch2_cmd_valid && ch2_cmd_ready, ch2_wdata_valid && ch2_wdata_ready, ch2_rdata_valid && ch2_rdata_ready};
+      default: return {ch3_cmd_valid && ch3_cmd_ready, ch3_wdata_valid && ch3_wdata_ready, ch3_rdata_valid && ch3_rdata_ready};
+    endcase
+  endfunction
+
+  // a command and a write beat offered and not taken
+  function automatic logic [1:0] channel_waiting(int channel);
+    case (channel)
+      0: return {ch0_cmd_valid && !ch0_cmd_ready, ch0_wdata_valid && !ch0_wdata_ready};
+      1: return {ch1_cmd_valid && !ch1_cmd_ready, ch1_wdata_valid && !ch1_wdata_ready};
+      2: return {ch2_cmd_valid && !ch2_cmd_ready, ch2_wdata_valid && !ch2_wdata_ready};
+      default: return {ch3_cmd_valid && !ch3_cmd_ready, ch3_wdata_valid && !ch3_wdata_ready};
+    endcase
+  endfunction
 
   // ------------------------------------------------------------------
   // APB reset and core reset against APB accesses
@@ -2581,6 +2679,7 @@ module comber_ppe_tb;
     case (test_name)
       "registers":    cycle_limit = 40000;
       "promote":      cycle_limit = 60000;
+      "core_reset":   cycle_limit = 70000;
       default:        cycle_limit = 50000;
     endcase
     if (test_name == "backpressure")

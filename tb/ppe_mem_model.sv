@@ -108,8 +108,11 @@ module ppe_mem_model
   always @(posedge clk) begin
     int ch;
     ch = int'(channel);
-    if (!rst_n) begin
+    if (!rst_n)
       reset_edges++;
+    else
+      reset_edges = 0;
+    if (reset_edges > bench::mem_reset_lag) begin
       if (reset_edges > RESET_GRACE && (cmd_valid || wdata_valid || rdata_ready))
         bench::fail($sformatf("channel %0d: cmd_valid %0b, wdata_valid %0b, rdata_ready %0b while rst_n is low",
                        ch, cmd_valid, wdata_valid, rdata_ready));
@@ -129,7 +132,6 @@ module ppe_mem_model
       wdata_ready <= 1'b0;
       rdata_valid <= 1'b0;
     end else begin
-      reset_edges = 0;
 
       // command channel
       if (command_waiting && (!cmd_valid || cmd_data != waiting_command))

@@ -953,6 +953,11 @@ package ppe_tb_pkg;
     static bit  mem_read_bypass = 0;
     static bit  mem_busy [4] = '{0, 0, 0, 0};
 
+    // Edges for which a controller's channel logic still runs after rst_n falls. A
+    // controller built like the slice, with a register behind its reset synchronizer,
+    // runs for one.
+    static int  mem_reset_lag = 0;
+
     // read beats a channel may still return (-1: no limit)
     static int  mem_rdata_budget [4] = '{-1, -1, -1, -1};
 
