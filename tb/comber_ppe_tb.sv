@@ -330,6 +330,50 @@ module comber_ppe_tb;
   always @(negedge rst_n)
     bench::enable_started = 0;
 
+  // First accesses after each reset ends: pclk edges from the end of rst_n or presetn to
+  // the APB setup phase that follows (1 is the first pclk cycle), and the edges of the
+  // first request credit and the first request after a core reset.
+  int              pclk_since_core = 0;
+  int              pclk_since_apb = 0;
+  int              apb_after_core = -1;
+  int              apb_after_apb = -1;
+  longint          first_credit_edge = -1;
+  longint          first_request_edge = -1;
+
+  always @(posedge pclk) begin
+    if (!rst_n) begin
+      pclk_since_core = 0;
+      apb_after_core = -1;
+    end else begin
+      pclk_since_core++;
+    end
+    if (!presetn) begin
+      pclk_since_apb = 0;
+      apb_after_apb = -1;
+    end else begin
+      pclk_since_apb++;
+    end
+  end
+
+  always @(posedge apb_psel) begin
+    if (rst_n && apb_after_core < 0)
+      apb_after_core = pclk_since_core;
+    if (presetn && apb_after_apb < 0)
+      apb_after_apb = pclk_since_apb;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      first_credit_edge = -1;
+      first_request_edge = -1;
+    end else begin
+      if (host_req_credit && first_credit_edge < 0)
+        first_credit_edge = longint'(bench::cycle) - 1;
+      if (host_req_valid && first_request_edge < 0)
+        first_request_edge = longint'(bench::cycle);
+    end
+  end
+
   // The APB side learns of a core reset through a two-register synchronizer.
   // Sampled at the falling edge, where the values are those of the next rising one.
   int apb_reset_pclk_edges = 0;
@@ -2328,7 +2372,12 @@ module comber_ppe_tb;
     if (guard >= 4000)
       bench::fail($sformatf("test error: traffic never reached the reset point (%s)", what));
     core_reset(length);
+    if (apb_after_core != 1)
+      bench::fail($sformatf("the first APB access after rst_n rose started in pclk cycle %0d, not the first", apb_after_core));
     wait_cycles(400);
+    if (first_credit_edge < 0 || first_request_edge != first_credit_edge + 2)
+      bench::fail($sformatf("first request credit after the reset at edge %0d, first request at edge %0d, not in the cycle after it",
+                            first_credit_edge, first_request_edge));
     traffic_on = 0;
     wait_idle();
   endtask
@@ -2530,6 +2579,8 @@ module comber_ppe_tb;
       presetn = 1'b1;
       // first access in the first cycle allowed after presetn
       apb_expect(REG_CTRL, 32'h3, 32'h1);
+      if (apb_after_apb != 1)
+        bench::fail($sformatf("the first APB access after presetn rose started in pclk cycle %0d, not the first", apb_after_apb));
       apb_read(REG_THR_HIGH, data);
       if (data[11:0] !== 12'h111 && data[11:0] !== written[11:0])
         bench::fail($sformatf("THR_HIGH reads %03h after an interrupted write, expected %03h or %03h",
