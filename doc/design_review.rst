@@ -119,8 +119,10 @@ First review
        logic (integration notes).
      - ``+test=core_reset``: "core reset: random point", "core reset: host write line half
        sent", "core reset: channel write line half sent", "core reset: read line half
-       returned"; model runs ``messages`` and ``messages_plan_reset``
-     - pass; model passes, and fails without the rule ("request sent while the slice is in
+       returned", "core reset: channel N outputs from the reset edge" (N = 0 to 3, an 8-cycle
+       reset and a one-cycle pulse each); model runs ``messages`` and ``messages_plan_reset``
+     - fail: the channel cases transfer at edge 2 of every reset (finding V1); the other cases
+       pass; model passes, and fails without the rule ("request sent while the slice is in
        reset")
    * - R9
      - Page P's entry with bit 5 waits while the flush writes back P and invalidates the
@@ -257,6 +259,71 @@ Second review
        ``messages_plan_read_credit``
      - pass; model deadlocks with the old rule and passes with the fix
 
+Findings from verification
+==========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 7 22 24 14
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - V1
+     - A channel's write data and commands wait, then its readies return at the edge before
+       ``rst_n`` falls, and the controller's channel logic runs for one edge into the reset.
+       The slice's boundary register takes the reset at edge 1, but its channel registers load
+       normally at edge 1 and clear only at edge 2, so ``chN_cmd_valid``, ``chN_wdata_valid``
+       and ``chN_rdata_ready`` are still high at edge 2 and a command, a write beat and a read
+       beat are transferred while the slice is in reset.
+     - medium
+     - Proposed, not applied (RTL frozen): clear these three registers at edge 1 from the
+       slice's ``rst_n`` input, one edge ahead of the rest of the slice. With that change all
+       twelve runs pass in a scratch build.
+     - ``+test=core_reset``: "core reset: channel N outputs from the reset edge", and the port
+       monitor in every run
+     - fail at all four channels, for the 8-cycle reset and the one-cycle pulse alike
+
+The run's first error reads ``transferred at edge 2 of a core reset (rst_n 0), after the
+slices' reset asserted at edge 1: channel 0: command write beat read beat; channel 1: command;
+channel 2: write beat read beat``. A probe on ``u_slice0``, outside the bench, shows at that edge
+the slice's reset register high and ``ch_cmd_valid``, ``ch_wdata_valid`` and ``ch_rdata_ready``
+high with both readies and ``ch_rdata_valid``. With the testbench's default controller, whose
+readies and ``rdata_valid`` fall at edge 1, no transfer happens, which is why no earlier run
+saw it. The interface specification now gives the outputs edge by edge and what the controller
+may rely on.
+
+Resets
+======
+
+Each reset alone is applied in mid-traffic, and the first access after it ends is checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 40 44
+
+   * - Reset
+     - Run and case
+     - First access after it ends
+   * - ``rst_n`` alone
+     - ``+test=core_reset``: "core reset: random point", "host write line half sent", "channel
+       write line half sent", "read line half returned" (traffic on all four slices,
+       ``presetn`` high)
+     - APB write of the bases in the first ``pclk`` cycle, and a host request in the cycle
+       after the first ``host_req_credit``; the run fails otherwise, and on a copy of the bench
+       that starts either a cycle late
+   * - ``rst_n`` alone, one-cycle pulse
+     - ``+test=core_reset``: "one-cycle pulse while lines are returned, point 0" to "3"
+     - APB write in the first ``pclk`` cycles after it, not checked to the cycle
+   * - ``presetn`` alone
+     - ``+test=apb_reset``: "presetn 0 pclk edges into a write" to "3" (host traffic running,
+       ``rst_n`` high)
+     - APB read in the first ``pclk`` cycle after ``presetn`` rises, checked to the cycle; host
+       traffic checked against the reference throughout
+
 Full table
 ==========
 
@@ -355,187 +422,111 @@ The entry for line 53 matches the whole line, so it also removes the covered arm
 Surviving mutants
 =================
 
-Mutant testing passes at both levels. The latest runs (``--only mutants -j 4``, output in
-``build/tbwork/mut-top-after`` and ``build/tbwork/mut-slice-after``) give these counts, against
-floors of 85% of 30 mutants and 70% of 20 control mutants.
+With finding V1's failing case in the bench, the command's ``mutants`` check cannot run on the
+RTL as it stands: it stops with "with no mutant on, run test=core_reset of comber_ppe_tb does not
+pass" at both levels (``make mutants``). The figures below therefore come from the same command,
+``signoff run signoff/NAME.toml --only mutants -j 4``, on two copies of the project: the tree of
+commit 202207d, which holds every new case but the channel reset cases and the first-access
+checks, on the frozen RTL, and the tree of the latest commit with the proposed RTL change of V1
+applied. Floors are 85% of 30 mutants and 70% of 20 control mutants.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 30 14 24 32
 
-   * - Level
+   * - Copy and draw
+     - Level
      - All modules
      - Control logic
-   * - top
-     - 29 of 30 (96.7%)
-     - 20 of 20 (100%), two more proved equivalent and redrawn
-   * - slice
-     - 28 of 30 (93.3%)
-     - 19 of 20 (95%), one more set aside by rule and redrawn
+   * - 202207d, default draw
+     - slice
+     - 30 of 30 (100%)
+     - 19 of 20 (95%), survivor 105; 96 set aside by rule and redrawn
+   * - 202207d, default draw
+     - top
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
+   * - 202207d, seed 2
+     - slice
+     - 27 of 30 (90%), survivors 3, 7, 13
+     - 19 of 20 (95%), survivor 96
+   * - latest commit with V1's change, default draw
+     - slice
+     - 30 of 30 (100%)
+     - 19 of 20 (95%), survivor 105
+   * - latest commit with V1's change, default draw
+     - top
+     - 30 of 30 (100%)
+     - 20 of 20 (100%)
 
-The runs before them (``build/tbwork/mut-top-before`` and ``build/tbwork/mut-slice-before``)
-caught 28 of 30 at the top and 26 of 30 at the slice. Two cases were added for those survivors.
+Before these cases the default draw left slice survivors 8, 19 and 105 and top survivor 9, all on
+the slice's write-line credits. Mutants 8, 19 and top 9 return a credit in nearly every cycle, so
+the spine's 6-bit count of that slice's credits wraps through zero about once in 64 cycles and
+holds a WRITE back for one cycle. ``+test=backpressure``: "back-pressure: WRITE streams, no wait
+for a write-line credit" sends 1000 WRITEs to each slice, one every two cycles, and requires every
+request credit 2 edges after its request. It catches all three (scratch copies of mutants 8 and
+19 gave 15 or 16 late credits in 1000 at every slice).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 8 8 44 40
+Mutant 105 (``ppe_wdata_port.sv`` line 250, ``wd_credit`` not reset) is left, and we hold that no
+port can show it. ``wd_credit`` then follows the credit count for one more edge into the slice's
+reset. Through the spine's reset this pulse is dropped, except when ``rst_n`` falls and rises
+between two clock edges: the synchronizer then releases the spine one edge before the slice's
+registers clear, and the spine counts one credit more, 33 for that slice's 32 line slots. It
+never gains more, because every reset clears the count. A slice holds at most 17 host lines (8
+WRITEs under request credits up to stage C, one in stage D, 8 write descriptors), and at most
+three credits are on their way back (the slice's count drains one a cycle and lines commit one
+every two cycles, plus the pair stage and the router register), so the count stays between 12
+and 33. It never reaches zero and never wraps in its 6 bits, so ``has_wd_credit`` is high in every
+cycle with or without the mutant and no output differs. The command has not proved it.
 
-   * - Level
-     - Mutant
-     - Change
-     - Caught by
-   * - top
-     - 16
-     - ``ppe_index_ctrl.sv`` line 281: bit 0 of the next ``fill_slot`` inverted
-       (``u_slice3``), so the register toggles after the fill data and the tag gets the wrong
-       slot code whenever the data came an even number of cycles before the tag write
-     - ``+test=miss``: "miss: slot code of a fill against the table drain". The fill data of
-       a one-cycle channel passes the burst's raw writes and arrives at every step of the
-       miss, and the record reads and the victim's write-back use the slot code.
-   * - slice
-     - 2
-     - ``ppe_promo.sv`` line 83: the release term of slot 31 stuck at 1, so the slot is never
-       held busy
-     - ``+test=promote``: "promote: 32 slots outstanding, 31 dropped, then a flush". With
-       channel 0's read data held back, the last of 32 promotions takes slot 31, and WRITEs
-       drop the other 31. The flush must not finish before that read returns, and the
-       promotion must commit.
-   * - slice
-     - 28
-     - ``ppe_promo.sv`` line 83: the drop term of slot 29 stuck at 0, so a dropped promotion
-       never frees it
-     - the same case: the flush never starts, because slot 29 stays busy
-
-The remaining survivors all raise the write-line credits that a slice returns to the spine,
-which the bench cannot see. A slice holds at most 17 host lines: 8 requests from the spine up to
-stage C (the request credits), one WRITE in stage D and at most 8 write descriptors waiting for
-``ch_wdata``. The spine's count of a slice's 32 write-line credits therefore never reaches zero
-with the design as built, and extra credits change no data, order or credit seen at the host.
-``+test=backpressure`` supports this: with channel 2's write data stopped behind 48 WRITEs, at
-most 20 lines of one slice were between the host and DRAM (``bench_write_lines_held_peak``,
-which also counts the host port's queue and the spine's stages). These mutants are not proved
-equivalent. With mutants 8, 19 and top 9 the slice returns a credit in nearly every cycle, so
-the spine's 6-bit count wraps through zero about once in 64 cycles and holds back a WRITE to
-that slice for one cycle, which only a cycle-exact model would notice. They stay listed as open.
+For the seed-2 draw, mutant 21 is now caught and the other four stay. Each argument is given in
+full.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 8 42 42
+   :widths: 8 30 62
 
-   * - Level
-     - Mutant
+   * - Mutant
      - Change
-     - Effect at the ports
-   * - top
-     - 9
-     - ``ppe_wdata_port.sv`` line 234: ``credits_given_q`` held in reset (``u_slice3``)
-     - 32 more write-line credits for slice 3 in every cycle after the init sweep, so its
-       credit pulse hardly ever stops. Only the timing of WRITE dispatch changes.
-   * - slice
-     - 8
-     - ``ppe_wdata_port.sv`` line 233: ``credits_given_q`` inverted
-     - the same, starting one cycle after the init sweep
-   * - slice
-     - 19
-     - ``ppe_wdata_port.sv`` line 242: bit 0 of ``credit_count_q`` stuck at 0 where the count
-       is decremented
-     - the count stops at 1, so ``wd_credit`` stays high. Only the timing of WRITE dispatch
-       changes.
-   * - slice
-     - 105
-     - ``ppe_wdata_port.sv`` line 234: ``wd_credit`` not reset
-     - ``wd_credit`` can stay high for the first cycle of the slice's reset. The spine's
-       credit stages are in reset by then, except when ``rst_n`` falls and rises between two
-       clock edges, which gives the spine one extra credit and no other change
-
-A second draw of the slice's mutants (``--only mutants --seed 2 -j 4``) caught 24 of 30 over
-all modules (80%) and 18 of 20 in control logic (``build/rtl_channel/slice-mutants-seed2``).
-Three cases were added, one for each survivor whose effect reaches a port. With them the same
-draw catches 26 of 30 (86.7%) and 19 of 20 (95%), output in ``build/mutant_tests/seed2``. The
-default draw still catches 28 of 30 and 19 of 20 (``build/mutant_tests/default``), and a third draw
-(``--seed 3``, ``build/mutant_tests/seed3``) catches 28 of 30 and 18 of 20. Its four survivors
-have not been analysed yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 8 44 40
-
-   * - Level
-     - Mutant
-     - Change
-     - Caught by
-   * - slice
-     - 27
-     - ``ppe_put.sv`` line 145: entry 9 is freed after its drain even when a merge lands in
-       that cycle, so a lookup issued in the same cycle misses the entry and takes the
-       drained vector from the SRAM, without the merged bit
-     - ``+test=table``: "table: merge beside a drain, table part full". WRITEs to other
-       pages, each beside a READ so that no cycle is left to drain, take the low entries.
-       The page's second WRITE then lands around its entry's drain, and a READ of that line
-       or a WRITE to the page follows two cycles later. Entry 9 is reached with eleven
-       other pages.
-   * - slice
-     - 105 (control)
-     - ``ppe_rd_port.sv`` line 61: the grant shift register is not reset, so a grant
-       sampled just before a short reset still sends its beats after it
-     - ``+test=core_reset``: "core reset: one-cycle pulse while lines are returned".
-       ``rst_n`` is low across one clock edge while lines are granted, which gives the
-       slice three reset cycles. No host read beat may follow before the init sweep ends.
-   * - slice
-     - 2
-     - ``ppe_lookup.sv`` line 452: every cycle without a read miss returns two window
-       sectors too many. The count never limits reads that the 32 read descriptors allow,
-       but its 7 bits now wrap through zero about once in 64 cycles and hold a read back
-       for one cycle
-     - ``+test=workload``: "workload: bursts of eight READ hits, one a cycle". Each command
-       must leave 7 edges after its request, as the stage table gives. The wrap is met in
-       one of the 32 bursts of this draw, so the catch rests on the count's phase.
-
-For the one-cycle pulse, the bench holds the memory-controller models in reset for two more
-edges, as the controllers' own synchronizers would (integration notes, shared core reset), and
-the port monitor keeps its grace of six edges after ``rst_n`` falls also when the reset is
-shorter than that. The slice's outputs still move for one edge after such a pulse ends.
-
-The other survivors of this draw change nothing that a port shows, and none of them is proved
-equivalent by the command.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 8 42 42
-
-   * - Level
-     - Mutant
-     - Change
-     - Why no port shows it
-   * - slice
-     - 3
+     - Argument or test
+   * - 21
+     - ``ppe_put.sv`` line 96: the drain choice of entry 0 after a drain inverted
+     - The earlier argument does not hold. After entry 0 drains, the next drain cycle writes
+       entry 0 once more and keeps it held one edge longer, so a full table frees its entry a
+       cycle late and the next WRITE waits with room. "table: full table, merge and drain" now
+       fails it ("waited ... with the occupancy count at 15"), in a scratch copy and in the
+       seed-2 run.
+   * - 3
      - ``ppe_window.sv`` line 361: ``read_single_q`` loads in every cycle without a read
-       instead of with one
-     - Grants are at least two cycles apart, so in the cycle before a read the read
-       pointer already points at the line, whose descriptor was written long before its
-       grant. The register holds the same value when the read data arrives.
-   * - slice
-     - 7
+     - ``read_go`` comes only from host grants, at least two cycles apart (the slice's grant
+       assertion and the spine's grant spacing), so the cycle before every read has no read and
+       loads the register. ``line_rd_q`` moves only at a read, so it is the same in that cycle,
+       and ``line_single`` at that entry was written at the descriptor's push, a channel round
+       trip and a grant earlier, and is written again only after the entry is read and retired.
+       The register thus holds the right value in the cycle after the read. It is used only then:
+       the entry loads with ``read_valid_q``, and the lanes take ``entry_next`` only with
+       ``chunk_next[0]``, which is the same stage of the grant shift register.
+   * - 7
      - ``ppe_wdata_port.sv`` line 112: ``flight_valid_q`` not reset
-     - The slice is in reset for at least two cycles, even after a pulse between two clock
-       edges, because of the top's synchronizer and the boundary register. After the first
-       of them the send position equals the write position, so the second clears the flag.
-   * - slice
-     - 13
+     - The synchronizer holds the core reset for at least two edges, even for a pulse between
+       two edges, so the slice's registers are reset at two consecutive edges at least. At the
+       first, the descriptor, send and commit positions clear, so ``send_valid`` and ``issue``
+       are low and the second loads ``flight_valid_q`` with 0. A stale flight that matches the
+       cleared commit position at the second edge only writes the pair's data, whose count and
+       valid are reset at that edge. After the reset the flag is 0 in both designs.
+   * - 13
      - ``ppe_sram_vec.sv`` line 11: chip enable of the vector SRAM stuck at 1
-     - Power only. Stage R and the victim read both use the output in the cycle after their
-       own read, and writes are unchanged.
-   * - slice
-     - 21
-     - ``ppe_put.sv`` line 96: the next-drain choice for entry 0 inverted
-     - Entry 0 is drained once more in the next free cycle, with the same vector at the same
-       index, and a pending entry 0 waits while another entry is pending. Drains take only
-       SRAM cycles that no lookup or fill wants, so only the moment at which later entries
-       reach the SRAM moves.
-   * - slice
-     - 96 (control)
-     - ``ppe_index_ctrl.sv`` line 262: ``victim_vector`` loads in every state except
-       ``S_VICTIM``
-     - From the victim read until the write-back command is taken, lookups are stopped and
-       the table is empty, so the tag and vector SRAMs are idle and their output holds the
-       victim's vector. The register loads it one cycle later.
+     - Writes are unchanged, since a write has the enable in both designs. The extra reads in
+       idle cycles change only the output register. Its two users read it in the cycle after
+       their own read: stage R after the lookup's issue, and ``S_VICTIM`` after ``S_READ``.
+       Everything loaded from it in other cycles (``c_vector``, the ahead bit) is used only with
+       a valid lookup in C.
+   * - 96
+     - ``ppe_index_ctrl.sv`` line 262: ``victim_vector`` loads in every state but ``S_VICTIM``
+     - From ``S_READ`` until the write-back's descriptor is pushed, lookups are stopped
+       (``lookup_enable`` only in ``S_RUN``), the table has nothing pending, so no drain, and the
+       index controller touches the SRAMs only in ``S_READ`` and ``S_WRITE``. The vector SRAM's
+       output therefore still holds the victim's vector at the end of ``S_WB_ADDR`` and ``S_WB``,
+       where the mutant loads it. The metadata line takes ``victim_vector`` in the cycle after
+       the write-back command goes (``S_WAIT_FILL``, or ``S_WRITE`` in a flush walk, whose write
+       leaves the output at the old word), and it is the victim's vector in both designs.

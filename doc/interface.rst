@@ -234,6 +234,46 @@ read data in command order, beat 0 of each line first. ``chN_rdata_ready`` is lo
 reset and until the slice's init sweep is done, and high otherwise, because every read command
 has its window space reserved before it is issued.
 
+Channel ports at a core reset
+-----------------------------
+
+We count the edges of a core reset from edge 1, the first rising edge of ``clk`` at which
+``rst_n`` is low. The reset synchronizer asserts asynchronously, so each slice's boundary
+register takes the reset at edge 1, but every other slice register still loads its normal
+next value at that edge. All slice registers are reset from edge 2 on. A one-cycle pulse
+(``rst_n`` low across edge 1 alone) gives the same edges 1 and 2, and the slice then stays in
+reset up to edge 3, because the synchronizer holds the reset for two more edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Output
+     - Launched at edge 1
+     - Launched at edge 2 and later
+   * - ``chN_cmd_valid``, ``chN_cmd_data``
+     - as in normal operation: a command that waits stays offered, and a new one can be offered
+     - valid low until a command follows a request after the init sweep
+   * - ``chN_wdata_valid``, ``chN_wdata``
+     - as in normal operation: a write beat that waits stays offered, and a new one can be
+       offered
+     - valid low until a write line follows a write command after the sweep
+   * - ``chN_rdata_ready``
+     - high, as before the reset
+     - low until the sweep is done
+
+A handshake that completes at edge 1 is part of normal operation for the slice. A handshake
+that completes at edge 2 is not seen by the slice, whose registers are reset at that edge, so
+the command, the write beat or the read beat is lost on the slice's side. The controller may rely
+on no command, write beat or read-data acceptance at edge 3 or later until the sweep is done. It
+must itself complete no transfer at edge 2: its ``chN_cmd_ready`` and ``chN_wdata_ready`` must be
+low there, or what it takes must be dropped with its own reset, and its ``chN_rdata_valid`` must
+be low there. A controller whose channel logic sees ``rst_n`` at edge 1 meets this. One whose
+channel logic, like the slice's, runs for one edge into the reset does not, and then a command,
+a write beat or a read beat is transferred at edge 2 while the slice's logic is in reset. That
+breaks the requirement that no port accepts a transfer while the logic behind it is in reset,
+and it stands as finding V1 in *Comber-PPE design review*.
+
 A host access gives these commands. Metadata commands come from misses and flushes.
 
 .. list-table::
@@ -540,5 +580,6 @@ First access after each reset
      - Uses the bases loaded after the reset.
 
 During a core reset no port takes or gives a transfer: ``host_req_credit``,
-``host_wd_credit``, ``host_rd_valid``, ``chN_cmd_valid``, ``chN_wdata_valid`` and
-``chN_rdata_ready`` are low, and inputs are ignored.
+``host_wd_credit`` and ``host_rd_valid`` are low, and inputs are ignored. The channel outputs
+are low from edge 2 of the reset, as given under Channel ports at a core reset, with the
+exception stated there for edge 2.
