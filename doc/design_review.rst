@@ -395,6 +395,13 @@ outside the sign-off command and ran ``+test=flush`` alone: the arm's branch poi
 cycles over the four slices (``BRDA:137,0,1,9``), and 2 before the case was added, both in
 "flush: in mid-traffic, round 1".
 
+While ``test=core_reset`` fails (finding V1), the command's ``coverage`` check stops on it and
+gives no figure for the frozen RTL. On a copy of the latest commit with V1's change applied,
+``--only bench,coverage -j 4`` covers 890 of 890 lines and 480 of 481 branches at the slice and
+1,189 of 1,189 lines and 577 of 578 branches at the top. The branch missed there is the else arm
+of ``ppe_index_ctrl.sv`` line 127, the fill waiting in ``S_MISS_FILL`` for a command slot, so
+that arm too is reached only by chance timing and needs a directed case.
+
 The two points left cannot be reached from the engine's ports.
 
 .. list-table::

@@ -17,7 +17,8 @@ at SS and hold by 6.5 ps at FF, port skew (42.2 ps against 47.15 ps) and clock s
 against 60 ps at TT), slew, routing, DRC (on the windows that the run drew), LVS and static drop
 (1.749% on VDD against the top's 2% share). The project's own flat timing of both levels'
 netlists still misses hold at SS at some of the host port's input registers (below), and
-`signoff/pending` holds no sign-off item.
+`signoff/pending` holds no layout or timing item; it lists the bench, coverage and mutants of
+both levels, which a failing test holds open (below).
 
 ![The top after routing and its ECO stages (r22)](runs/images/r22_top_routed.png)
 
@@ -59,7 +60,7 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
-| coverage | 90% of lines and branches | every line and branch, two unreachable arms excluded with reasons | `make bench` |
+| coverage | 90% of lines and branches | not measured on the frozen RTL while `test=core_reset` fails; on a copy with V1's change, every line and all but one branch (`ppe_index_ctrl.sv` line 127, the fill's wait for a command slot, which that copy's timing no longer reaches), two unreachable arms excluded with reasons | `make bench`; `--only bench,coverage` on a copy with V1's change |
 | channel between slices | 8 to 12 um | 8.64 um | r22, `make checks-top` |
 | centre crossing (R10) | M5 and M7 under half the tracks | M5 34.4% across the spine, 39.7% across the keep-out; M7 11.4% and 16.4% | r22, `make checks-sensor-band` |
 | static IR drop | 3% (VDD), 2% (sensor); the top's share of the VDD budget is 2% | slice passes sign-off's `ir`; top 1.749% on VDD (12.2 mV at `u_slice0`), 1.656% on VSS, 0.055% on the sensor's supply | r18, r22, sign-off |
@@ -87,12 +88,22 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
   (procedures that only the top's stages call), so a build folder from r18 runs the slice's ECO
   stages again. Run from r18's database with commit 6c92a77, they gave the same `5_3_eco.odb`
   and `5_5_slew.odb`, byte for byte, so the slice's finish stage and views stayed up to date.
-- Mutation: the default draw passes at both levels with three survivors on the slice's
-  write-line credits; a draw with seed 2 catches 26 of 30 after three new tests, and its five
-  remaining survivors are argued unobservable in the design review table. The bench's 14 + 3
-  burst case never fills the table past 8 entries, and the else arm of `ppe_index_ctrl.sv`
-  line 137 is covered only by chance timing. After a one-cycle reset pulse, the slice's channel
-  outputs move for one more edge; the interface specification does not bound this.
+- Verification: `make bench` fails `test=core_reset` at both levels by design review finding
+  V1. A channel command, write beat and read beat are transferred at edge 2 of a core reset,
+  one edge after the slice's reset asserted, when the controller's ready is still up. The
+  change that would fix it is not applied, since the RTL is frozen. While that run fails, the
+  command's `coverage` and `mutants` checks cannot run (`make bench mutants`), and
+  `signoff/pending` lists all six items. The same commands on copies of the tree give the
+  figures below.
+
+  | figure | slice | top | run |
+  |---|---|---|---|
+  | mutants, default draw | 30 of 30, control 19 of 20 (survivor 105, argued) | 30 of 30, control 20 of 20 | `signoff run ... --only mutants -j 4` on the tree of 202207d |
+  | mutants, seed 2 | 27 of 30, control 19 of 20 (3, 7, 13, 96, argued) | not run | the same with `--seed 2` |
+  | coverage | 890 of 890 lines, 480 of 481 branches | 1,189 of 1,189 lines, 577 of 578 branches | `--only bench,coverage -j 4` on the latest commit with V1's change applied |
+
+  The bench reaches 16 pending-update entries (`bench_table_entries_peak`), the flush's wait
+  for the table on purpose, and checks the first access after each reset alone.
 - RTL simulation started from random register values stops at the first edge on the SRAM
   wrappers' one-access assertions, which have no reset guard; the bench holds assertions off
   for the first two edges.
