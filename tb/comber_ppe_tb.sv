@@ -218,6 +218,10 @@ module comber_ppe_tb;
   // ------------------------------------------------------------------
   // port monitors
 
+  int              reset_edge = 0;
+  int              reset_transfers = 0;
+  bit              log_request_credits = 0;
+  longint unsigned request_credit_log [$];
   longint unsigned rd_beats = 0;
   longint unsigned wd_beats = 0;
   longint unsigned last_channel_activity = 0;
@@ -265,6 +269,39 @@ module comber_ppe_tb;
         && (ch0_cmd_valid || ch1_cmd_valid || ch2_cmd_valid || ch3_cmd_valid))
       bench::fail("channel command before CTRL.ENABLE was written");
 
+    if (log_request_credits && host_req_credit)
+      request_credit_log.push_back(bench::cycle - 1);
+
+    // Edge 1 of a core reset is the first at which rst_n is low, where the slices' boundary
+    // registers take it. From edge 2 until the init sweep can have ended, no channel
+    // transfer may complete, even with a controller whose ready is still up. The first
+    // such reset of a run fails it, and later ones are listed.
+    reset_edge = rst_n ? last_reset_edges + int'(since_release) : core_reset_edges;
+    if (reset_seen && reset_edge >= 2 && (!rst_n || since_release <= SWEEP_CYCLES)) begin
+      string taken;
+      taken = "";
+      for (int ch = 0; ch < 4; ch++) begin
+        string kinds;
+        kinds = "";
+        if (channel_taken(ch) & 3'b100)
+          kinds = {kinds, " command"};
+        if (channel_taken(ch) & 3'b010)
+          kinds = {kinds, " write beat"};
+        if (channel_taken(ch) & 3'b001)
+          kinds = {kinds, " read beat"};
+        if (kinds != "")
+          taken = {taken, $sformatf(" channel %0d:%s;", ch, kinds)};
+      end
+      if (taken != "") begin
+        reset_transfers++;
+        if (reset_transfers == 1)
+          bench::fail($sformatf("transferred at edge %0d of a core reset (rst_n %0b), after the slices' reset asserted at edge 1:%s",
+                                reset_edge, rst_n, taken));
+        else
+          bench::info($sformatf("transferred at edge %0d of a core reset (rst_n %0b):%s", reset_edge, rst_n, taken));
+      end
+    end
+
     if (host_rd_valid)
       rd_beats++;
     if (host_wd_valid)
@@ -292,6 +329,50 @@ module comber_ppe_tb;
 
   always @(negedge rst_n)
     bench::enable_started = 0;
+
+  // First accesses after each reset ends: pclk edges from the end of rst_n or presetn to
+  // the APB setup phase that follows (1 is the first pclk cycle), and the edges of the
+  // first request credit and the first request after a core reset.
+  int              pclk_since_core = 0;
+  int              pclk_since_apb = 0;
+  int              apb_after_core = -1;
+  int              apb_after_apb = -1;
+  longint          first_credit_edge = -1;
+  longint          first_request_edge = -1;
+
+  always @(posedge pclk) begin
+    if (!rst_n) begin
+      pclk_since_core = 0;
+      apb_after_core = -1;
+    end else begin
+      pclk_since_core++;
+    end
+    if (!presetn) begin
+      pclk_since_apb = 0;
+      apb_after_apb = -1;
+    end else begin
+      pclk_since_apb++;
+    end
+  end
+
+  always @(posedge apb_psel) begin
+    if (rst_n && apb_after_core < 0)
+      apb_after_core = pclk_since_core;
+    if (presetn && apb_after_apb < 0)
+      apb_after_apb = pclk_since_apb;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      first_credit_edge = -1;
+      first_request_edge = -1;
+    end else begin
+      if (host_req_credit && first_credit_edge < 0)
+        first_credit_edge = longint'(bench::cycle) - 1;
+      if (host_req_valid && first_request_edge < 0)
+        first_request_edge = longint'(bench::cycle);
+    end
+  end
 
   // The APB side learns of a core reset through a two-register synchronizer.
   // Sampled at the falling edge, where the values are those of the next rising one.
@@ -422,22 +503,24 @@ module comber_ppe_tb;
       software_init();
   endtask
 
-  // rst_n low across exactly one rising edge of clk
+  // rst_n low across exactly one rising edge of clk. The reference is rebuilt one edge
+  // later, because a controller with a reset lag still completes writes at that edge.
   task automatic core_pulse();
     @(posedge clk);
     #(period_ns * 0.37);
     rst_n = 1'b0;
     host_rst_n = 1'b0;
     @(posedge clk);
-    bench::drop_outstanding();
-    bench::raw_write_log.delete();
-    bench::quiet_channels = 0;
-    bench::rebuild_from_dram();
     channel_hold = 1'b1;
     #(period_ns * 0.3);
     rst_n = 1'b1;
     host_rst_n = 1'b1;
-    repeat (2) @(posedge clk);
+    @(posedge clk);
+    bench::drop_outstanding();
+    bench::raw_write_log.delete();
+    bench::quiet_channels = 0;
+    bench::rebuild_from_dram();
+    @(posedge clk);
     #(period_ns * 0.3);
     channel_hold = 1'b0;
     bench::last_progress = bench::cycle;
@@ -1259,6 +1342,206 @@ module comber_ppe_tb;
   // ------------------------------------------------------------------
   // pending-update table
 
+  typedef struct {
+    bit    valid;
+    bit    pending;
+    bit    held;
+    page_t page;
+  } table_entry_t;
+
+  typedef struct {
+    bit done;
+    int peak;
+    int full_edges;
+    int stop_cycles;
+    int full_merges;
+    int empty_edge;
+    int left_at_walk;
+  } table_replay_t;
+
+  // Replays one slice's table from its ports, by the rules of the specification's
+  // pending-update table. Every request must be a hit that gives one command, and
+  // ch_cmd_ready must stay high, so that each lookup is issued 3 edges before its
+  // command is launched (stage A ends at edge 4, ch_cmd at edge 7). A cycle with no
+  // lookup then drains the lowest pending entry, and allocations take the lowest free one.
+  // With a count, only the first count requests and commands are replayed, as when a
+  // flush stops the slice after them.
+  function automatic table_replay_t replay_table(int slice, logic [1:0] ops[$], page_t pages[$], int lines[$], int count = -1);
+    table_replay_t result;
+    table_entry_t entries [16];
+    longint unsigned issue_edge [$];
+    longint unsigned first;
+    longint unsigned last;
+    int next;
+    int last_valid;
+    bit last_allocated;
+
+    result = '{done: 0, peak: 0, full_edges: 0, stop_cycles: 0, full_merges: 0, empty_edge: -1, left_at_walk: -1};
+    foreach (entries[k])
+      entries[k] = '{valid: 0, pending: 0, held: 0, page: '0};
+
+    // commands against requests
+    if (count < 0 && (bench::command_log[slice].size() != ops.size() || bench::request_log[slice].size() != ops.size())) begin
+      bench::fail($sformatf("table replay: %0d requests, %0d taken and %0d commands logged on slice %0d",
+                            ops.size(), bench::request_log[slice].size(), bench::command_log[slice].size(), slice));
+      return result;
+    end
+    if (count < 0)
+      count = ops.size();
+    if (bench::command_log[slice].size() < count || bench::request_log[slice].size() < count || request_credit_log.size() < count
+        || ops.size() < count) begin
+      bench::fail($sformatf("table replay: %0d requests to replay, %0d taken and %0d commands logged on slice %0d",
+                            count, bench::request_log[slice].size(), bench::command_log[slice].size(), slice));
+      return result;
+    end
+    for (int i = 0; i < count; i++) begin
+      command_log_t entry;
+      logic [61:0] raw;
+      entry = bench::command_log[slice][i];
+      raw = bench::raw_addr(pages[i], lines[i]);
+      if ((ops[i] == OP_WRITE && (entry.op != CH_WRITE || entry.addr != raw))
+          || (ops[i] != OP_WRITE && (entry.op == CH_WRITE
+              || (entry.addr != raw && entry.addr != bench::record_addr(pages[i], lines[i], bench::pages[pages[i]].code))))) begin
+        bench::fail($sformatf("table replay: command %0d on slice %0d is %s %h, not that of request %0d (op %0d, page %h line %0d)",
+                              i, slice, bench::op_name(entry.op), entry.addr, i, ops[i], pages[i], lines[i]));
+        return result;
+      end
+      issue_edge.push_back(entry.launch - 3);
+      if (request_credit_log[i] < bench::request_log[slice][i] + 2 || entry.launch < request_credit_log[i] + 5) begin
+        bench::fail($sformatf("table replay: request %0d on slice %0d taken at edge %0d, its credit at edge %0d and its command at edge %0d",
+                              i, slice, bench::request_log[slice][i], request_credit_log[i], entry.launch));
+        return result;
+      end
+      if (entry.launch < bench::request_log[slice][i] + 7 || (i > 0 && entry.launch <= bench::command_log[slice][i - 1].launch)) begin
+        bench::fail($sformatf("table replay: command %0d on slice %0d launched at edge %0d, request taken at edge %0d",
+                              i, slice, entry.launch, bench::request_log[slice][i]));
+        return result;
+      end
+    end
+
+    first = issue_edge[0];
+    last = issue_edge[issue_edge.size() - 1] + 40;
+    next = 0;
+    last_valid = 0;
+    last_allocated = 0;
+    for (longint unsigned at_edge = first; at_edge <= last; at_edge++) begin
+      bit issued;
+      int writer;
+      int drain;
+      int target;
+      int occupied;
+      int waiting;
+      int count;
+      int in_use;
+
+      // lookup of this cycle, update of the writer two stages ahead
+      while (next < issue_edge.size() && issue_edge[next] < at_edge)
+        next++;
+      issued = next < issue_edge.size() && issue_edge[next] == at_edge;
+      writer = -1;
+      foreach (issue_edge[i])
+        if (issue_edge[i] + 2 == at_edge && ops[i] == OP_WRITE)
+          writer = i;
+
+      // occupancy as rule 5 counts it: entries in use and writers still to update
+      occupied = 0;
+      if (at_edge == issue_edge[issue_edge.size() - 1] + 5) begin
+        result.left_at_walk = 0;
+        foreach (entries[k])
+          result.left_at_walk += entries[k].valid;
+      end
+      foreach (entries[k])
+        occupied += entries[k].valid;
+      foreach (issue_edge[i])
+        if (ops[i] == OP_WRITE && issue_edge[i] < at_edge && issue_edge[i] + 2 >= at_edge)
+          occupied++;
+
+      // The RTL's registered count: entries in use a cycle ago, the allocation at the last
+      // edge, and the writers then in A and R. A freed entry is counted one cycle more.
+      in_use = 0;
+      foreach (entries[k])
+        in_use += entries[k].valid;
+      count = last_valid + int'(last_allocated);
+      foreach (issue_edge[i])
+        if (ops[i] == OP_WRITE && (issue_edge[i] + 1 == at_edge || issue_edge[i] + 2 == at_edge))
+          count++;
+      last_valid = in_use;
+
+      if (issued && ops[next] == OP_WRITE && count >= 16) begin
+        bench::fail($sformatf("table replay: a WRITE of page %h was issued at edge %0d with the occupancy count at %0d",
+                              pages[next], at_edge, count));
+        return result;
+      end
+
+      // The oldest request that has reached the slice and waits. It left the host port's
+      // queue an edge before its request credit was launched, and can be issued 2 edges
+      // after that launch at the earliest.
+      waiting = -1;
+      if (!issued && next < issue_edge.size() && request_credit_log[next] + 2 <= at_edge)
+        waiting = next;
+      if (waiting >= 0 && ops[waiting] == OP_WRITE && count >= 16)
+        result.stop_cycles++;
+      if (waiting >= 0 && (ops[waiting] != OP_WRITE || count < 16)) begin
+        bench::fail($sformatf("table replay: request %0d (op %0d, page %h) waited at edge %0d with the occupancy count at %0d",
+                              waiting, ops[waiting], pages[waiting], at_edge, count));
+        return result;
+      end
+
+      drain = -1;
+      if (!issued)
+        for (int k = 15; k >= 0; k--)
+          if (entries[k].pending)
+            drain = k;
+
+      target = -1;
+      if (writer >= 0) begin
+        foreach (entries[k])
+          if (entries[k].valid && entries[k].page == pages[writer])
+            target = k;
+        if (target >= 0) begin
+          if (occupied >= 16)
+            result.full_merges++;
+        end else begin
+          for (int k = 15; k >= 0; k--)
+            if (!entries[k].valid)
+              target = k;
+          if (target < 0) begin
+            bench::fail($sformatf("table replay: the WRITE of page %h at edge %0d finds all 16 entries in use",
+                                  pages[writer], at_edge));
+            return result;
+          end
+          entries[target].page = pages[writer];
+        end
+      end
+      last_allocated = writer >= 0 && !entries[target].valid;
+
+      foreach (entries[k])
+        if (k == target) begin
+          entries[k].valid = 1;
+          entries[k].pending = 1;
+          entries[k].held = 0;
+        end else if (k == drain) begin
+          entries[k].pending = 0;
+          entries[k].held = 1;
+        end else if (entries[k].held) begin
+          entries[k].valid = 0;
+          entries[k].held = 0;
+        end
+
+      occupied = 0;
+      foreach (entries[k])
+        occupied += entries[k].valid;
+      if (occupied > result.peak)
+        result.peak = occupied;
+      if (occupied == 16)
+        result.full_edges++;
+      if (occupied == 0 && next >= issue_edge.size() && result.empty_edge < 0)
+        result.empty_edge = int'(at_edge - first);
+    end
+    result.done = 1;
+    return result;
+  endfunction
+
   task automatic test_table();
     page_t pool [$];
     page_t burst_pool [$];
@@ -1357,6 +1640,107 @@ module comber_ppe_tb;
       end
       for (int i = 0; i < first + 3; i++)
         bench::push_request(OP_READ, burst_pool[i], lines[i], 1);
+      wait_idle();
+    end
+
+    // R5 at its limit. WRITEs to 24 resident pages, each with a READ behind it, fill
+    // all 16 entries while the lookups behind them keep the SRAMs busy. Later WRITEs
+    // to pages already in the table merge while the stop holds, and a READ of every
+    // written line follows. The table is replayed from the channel commands.
+    bench::set_case("table: full table, merge and drain");
+    begin
+      page_t full_pool [$];
+      page_t reader_pool [$];
+      int peak;
+      int stop_cycles;
+      int full_merges;
+
+      make_pool(full_pool, 4'b0010, 24, -1, 0);
+      make_pool(reader_pool, 4'b0010, 4, -1, 50);
+      warm(full_pool);
+      warm(reader_pool);
+      peak = 0;
+      stop_cycles = 0;
+      full_merges = 0;
+
+      // Reads pass the waiting writes at the controller, so its queue never holds cmd_ready low.
+      bench::mem_read_bypass = 1;
+
+      for (int round = 0; round < 6; round++) begin
+        logic [1:0] ops [$];
+        page_t pages [$];
+        int lines [$];
+        int first_line [24];
+        int merge_from;
+        int merge_step;
+        table_replay_t replay;
+
+        merge_from = 10 + round;
+        merge_step = 1 + round % 3;
+        for (int i = 0; i < 24; i++) begin
+          int older;
+          first_line[i] = int'(bench::rand_below(64));
+          ops.push_back(OP_WRITE);
+          pages.push_back(full_pool[i]);
+          lines.push_back(first_line[i]);
+          ops.push_back(OP_READ);
+          pages.push_back(reader_pool[i % 4]);
+          lines.push_back(int'(bench::rand_below(64)));
+          if (i >= merge_from && (i - round) % merge_step == 0) begin
+            older = i - 10 - round / 2;
+            ops.push_back(OP_WRITE);
+            pages.push_back(full_pool[older]);
+            lines.push_back((first_line[older] + 32) % 64);
+            ops.push_back(OP_READ);
+            pages.push_back(full_pool[older]);
+            lines.push_back(first_line[older]);
+          end
+        end
+        for (int i = 0; i < 24; i++) begin
+          ops.push_back(OP_READ);
+          pages.push_back(full_pool[i]);
+          lines.push_back(first_line[i]);
+        end
+
+        settle(8);
+        bench::command_log[1].delete();
+        bench::request_log[1].delete();
+        request_credit_log.delete();
+        bench::log_commands = 1;
+        log_request_credits = 1;
+        foreach (ops[i])
+          bench::push_request(ops[i], pages[i], lines[i], 1);
+        wait_idle();
+        wait_cycles(40);
+        bench::log_commands = 0;
+        log_request_credits = 0;
+
+        replay = replay_table(1, ops, pages, lines);
+        bench::info($sformatf("round %0d: peak %0d entries, %0d edges with 16, %0d cycles of intake stop, %0d merges at an occupancy of 16, empty %0d edges after the first lookup",
+                              round, replay.peak, replay.full_edges, replay.stop_cycles, replay.full_merges, replay.empty_edge));
+        if (replay.done && replay.peak != 16)
+          bench::fail($sformatf("round %0d: the table held at most %0d entries, so the case did not reach its limit", round, replay.peak));
+        if (replay.done && replay.empty_edge < 0)
+          bench::fail($sformatf("round %0d: the table had not drained 40 cycles after the last read", round));
+        if (replay.peak > peak)
+          peak = replay.peak;
+        stop_cycles += replay.stop_cycles;
+        full_merges += replay.full_merges;
+      end
+      bench::mem_read_bypass = 0;
+
+      $display("FIGURE table_entries_peak %0d", peak);
+      $display("FIGURE table_stop_cycles %0d", stop_cycles);
+      $display("FIGURE table_full_merges %0d", full_merges);
+      if (stop_cycles == 0 || full_merges == 0)
+        bench::fail($sformatf("full table: %0d cycles of intake stop and %0d merges at an occupancy of 16, expected both",
+                              stop_cycles, full_merges));
+
+      // every line again, now from the SRAMs
+      foreach (full_pool[i])
+        for (int line = 0; line < 64; line++)
+          if (bench::pages[full_pool[i]].wrote[line])
+            bench::push_request(OP_READ, full_pool[i], line);
       wait_idle();
     end
 
@@ -1551,6 +1935,71 @@ module comber_ppe_tb;
       wait_flush_done(start, 1);
     end
 
+    // The walk waits while the table still holds entries (S_FLUSH_DRAIN). A stream of
+    // WRITEs to 12 pages of slice 2, each with a READ behind it, leaves no cycle to
+    // drain, so most pages are pending when FLUSH stops intake. The pipeline is empty
+    // 4 edges after the last lookup, and the walk may start at the next edge; the
+    // replay of the table from the channel commands must still count entries there.
+    bench::set_case("flush: entries still pending when the pipeline is empty");
+    begin
+      page_t drain_pool [$];
+      page_t reader_pool [$];
+      logic [1:0] ops [$];
+      page_t pages [$];
+      int lines [$];
+      int stopped_after;
+      table_replay_t replay;
+
+      make_pool(drain_pool, 4'b0100, 12, -1, 0);
+      make_pool(reader_pool, 4'b0100, 4, -1, 50);
+      warm(drain_pool);
+      warm(reader_pool);
+      bench::mem_read_bypass = 1;
+      settle();
+      for (int i = 0; i < 160; i++) begin
+        ops.push_back(OP_WRITE);
+        pages.push_back(drain_pool[i % 12]);
+        lines.push_back(int'(bench::rand_below(64)));
+        ops.push_back(OP_READ);
+        pages.push_back(reader_pool[i % 4]);
+        lines.push_back(int'(bench::rand_below(64)));
+      end
+      bench::command_log[2].delete();
+      bench::request_log[2].delete();
+      request_credit_log.delete();
+      bench::log_commands = 1;
+      log_request_credits = 1;
+      foreach (ops[i])
+        bench::push_request(ops[i], pages[i], lines[i], 1);
+      wait_cycles(100);
+      start = bench::cycle;
+      apb_write(REG_CTRL, 32'h3);
+      wait_flush_done(start, 0);
+      wait_idle();
+      bench::log_commands = 0;
+      log_request_credits = 0;
+      bench::mem_read_bypass = 0;
+
+      // the lookups before the flush, up to its first metadata write-back
+      stopped_after = 0;
+      foreach (bench::command_log[2][i]) begin
+        page_t page;
+        int line;
+        if (bench::decode_addr(2, bench::command_log[2][i].addr, page, line) == REGION_META)
+          break;
+        stopped_after++;
+      end
+      replay = replay_table(2, ops, pages, lines, stopped_after);
+      bench::info($sformatf("%0d of %0d requests before the flush, %0d entries in use as the walk waits", stopped_after, ops.size(), replay.left_at_walk));
+      if (stopped_after >= ops.size() - 8)
+        bench::fail($sformatf("test error: the flush stopped slice 2 after %0d of %0d requests, not in mid-stream", stopped_after, ops.size()));
+      else if (replay.done && replay.left_at_walk <= 0)
+        bench::fail("flush: the table was empty when the pipeline emptied, so the walk never waited for it");
+
+      settle();
+      flush_engine(1);
+    end
+
     bench::set_case("flush: nothing dirty");
     flush_engine(1);
 
@@ -1565,6 +2014,47 @@ module comber_ppe_tb;
 
   task automatic test_backpressure();
     page_t pool [$];
+    page_t stream_pool [$];
+
+    // A slice holds at most 17 host lines against its 32 write-line credits, so the
+    // router never waits for one. With a WRITE every two cycles to one slice, every
+    // request must leave the host port's queue at edge 1 and its credit come back at
+    // edge 2. A credit count that wrapped through zero would hold a WRITE back.
+    bench::set_case("back-pressure: WRITE streams, no wait for a write-line credit");
+    make_pool(stream_pool, 4'hF, 8, -1, 25);
+    warm(stream_pool);
+    for (int slice = 0; slice < 4; slice++) begin
+      int late;
+      late = 0;
+      settle(8);
+      bench::request_log[slice].delete();
+      request_credit_log.delete();
+      bench::log_commands = 1;
+      log_request_credits = 1;
+      for (int i = 0; i < 1000; i++) begin
+        page_t page;
+        page = stream_pool[4 * (i % 8) + slice];
+        bench::push_request(OP_WRITE, page, int'(bench::rand_below(64)), 2);
+      end
+      wait_idle();
+      wait_cycles(4);
+      bench::log_commands = 0;
+      log_request_credits = 0;
+      if (request_credit_log.size() != bench::request_log[slice].size()) begin
+        bench::fail($sformatf("WRITE stream to slice %0d: %0d requests taken, %0d request credits returned",
+                              slice, bench::request_log[slice].size(), request_credit_log.size()));
+      end else begin
+        foreach (request_credit_log[i])
+          if (request_credit_log[i] != bench::request_log[slice][i] + 2) begin
+            if (late == 0)
+              bench::fail($sformatf("WRITE stream to slice %0d: request %0d taken at edge %0d, its credit returned at edge %0d, not 2 edges later",
+                                    slice, i, bench::request_log[slice][i], request_credit_log[i]));
+            late++;
+          end
+      end
+      bench::info($sformatf("WRITE stream to slice %0d: %0d requests, %0d credits late", slice, request_credit_log.size(), late));
+      bench::command_log[slice].delete();
+    end
 
     bench::set_case("back-pressure: warm pages, shared indices");
     make_pool(pool, 4'hF, 6, -1, 25);
@@ -1882,7 +2372,12 @@ module comber_ppe_tb;
     if (guard >= 4000)
       bench::fail($sformatf("test error: traffic never reached the reset point (%s)", what));
     core_reset(length);
+    if (apb_after_core != 1)
+      bench::fail($sformatf("the first APB access after rst_n rose started in pclk cycle %0d, not the first", apb_after_core));
     wait_cycles(400);
+    if (first_credit_edge < 0 || first_request_edge != first_credit_edge + 2)
+      bench::fail($sformatf("first request credit after the reset at edge %0d, first request at edge %0d, not in the cycle after it",
+                            first_credit_edge, first_request_edge));
     traffic_on = 0;
     wait_idle();
   endtask
@@ -1980,7 +2475,71 @@ module comber_ppe_tb;
     apb_read(REG_STATUS, data);
     if (!data[0])
       bench::fail("STATUS.INIT_DONE low after traffic");
+
+    // Channel outputs from the edge at which the slice's reset asserts. Each channel in
+    // turn holds its write data, then its commands, so that a beat and a command wait
+    // at the slice. Both readies come back at the edge before rst_n falls, and the
+    // controllers' channel logic runs for one edge into the reset, as the slice's own
+    // does. Nothing may be transferred from edge 2 of the reset on.
+    bench::mem_reset_lag = 1;
+    for (int slice = 0; slice < 4; slice++)
+      for (int pulse = 0; pulse < 2; pulse++) begin
+        int waited;
+        logic [1:0] waiting;
+        if (pulse)
+          bench::set_case($sformatf("core reset: channel %0d outputs from the reset edge, one-cycle pulse", slice));
+        else
+          bench::set_case($sformatf("core reset: channel %0d outputs from the reset edge, 8-cycle reset", slice));
+        traffic_pool = pool;
+        traffic_on = 1;
+        wait_cycles(150);
+        bench::mem_hold_wdata_ready[slice] = 1;
+        waited = 0;
+        while (!channel_waiting(slice)[0] && waited < 400) begin
+          @(negedge clk);
+          waited++;
+        end
+        bench::mem_hold_cmd_ready[slice] = 1;
+        wait_cycles(12);
+        @(negedge clk);
+        waiting = channel_waiting(slice);
+        if (waiting != 2'b11)
+          bench::fail($sformatf("test error: before the reset channel %0d has a command waiting %0b, a write beat waiting %0b",
+                                slice, waiting[1], waiting[0]));
+        bench::mem_hold_wdata_ready[slice] = 0;
+        bench::mem_hold_cmd_ready[slice] = 0;
+        if (pulse)
+          core_pulse();
+        else begin
+          @(posedge clk);
+          core_reset(8);
+        end
+        wait_cycles(300);
+        traffic_on = 0;
+        wait_idle();
+      end
+    bench::mem_reset_lag = 0;
   endtask
+
+  // command, write beat and read beat transferred at this edge
+  function automatic logic [2:0] channel_taken(int channel);
+    case (channel)
+      0: return {ch0_cmd_valid && ch0_cmd_ready, ch0_wdata_valid && ch0_wdata_ready, ch0_rdata_valid && ch0_rdata_ready};
+      1: return {ch1_cmd_valid && ch1_cmd_ready, ch1_wdata_valid && ch1_wdata_ready, ch1_rdata_valid && ch1_rdata_ready};
+      2: return {ch2_cmd_valid && ch2_cmd_ready, ch2_wdata_valid && ch2_wdata_ready, ch2_rdata_valid && ch2_rdata_ready};
+      default: return {ch3_cmd_valid && ch3_cmd_ready, ch3_wdata_valid && ch3_wdata_ready, ch3_rdata_valid && ch3_rdata_ready};
+    endcase
+  endfunction
+
+  // a command and a write beat offered and not taken
+  function automatic logic [1:0] channel_waiting(int channel);
+    case (channel)
+      0: return {ch0_cmd_valid && !ch0_cmd_ready, ch0_wdata_valid && !ch0_wdata_ready};
+      1: return {ch1_cmd_valid && !ch1_cmd_ready, ch1_wdata_valid && !ch1_wdata_ready};
+      2: return {ch2_cmd_valid && !ch2_cmd_ready, ch2_wdata_valid && !ch2_wdata_ready};
+      default: return {ch3_cmd_valid && !ch3_cmd_ready, ch3_wdata_valid && !ch3_wdata_ready};
+    endcase
+  endfunction
 
   // ------------------------------------------------------------------
   // APB reset and core reset against APB accesses
@@ -2020,6 +2579,8 @@ module comber_ppe_tb;
       presetn = 1'b1;
       // first access in the first cycle allowed after presetn
       apb_expect(REG_CTRL, 32'h3, 32'h1);
+      if (apb_after_apb != 1)
+        bench::fail($sformatf("the first APB access after presetn rose started in pclk cycle %0d, not the first", apb_after_apb));
       apb_read(REG_THR_HIGH, data);
       if (data[11:0] !== 12'h111 && data[11:0] !== written[11:0])
         bench::fail($sformatf("THR_HIGH reads %03h after an interrupted write, expected %03h or %03h",
@@ -2169,6 +2730,7 @@ module comber_ppe_tb;
     case (test_name)
       "registers":    cycle_limit = 40000;
       "promote":      cycle_limit = 60000;
+      "core_reset":   cycle_limit = 70000;
       default:        cycle_limit = 50000;
     endcase
     if (test_name == "backpressure")
