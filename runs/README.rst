@@ -11,9 +11,9 @@ the slice's views from r10. Run r12 routes the top against the same views and gi
 sign-off run and flat timing, and r13 takes the slice with its decoupled channel handshakes and
 the ECO stage to GDS and a whole sign-off run.
 
-``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``; its slice rows
-come from run r18's slice, which read SIGNOFF PASS (``r18_signoff_ppe_slice.txt``), and its top
-rows from run r22's top, which read SIGNOFF PASS (``r22_signoff_comber_ppe.txt``).
+``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
+run r23's ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, which read SIGNOFF PASS at both
+levels on r18's slice and r23's top (``r23_make_signoff.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -251,6 +251,16 @@ rows from run r22's top, which read SIGNOFF PASS (``r22_signoff_comber_ppe.txt``
      - 0
      - 0; sign-off's routing and drc pass
      - setup uncertainty kept at the slices' pins in repair; distant registers moved to nearer leaves; second slew round by Vt swap
+   * - r23
+     - comber_ppe
+     - frozen
+     - ``make signoff``, SIGNOFF PASS at both levels, every project script passing
+     - +49.7 (sign-off)
+     - 0
+     - +6.4 (sign-off); flat +2.5 at FF, +16.9 at SS
+     - 0
+     - 0; sign-off's routing and drc pass
+     - tree balanced on the slices' mean register (282.6 ps) in place of their latest (333.1 ps)
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -260,4 +270,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r17_slice_slew_stage.rst``, ``r18_rebuild_top_grid.rst`` (with ``r18_signoff_ppe_slice.txt``),
 ``r19_top_notch_wall.rst`` (with ``r19_signoff_comber_ppe.txt`` and ``r19_flat_timing.txt``),
 ``r21_top_port_clocks.rst`` (with ``r21_signoff_comber_ppe.txt``), ``r22_top_signoff_pass.rst`` (with
-``r22_signoff_comber_ppe.txt`` and ``r22_flat_timing.txt``).
+``r22_signoff_comber_ppe.txt`` and ``r22_flat_timing.txt``), ``r23_top_realigned.rst`` (with
+``r23_make_signoff.txt`` and ``r23_flat_timing.txt``).
