@@ -159,6 +159,67 @@ Budgets
 The slice's own port budgets, derived from these and from the spine's wires, are given in the
 specification's section on timing budgets. They hold in both orientations of the slice.
 
+Each slice is built to the budgets below, in both orientations. Clock figures are at SS in
+``func``, the mean of early and late arrival with the derates, from the slice's clock pin. The
+measured figures come from r18's slice, as r23's ``make signoff`` and ``make checks-slice``
+read them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Slice budget
+     - Budget
+     - Measured
+   * - ``ch_*`` inputs and outputs
+     - 545 ps of the cycle outside the slice
+     - met, slice setup +5.8 ps and hold +4.2 ps in all
+   * - ``req_*``, ``wd_*``, ``rd_*`` and the credits
+     - 330 ps outside
+     - met
+   * - ``rst_n``, ``cfg_*``, ``stat_*``
+     - 450 ps outside
+     - met
+   * - ``scan_*``
+     - 450 ps in ``func``, 2.5 ns in ``shift``
+     - met
+   * - registers' mean arrival behind ``clk``
+     - at most 480 ps; the top balances on the clock view's figure
+     - 282.6 ps (170.5 ps at FF)
+   * - registers about their mean
+     - within 47.2 ps either way, skew at most 94.3 ps
+     - 46.3 ps before, 43.9 ps after, skew 90.3 ps
+   * - static IR drop on ``VDD`` inside the slice
+     - 1% of the 3%
+     - 0.393% (2.75 mV)
+   * - power at the bench's workload, TT
+     - no budget
+     - 46.1 mW, of which 36.1 mW is the six SRAMs from their typical views (an estimate)
+
+The engine's own clock, as the chip integrator sees it at ``clk``, is shown below for r23. The
+figures at SS are from ``make checks-top``, and those at FF from a timing session at FF on the
+same database. The slices are balanced at SS, so at FF their registers come 9 to 20 ps after the
+spine's. The top's Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_path`` that
+stop at the slices' clock pins (182.2 and 194.8 ps at SS). They do not give the registers'
+insertion delay, so the chip's tree should be balanced on the figures below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At ``clk``
+     - SS
+     - FF
+   * - spine registers
+     - 452.2 to 536.4 ps, mean 495.1 ps
+     - 266.3 to 321.3 ps, mean 292.9 ps
+   * - slices' registers (pin arrival plus the slice's mean)
+     - 481.2 to 492.1 ps
+     - 301.6 to 312.8 ps
+   * - port registers about the engine's mean
+     - within 42.8 ps (limit 47.15 ps)
+     - within the same limit (sign-off)
+
 Slice orientations
 ==================
 
