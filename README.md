@@ -101,6 +101,12 @@ SIGNOFF PASS, unless the row names another run; bench figures come from `make be
 
   The bench reaches 16 pending-update entries (`bench_table_entries_peak`), the flush's wait
   for the table on purpose, and checks the first access after each reset alone.
+- Release 1.0 has not been made. It waits for finding V1's RTL change, new layouts of both
+  levels from it and a clean `make signoff`. The written change clears the three channel
+  registers from `!rst_n` directly, which the reset synchronizer asserts without the clock, so
+  those registers would sample an asynchronous input. Gating the registered outputs with the
+  slice's reset register instead avoids that, at the cost of a gate after three output
+  registers. Neither has been run through the layout.
 - RTL simulation started from random register values stops at the first edge on the SRAM
   wrappers' one-access assertions, which have no reset guard; the bench holds assertions off
   for the first two edges.
