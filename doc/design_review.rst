@@ -280,9 +280,12 @@ Findings from verification
        and ``chN_rdata_ready`` are still high at edge 2 and a command, a write beat and a read
        beat are transferred while the slice is in reset.
      - medium
-     - Proposed, not applied (RTL frozen): clear these three registers at edge 1 from the
-       slice's ``rst_n`` input, one edge ahead of the rest of the slice. With that change all
-       twelve runs pass in a scratch build.
+     - Open. A change was written and not applied, because it needs new layouts of both levels.
+       It clears these three registers at edge 1 from the slice's ``rst_n`` input, one edge
+       ahead of the rest of the slice, and with it all twelve runs pass in a scratch build.
+       Because ``rst_n`` asserts without the clock, those registers would then sample an
+       asynchronous input. Gating the three outputs with the slice's reset register avoids
+       that, and has not been tried.
      - ``+test=core_reset``: "core reset: channel N outputs from the reset edge", and the port
        monitor in every run
      - fail at all four channels, for the 8-cycle reset and the one-cycle pulse alike
