@@ -171,7 +171,8 @@ The sensor band reads M5 34.4% and 40.0%, M7 11.5% and 16.6%. Both levels meet t
 goals (25,395.8 and 125,829.4 µm²). The clock checks were each seen to fail on bad inputs. For
 skew and window, every buffer between the latest register and its clock gate was swapped for
 RVT (slice 129.2 ps of skew, top 100.4 ps). For insertion, every buffer of the tree was
-swapped. r22's top fails the balance items by 43 to 55 ps. Flat timing's new verdict failed on
+swapped. r22's top fails the balance items by 43 to 55 ps. ``make checks-faults`` on r23's databases, after
+the sign-off, printed ``faults: 18 shown, 0 not shown``, the two clock faults of each level among them. Flat timing's new verdict failed on
 r22's sessions (``flat_timing: 2 failed``).
 
 Not checked
