@@ -38,6 +38,13 @@ module ppe_cmd_unit
   logic             enqueue;
   logic             dequeue;
 
+  logic cmd_valid_q;
+
+  // The channel valid is its register gated by the slice's reset register, so that it falls
+  // at the edge at which the boundary register takes the reset and no transfer completes at
+  // the next edge, where the slice's registers are reset.
+  assign ch_cmd_valid = cmd_valid_q && !rst;
+
   assign backlog  = (count != '0);
   assign accepted = ch_cmd_valid && ch_cmd_ready;
   assign direct   = push_valid && pair_free && !backlog;
@@ -90,7 +97,7 @@ module ppe_cmd_unit
       pair_write_q <= 1'b0;
       pair_read_q  <= 1'b0;
       pair_count_q <= '0;
-      ch_cmd_valid <= 1'b0;
+      cmd_valid_q  <= 1'b0;
     end else begin
       if (fill) begin
         pair_write_q <= !pair_write_q;
@@ -99,7 +106,7 @@ module ppe_cmd_unit
         pair_read_q <= !pair_read_q;
       end
       pair_count_q <= pair_count_next;
-      ch_cmd_valid <= (pair_count_next != 2'd0);
+      cmd_valid_q  <= (pair_count_next != 2'd0);
     end
   end
 

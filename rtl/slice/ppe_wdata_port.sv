@@ -154,6 +154,12 @@ module ppe_wdata_port
   logic              sent;
   logic [1:0]        pair_count_next;
 
+  logic              wdata_valid_q;
+
+  // The channel valid is its register gated by the slice's reset register, so that it falls
+  // at the edge at which the boundary register takes the reset and no transfer completes at
+  // the next edge, where the slice's registers are reset.
+  assign ch_wdata_valid  = wdata_valid_q && !rst;
   assign sent            = ch_wdata_valid && ch_wdata_ready;
   assign pair_count_next = pair_count_q + 2'(accept) - 2'(sent);
   assign ch_wdata        = pair[pair_read_q];
@@ -169,7 +175,7 @@ module ppe_wdata_port
       pair_write_q   <= 1'b0;
       pair_read_q    <= 1'b0;
       pair_count_q   <= '0;
-      ch_wdata_valid <= 1'b0;
+      wdata_valid_q  <= 1'b0;
     end else begin
       if (accept) begin
         pair_write_q <= !pair_write_q;
@@ -178,7 +184,7 @@ module ppe_wdata_port
         pair_read_q <= !pair_read_q;
       end
       pair_count_q   <= pair_count_next;
-      ch_wdata_valid <= (pair_count_next != 2'd0);
+      wdata_valid_q  <= (pair_count_next != 2'd0);
     end
   end
 

@@ -73,7 +73,9 @@ module ppe_window
     end
   end
 
-  assign ch_rdata_ready = ready_q;
+  // ch_rdata_ready is gated by the slice's reset register as the channel valids are, so that
+  // no beat is taken at the edge after the boundary register takes the reset.
+  assign ch_rdata_ready = ready_q && !rst;
 
   always_ff @(posedge clk) begin
     beat_q <= ch_rdata;
