@@ -121,9 +121,9 @@ First review
        sent", "core reset: channel write line half sent", "core reset: read line half
        returned", "core reset: channel N outputs from the reset edge" (N = 0 to 3, an 8-cycle
        reset and a one-cycle pulse each); model runs ``messages`` and ``messages_plan_reset``
-     - fail: the channel cases transfer at edge 2 of every reset (finding V1); the other cases
-       pass; model passes, and fails without the rule ("request sent while the slice is in
-       reset")
+     - pass, since the change for finding V1; before it the channel cases transferred at edge 2
+       of every reset; model passes, and fails without the rule ("request sent while the slice
+       is in reset")
    * - R9
      - Page P's entry with bit 5 waits while the flush writes back P and invalidates the
        index. The entry then writes an invalid index, and a later READ refills P without
@@ -280,15 +280,16 @@ Findings from verification
        and ``chN_rdata_ready`` are still high at edge 2 and a command, a write beat and a read
        beat are transferred while the slice is in reset.
      - medium
-     - Open. A change was written and not applied, because it needs new layouts of both levels.
-       It clears these three registers at edge 1 from the slice's ``rst_n`` input, one edge
-       ahead of the rest of the slice, and with it all twelve runs pass in a scratch build.
-       Because ``rst_n`` asserts without the clock, those registers would then sample an
-       asynchronous input. Gating the three outputs with the slice's reset register avoids
-       that, and has not been tried.
+     - Each of the three outputs is now its register gated by the slice's reset register, so it
+       is low from the cycle that edge 1 starts (*Comber-PPE specification*, changes since the
+       freeze). A change that cleared the three registers from ``rst_n`` at edge 1 also passed
+       every run in a scratch build. It was not taken, because those registers would then
+       sample the reset's asynchronous assertion beside the boundary register, and a fall
+       close to an edge could reach them one edge apart, which brings the transfer back.
      - ``+test=core_reset``: "core reset: channel N outputs from the reset edge", and the port
        monitor in every run
-     - fail at all four channels, for the 8-cycle reset and the one-cycle pulse alike
+     - pass at all four channels, for the 8-cycle reset and the one-cycle pulse alike
+       (``make bench``, RTL); fails before the change
 
 The run's first error reads ``transferred at edge 2 of a core reset (rst_n 0), after the
 slices' reset asserted at edge 1: channel 0: command write beat read beat; channel 1: command;
@@ -398,12 +399,11 @@ outside the sign-off command and ran ``+test=flush`` alone: the arm's branch poi
 cycles over the four slices (``BRDA:137,0,1,9``), and 2 before the case was added, both in
 "flush: in mid-traffic, round 1".
 
-While ``test=core_reset`` fails (finding V1), the command's ``coverage`` check stops on it and
-gives no figure for the frozen RTL. On a copy of the latest commit with V1's change applied,
-``--only bench,coverage -j 4`` covers 890 of 890 lines and 480 of 481 branches at the slice and
-1,189 of 1,189 lines and 577 of 578 branches at the top. The branch missed there is the else arm
-of ``ppe_index_ctrl.sv`` line 127, the fill waiting in ``S_MISS_FILL`` for a command slot, so
-that arm too is reached only by chance timing and needs a directed case.
+With the change for finding V1, ``make bench`` (the command's ``--only
+lock,design,bench,coverage -j 6``) covers 890 of 890 lines and 480 of 481 branches at the slice
+and 1,189 of 1,189 lines and 577 of 578 branches at the top. The branch missed there is the else
+arm of ``ppe_index_ctrl.sv`` line 127, the fill waiting in ``S_MISS_FILL`` for a command slot,
+so that arm too is reached only by chance timing and needs a directed case.
 
 The two points left cannot be reached from the engine's ports.
 
@@ -432,13 +432,13 @@ The entry for line 53 matches the whole line, so it also removes the covered arm
 Surviving mutants
 =================
 
-With finding V1's failing case in the bench, the command's ``mutants`` check cannot run on the
-RTL as it stands: it stops with "with no mutant on, run test=core_reset of comber_ppe_tb does not
-pass" at both levels (``make mutants``). The figures below therefore come from the same command,
-``signoff run signoff/NAME.toml --only mutants -j 4``, on two copies of the project: the tree of
+While finding V1's case failed, the command's ``mutants`` check could not run (it stops with
+"with no mutant on, run test=core_reset of comber_ppe_tb does not pass"), so the first rows below
+come from the same command, ``signoff run signoff/NAME.toml --only mutants -j 4``, on the tree of
 commit 202207d, which holds every new case but the channel reset cases and the first-access
-checks, on the frozen RTL, and the tree of the latest commit with the proposed RTL change of V1
-applied. Floors are 85% of 30 mutants and 70% of 20 control mutants.
+checks. The last two rows are ``make mutants`` (``-j 6``) on the RTL with the change for V1. The
+change adds lines, so the draw numbers some mutants one lower than before. Floors are 85% of 30
+mutants and 70% of 20 control mutants.
 
 .. list-table::
    :header-rows: 1
@@ -460,14 +460,14 @@ applied. Floors are 85% of 30 mutants and 70% of 20 control mutants.
      - slice
      - 27 of 30 (90%), survivors 3, 7, 13
      - 19 of 20 (95%), survivor 96
-   * - latest commit with V1's change, default draw
+   * - with the change for V1, default draw
      - slice
      - 30 of 30 (100%)
-     - 19 of 20 (95%), survivor 105
-   * - latest commit with V1's change, default draw
+     - 19 of 20 (95%), survivor 104 (105 before the change); 95 set aside by rule and redrawn
+   * - with the change for V1, default draw
      - top
      - 30 of 30 (100%)
-     - 20 of 20 (100%)
+     - 20 of 20 (100%), 2 others proved equivalent
 
 Before these cases the default draw left slice survivors 8, 19 and 105 and top survivor 9, all on
 the slice's write-line credits. Mutants 8, 19 and top 9 return a credit in nearly every cycle, so
@@ -477,7 +477,8 @@ for a write-line credit" sends 1000 WRITEs to each slice, one every two cycles, 
 request credit 2 edges after its request. It catches all three (scratch copies of mutants 8 and
 19 gave 15 or 16 late credits in 1000 at every slice).
 
-Mutant 105 (``ppe_wdata_port.sv`` line 250, ``wd_credit`` not reset) is left, and we hold that no
+Mutant 105 (104 with the change for V1; ``ppe_wdata_port.sv`` line 250, line 256 with the
+change; ``wd_credit`` not reset) is left, and we hold that no
 port can show it. ``wd_credit`` then follows the credit count for one more edge into the slice's
 reset. Through the spine's reset this pulse is dropped, except when ``rst_n`` falls and rises
 between two clock edges: the synchronizer then releases the spine one edge before the slice's

@@ -23,6 +23,12 @@ cleared on both sides of every port at once. In particular:
 - a controller performs every write whose command and both beats it accepted before ``rst_n``
   fell, because software relies on a flush being in DRAM after FLUSH_DONE.
 
+Each slice takes the reset at the first ``clk`` edge at which ``rst_n`` is low at its boundary
+register, and its ``chN_cmd_valid``, ``chN_wdata_valid`` and ``chN_rdata_ready`` are low from
+the cycle that this edge starts, so no channel transfer completes while the slice is in reset,
+whenever the controller's channel logic sees the reset (*Comber-PPE interface specification*,
+channel ports at a core reset).
+
 The engine's slices finish their init sweep at least 256 cycles after ``rst_n`` rises, and they
 send nothing before that. The neighbours' port logic must leave reset within that time. The
 Murphi model of the messages assumes this order.

@@ -238,11 +238,16 @@ Channel ports at a core reset
 -----------------------------
 
 We count the edges of a core reset from edge 1, the first rising edge of ``clk`` at which
-``rst_n`` is low. The reset synchronizer asserts asynchronously, so each slice's boundary
-register takes the reset at edge 1, but every other slice register still loads its normal
-next value at that edge. All slice registers are reset from edge 2 on. A one-cycle pulse
-(``rst_n`` low across edge 1 alone) gives the same edges 1 and 2, and the slice then stays in
-reset up to edge 3, because the synchronizer holds the reset for two more edges.
+``rst_n`` is low at the slice's boundary register. The reset synchronizer asserts
+asynchronously, so the boundary register takes the reset at edge 1, and every other slice
+register still loads its normal next value at that edge. All slice registers are reset from
+edge 2 on. A one-cycle pulse (``rst_n`` low across edge 1 alone) gives the same edges 1 and 2,
+and the slice then stays in reset up to edge 3, because the synchronizer holds the reset for two
+more edges.
+
+``chN_cmd_valid``, ``chN_wdata_valid`` and ``chN_rdata_ready`` are each a register gated by the
+boundary register (an AND after the two registers), so they fall in the cycle that edge 1
+starts and stay low until the sweep ends.
 
 .. list-table::
    :header-rows: 1
@@ -252,27 +257,28 @@ reset up to edge 3, because the synchronizer holds the reset for two more edges.
      - Launched at edge 1
      - Launched at edge 2 and later
    * - ``chN_cmd_valid``, ``chN_cmd_data``
-     - as in normal operation: a command that waits stays offered, and a new one can be offered
+     - valid low; the data are not defined
      - valid low until a command follows a request after the init sweep
    * - ``chN_wdata_valid``, ``chN_wdata``
-     - as in normal operation: a write beat that waits stays offered, and a new one can be
-       offered
+     - valid low; the data are not defined
      - valid low until a write line follows a write command after the sweep
    * - ``chN_rdata_ready``
-     - high, as before the reset
+     - low
      - low until the sweep is done
 
-A handshake that completes at edge 1 is part of normal operation for the slice. A handshake
-that completes at edge 2 is not seen by the slice, whose registers are reset at that edge, so
-the command, the write beat or the read beat is lost on the slice's side. The controller may rely
-on no command, write beat or read-data acceptance at edge 3 or later until the sweep is done. It
-must itself complete no transfer at edge 2: its ``chN_cmd_ready`` and ``chN_wdata_ready`` must be
-low there, or what it takes must be dropped with its own reset, and its ``chN_rdata_valid`` must
-be low there. A controller whose channel logic sees ``rst_n`` at edge 1 meets this. One whose
-channel logic, like the slice's, runs for one edge into the reset does not, and then a command,
-a write beat or a read beat is transferred at edge 2 while the slice's logic is in reset. That
-breaks the requirement that no port accepts a transfer while the logic behind it is in reset,
-and it stands as finding V1 in *Comber-PPE design review*.
+A handshake that completes at edge 1 was offered before the reset and is part of normal
+operation for the slice, which takes it at that edge. From edge 2 on, no command, write beat or
+read-data acceptance is offered until the sweep is done, whatever the controller's readies and
+``chN_rdata_valid`` do, so no channel transfer completes while the slice's registers are in
+reset. A command or write beat that was offered and not taken by edge 1 is withdrawn and lost
+with the slice's state, as the rest of its request is. The outputs are gated after their
+registers, so at edge 1 a valid whose register rises as the boundary register takes the reset
+can show a short pulse within the cycle. A controller that samples them at ``clk`` edges, as the
+channel protocol asks, does not see it.
+
+The boundary register is the only register in the slice that samples the reset's assertion,
+so the outputs and the rest of the slice agree on edge 1 however close to an edge ``rst_n``
+falls.
 
 A host access gives these commands. Metadata commands come from misses and flushes.
 
@@ -407,7 +413,9 @@ Slice partition ports
 views and budgets (see the specification's timing budgets). Every input is sampled by a register,
 and no channel valid or ready input steers a wide register in its own cycle. Every output comes
 from a register, except ``ch_cmd_data`` and ``ch_wdata``, which each come from one of two
-registers through a 2:1 multiplexer whose select is a register. All are in the ``clk`` domain.
+registers through a 2:1 multiplexer whose select is a register, and ``ch_cmd_valid``,
+``ch_wdata_valid`` and ``ch_rdata_ready``, which each come from a register through an AND with the
+slice's reset register (see the channel ports at a core reset). All are in the ``clk`` domain.
 
 .. list-table::
    :header-rows: 1

@@ -953,6 +953,15 @@ Changes since the freeze:
      - the top's global route (r11), ``worst slack max -39.2`` on ``u_slice3/ch_wdata_ready``;
        the slice's view gave setup times of +41.8 to +61.4 ps at these pins, behind up to 314
        registers on the pin's enable
+   * - ``ch_cmd_valid``, ``ch_wdata_valid`` and ``ch_rdata_ready`` are each their register
+       gated by the slice's reset register
+     - ``+test=core_reset`` failed at both levels (*Comber-PPE design review*, finding V1): the
+       three registers loaded normally at the edge at which the boundary register took the
+       reset, so a command, a write beat and a read beat were transferred at the next edge
+       while the slice's registers were reset. Clearing the registers from ``rst_n`` at that
+       edge would have made three more registers sample the reset's asynchronous assertion,
+       which could then reach them one edge apart from the boundary register; the gate keeps
+       one sampling point.
 
 Clocking
 ========
