@@ -280,12 +280,15 @@ Findings from verification
        and ``chN_rdata_ready`` are still high at edge 2 and a command, a write beat and a read
        beat are transferred while the slice is in reset.
      - medium
-     - Each of the three outputs is now its register gated by the slice's reset register, so it
-       is low from the cycle that edge 1 starts (*Comber-PPE specification*, changes since the
+     - Each of the three outputs is now its register gated by the slice's boundary reset
+       register, so it is low from the cycle that edge 1 starts, and the slice's logic resets
+       from a second register one edge later (*Comber-PPE specification*, changes since the
        freeze). A change that cleared the three registers from ``rst_n`` at edge 1 also passed
        every run in a scratch build. It was not taken, because those registers would then
        sample the reset's asynchronous assertion beside the boundary register, and a fall
        close to an edge could reach them one edge apart, which brings the transfer back.
+       Gating with the single reset register that also drives the logic missed the channel
+       budget by 54.6 ps in the slice's global route, behind its buffer tree.
      - ``+test=core_reset``: "core reset: channel N outputs from the reset edge", and the port
        monitor in every run
      - pass at all four channels, for the 8-cycle reset and the one-cycle pulse alike

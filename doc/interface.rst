@@ -239,15 +239,16 @@ Channel ports at a core reset
 
 We count the edges of a core reset from edge 1, the first rising edge of ``clk`` at which
 ``rst_n`` is low at the slice's boundary register. The reset synchronizer asserts
-asynchronously, so the boundary register takes the reset at edge 1, and every other slice
-register still loads its normal next value at that edge. All slice registers are reset from
-edge 2 on. A one-cycle pulse (``rst_n`` low across edge 1 alone) gives the same edges 1 and 2,
-and the slice then stays in reset up to edge 3, because the synchronizer holds the reset for two
-more edges.
+asynchronously, so the boundary register takes the reset at edge 1. The slice's logic resets
+from a second register, which takes the reset at edge 2, so every other slice register loads
+its normal next value at edges 1 and 2 and is reset from edge 3 on. A one-cycle pulse
+(``rst_n`` low across edge 1 alone) gives the same edges, and the slice's logic then stays in
+reset up to edge 5, because the synchronizer holds the reset for two more edges.
 
 ``chN_cmd_valid``, ``chN_wdata_valid`` and ``chN_rdata_ready`` are each a register gated by the
 boundary register (an AND after the two registers), so they fall in the cycle that edge 1
-starts and stay low until the sweep ends.
+starts and stay low until the sweep ends. At edge 2 the slice's logic runs on and sees no
+transfer, as the gated outputs show none.
 
 .. list-table::
    :header-rows: 1
@@ -269,8 +270,8 @@ starts and stay low until the sweep ends.
 A handshake that completes at edge 1 was offered before the reset and is part of normal
 operation for the slice, which takes it at that edge. From edge 2 on, no command, write beat or
 read-data acceptance is offered until the sweep is done, whatever the controller's readies and
-``chN_rdata_valid`` do, so no channel transfer completes while the slice's registers are in
-reset. A command or write beat that was offered and not taken by edge 1 is withdrawn and lost
+``chN_rdata_valid`` do, so no channel transfer completes in the cycle before the slice's logic
+resets or while it is in reset. A command or write beat that was offered and not taken by edge 1 is withdrawn and lost
 with the slice's state, as the rest of its request is. The outputs are gated after their
 registers, so at edge 1 a valid whose register rises as the boundary register takes the reset
 can show a short pulse within the cycle. A controller that samples them at ``clk`` edges, as the
@@ -432,7 +433,7 @@ slice's reset register (see the channel ports at a core reset). All are in the `
    * - ``rst_n``
      - in
      - 1
-     - synchronous core reset from the top's synchronizer, registered again inside
+     - synchronous core reset from the top's synchronizer, registered twice inside
    * - ``req_valid``, ``req_op``, ``req_tag``
      - in
      - 1, 2, 10

@@ -463,8 +463,12 @@ Resets
 
 ``rst_n`` resets the whole core clock domain. It is asserted asynchronously at the pin and
 released through a two-register synchronizer beside the clock entry. The spine's logic uses
-the synchronized reset directly, and every slice registers it once more, so the slices leave
-reset one cycle after the spine. ``presetn`` resets only the APB slave, through its own
+the synchronized reset directly. Every slice registers it twice: the first register (the
+slice's boundary register, the only one in the slice that samples the reset) gates the channel
+valids and ``chN_rdata_ready``, and the second resets the slice's logic one edge later. The
+slices' logic therefore enters and leaves reset two cycles after the spine's, and no channel
+transfer completes from the edge after the boundary register takes the reset (*Comber-PPE
+interface specification*, channel ports at a core reset). ``presetn`` resets only the APB slave, through its own
 synchronizer on ``pclk``. No ASAP7 scan flop has an asynchronous reset, so all other resets
 are synchronous.
 
@@ -954,14 +958,18 @@ Changes since the freeze:
        the slice's view gave setup times of +41.8 to +61.4 ps at these pins, behind up to 314
        registers on the pin's enable
    * - ``ch_cmd_valid``, ``ch_wdata_valid`` and ``ch_rdata_ready`` are each their register
-       gated by the slice's reset register
+       gated by the slice's boundary reset register; the slice's logic resets from a second
+       register one edge behind it
      - ``+test=core_reset`` failed at both levels (*Comber-PPE design review*, finding V1): the
        three registers loaded normally at the edge at which the boundary register took the
        reset, so a command, a write beat and a read beat were transferred at the next edge
        while the slice's registers were reset. Clearing the registers from ``rst_n`` at that
        edge would have made three more registers sample the reset's asynchronous assertion,
        which could then reach them one edge apart from the boundary register; the gate keeps
-       one sampling point.
+       one sampling point. Gating with the register that resets the logic, whose net reaches
+       every slice register, missed the channel budget by 54.6 ps at ``ch_rdata_ready`` in the
+       slice's global route, behind four levels of the reset's buffer tree, so the gate takes
+       a register of its own and the logic's reset follows it.
 
 Clocking
 ========

@@ -11,6 +11,7 @@ module ppe_cmd_unit
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        port_rst,
   input  logic        push_valid,
   input  logic [63:0] push_data,
   output logic        ch_cmd_valid,
@@ -40,10 +41,9 @@ module ppe_cmd_unit
 
   logic cmd_valid_q;
 
-  // The channel valid is its register gated by the slice's reset register, so that it falls
-  // at the edge at which the boundary register takes the reset and no transfer completes at
-  // the next edge, where the slice's registers are reset.
-  assign ch_cmd_valid = cmd_valid_q && !rst;
+  // The channel valid is its register gated by the slice's boundary reset register, so that
+  // no transfer completes from the edge after the boundary register takes the reset.
+  assign ch_cmd_valid = cmd_valid_q && !port_rst;
 
   assign backlog  = (count != '0);
   assign accepted = ch_cmd_valid && ch_cmd_ready;

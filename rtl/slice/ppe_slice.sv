@@ -54,11 +54,17 @@ module ppe_slice
 
   localparam int CMD_SLOTS = 6;
 
-  // Boundary reset register. Every slice register below resets synchronously from it.
+  // Boundary reset register: the only register that samples the core reset. It gates the
+  // channel valids and ch_rdata_ready, so that no channel transfer completes from the next
+  // edge on. rst follows it one edge later, and every other slice register resets
+  // synchronously from rst, so the slice's logic is still running normally at the edge at
+  // which the gated outputs first show no transfer.
+  logic port_rst;
   logic rst;
 
   always_ff @(posedge clk) begin
-    rst <= !rst_n;
+    port_rst <= !rst_n;
+    rst      <= port_rst;
   end
 
   // chains are stitched after synthesis
@@ -430,6 +436,7 @@ module ppe_slice
   ) u_cmd (
     .clk          (clk),
     .rst          (rst),
+    .port_rst     (port_rst),
     .push_valid   (cmd_push),
     .push_data    (cmd_push_data),
     .ch_cmd_valid (ch_cmd_valid),
@@ -446,6 +453,7 @@ module ppe_slice
   ) u_data (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .init_done         (init_done),
     .wd_valid          (wd_valid),
     .wd_data           (wd_data),

@@ -10,6 +10,7 @@ module ppe_slice_data
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,
   input  logic                  init_done,
 
   // host write data
@@ -88,6 +89,7 @@ module ppe_slice_data
   ppe_window u_window (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .init_done         (init_done),
     .ch_rdata_valid    (ch_rdata_valid),
     .ch_rdata_ready    (ch_rdata_ready),
@@ -189,6 +191,7 @@ module ppe_slice_data
   ppe_wdata_port u_wdata_port (
     .clk               (clk),
     .rst               (rst),
+    .port_rst          (port_rst),
     .init_done         (init_done),
     .wdesc_valid       (wdesc_valid),
     .wdesc_kind        (wdesc_kind),

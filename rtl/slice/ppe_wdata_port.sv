@@ -10,6 +10,7 @@ module ppe_wdata_port
 (
   input  logic              clk,
   input  logic              rst,
+  input  logic              port_rst,
   input  logic              init_done,
 
   // write descriptors and their commands
@@ -156,10 +157,9 @@ module ppe_wdata_port
 
   logic              wdata_valid_q;
 
-  // The channel valid is its register gated by the slice's reset register, so that it falls
-  // at the edge at which the boundary register takes the reset and no transfer completes at
-  // the next edge, where the slice's registers are reset.
-  assign ch_wdata_valid  = wdata_valid_q && !rst;
+  // The channel valid is its register gated by the slice's boundary reset register, so that
+  // no transfer completes from the edge after the boundary register takes the reset.
+  assign ch_wdata_valid  = wdata_valid_q && !port_rst;
   assign sent            = ch_wdata_valid && ch_wdata_ready;
   assign pair_count_next = pair_count_q + 2'(accept) - 2'(sent);
   assign ch_wdata        = pair[pair_read_q];

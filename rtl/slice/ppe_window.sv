@@ -8,6 +8,7 @@ module ppe_window
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  port_rst,
   input  logic                  init_done,
 
   // channel read data
@@ -69,13 +70,13 @@ module ppe_window
       beat_valid_q <= 1'b0;
     end else begin
       ready_q      <= init_done;
-      beat_valid_q <= ch_rdata_valid && ready_q;
+      beat_valid_q <= ch_rdata_valid && ch_rdata_ready;
     end
   end
 
-  // ch_rdata_ready is gated by the slice's reset register as the channel valids are, so that
-  // no beat is taken at the edge after the boundary register takes the reset.
-  assign ch_rdata_ready = ready_q && !rst;
+  // ch_rdata_ready is gated by the slice's boundary reset register as the channel valids are,
+  // so that no beat is taken from the edge after the boundary register takes the reset.
+  assign ch_rdata_ready = ready_q && !port_rst;
 
   always_ff @(posedge clk) begin
     beat_q <= ch_rdata;
