@@ -1198,6 +1198,14 @@ module comber_ppe_tb;
       bench::fail($sformatf("%s: page %h filled %0d times, expected %0d", what, page, seen, count));
   endtask
 
+  // position of a page's metadata read in a channel's command log, or -1
+  function automatic int fill_position(int channel, page_t page);
+    foreach (bench::command_log[channel][i])
+      if (bench::command_log[channel][i].op == CH_READ1 && bench::command_log[channel][i].addr == bench::meta_addr(page))
+        return i;
+    return -1;
+  endfunction
+
   task automatic test_miss();
     page_t pool [$];
     page_t conflict_pool [$];
@@ -1315,6 +1323,80 @@ module comber_ppe_tb;
     bench::mem_jitter = 4;
     bench::mem_read_bypass = 0;
     bench::set_latency(24);
+
+    // A metadata fill takes a read descriptor, so it must wait while READs whose data
+    // the channel holds back own all 32. A WRITE needs no descriptor and is taken
+    // behind them, misses, and leaves its fill waiting for a descriptor. The fill may
+    // reach the channel only after the read data is let through, and only once.
+    // Holding ch_cmd_ready low instead would not stop the fill, because the missing
+    // request gives its command slot back.
+    bench::set_case("miss: fill waits for a read descriptor");
+    for (int s = 0; s < 4; s++) begin
+      page_t reader_pool [$];
+      page_t fresh;
+      int line;
+      int reads;
+      int waited;
+      int fill_at;
+      longint unsigned release_edge;
+
+      make_pool(reader_pool, 1 << s, 4, -1, 100);
+      warm(reader_pool);
+      fresh = bench::new_page(s);
+      line = bench::pick_line(fresh, 0);
+      settle(8);
+      bench::fill_count.delete();
+      bench::expect_fill[fresh] = 1;
+      bench::command_log[s].delete();
+      bench::request_log[s].delete();
+      bench::log_commands = 1;
+
+      // every read descriptor held
+      bench::mem_rdata_budget[s] = 0;
+      for (int i = 0; i < 32; i++)
+        bench::push_request(OP_READ, reader_pool[i % 4], bench::pick_line(reader_pool[i % 4], 1));
+      wait_issued();
+      waited = 0;
+      while (bench::command_log[s].size() < 32 && waited < 200) begin
+        @(posedge clk);
+        waited++;
+      end
+      reads = 0;
+      foreach (bench::command_log[s][i])
+        if (bench::command_log[s][i].op != CH_WRITE)
+          reads++;
+      if (reads != 32 || bench::command_log[s].size() != 32)
+        bench::fail($sformatf("test error: %0d commands, %0d of them reads, at channel %0d; expected 32 reads",
+                              bench::command_log[s].size(), reads, s));
+
+      // the miss
+      bench::push_request(OP_WRITE, fresh, line);
+      wait_issued();
+      wait_cycles(60);
+      if (bench::request_log[s].size() != 33)
+        bench::fail($sformatf("test error: slice %0d took %0d requests, expected 33", s, bench::request_log[s].size()));
+      if (fill_position(s, fresh) >= 0)
+        bench::fail($sformatf("the fill of page %h reached channel %0d while READs held all 32 read descriptors", fresh, s));
+
+      release_edge = bench::cycle;
+      bench::mem_rdata_budget[s] = -1;
+      wait_idle();
+      bench::log_commands = 0;
+      fill_at = fill_position(s, fresh);
+      if (fill_at < 0) begin
+        bench::fail($sformatf("no fill of page %h at channel %0d after the read data was let through", fresh, s));
+      end else begin
+        command_log_t entry;
+        entry = bench::command_log[s][fill_at];
+        bench::info($sformatf("slice %0d: fill of page %h launched %0d edges after its WRITE was taken, %0d after the read data was let through",
+                              s, fresh, int'(entry.launch) - int'(bench::request_log[s][32]), int'(entry.launch) - int'(release_edge)));
+      end
+      expect_fills(fresh, 1, "fill behind held read descriptors");
+
+      // the WRITE's line after the fill
+      bench::push_request(OP_READ, fresh, line);
+      wait_idle();
+    end
 
     bench::set_case("miss: random traffic on shared indices");
     for (int s = 0; s < 4; s++)
