@@ -403,8 +403,8 @@ cycles over the four slices (``BRDA:137,0,1,9``), and 2 before the case was adde
 "flush: in mid-traffic, round 1".
 
 With the change for finding V1, ``make bench`` (the command's ``--only
-lock,design,bench,coverage -j 6``) covers 890 of 890 lines and 480 of 481 branches at the slice
-and 1,189 of 1,189 lines and 577 of 578 branches at the top. The branch missed there is the else
+lock,design,bench,coverage``) covers 891 of 891 lines and 480 of 481 branches at the slice
+and 1,190 of 1,190 lines and 577 of 578 branches at the top. The branch missed there is the else
 arm of ``ppe_index_ctrl.sv`` line 127, the fill waiting in ``S_MISS_FILL`` for a command slot,
 so that arm too is reached only by chance timing and needs a directed case.
 
@@ -439,7 +439,7 @@ While finding V1's case failed, the command's ``mutants`` check could not run (i
 "with no mutant on, run test=core_reset of comber_ppe_tb does not pass"), so the first rows below
 come from the same command, ``signoff run signoff/NAME.toml --only mutants -j 4``, on the tree of
 commit 202207d, which holds every new case but the channel reset cases and the first-access
-checks. The last two rows are ``make mutants`` (``-j 6``) on the RTL with the change for V1. The
+checks. The last two rows are ``make mutants`` on the RTL with the change for V1. The
 change adds lines, so the draw numbers some mutants one lower than before. Floors are 85% of 30
 mutants and 70% of 20 control mutants.
 
@@ -481,17 +481,19 @@ request credit 2 edges after its request. It catches all three (scratch copies o
 19 gave 15 or 16 late credits in 1000 at every slice).
 
 Mutant 105 (104 with the change for V1; ``ppe_wdata_port.sv`` line 250, line 256 with the
-change; ``wd_credit`` not reset) is left, and we hold that no
-port can show it. ``wd_credit`` then follows the credit count for one more edge into the slice's
-reset. Through the spine's reset this pulse is dropped, except when ``rst_n`` falls and rises
-between two clock edges: the synchronizer then releases the spine one edge before the slice's
-registers clear, and the spine counts one credit more, 33 for that slice's 32 line slots. It
-never gains more, because every reset clears the count. A slice holds at most 17 host lines (8
-WRITEs under request credits up to stage C, one in stage D, 8 write descriptors), and at most
-three credits are on their way back (the slice's count drains one a cycle and lines commit one
-every two cycles, plus the pair stage and the router register), so the count stays between 12
-and 33. It never reaches zero and never wraps in its 6 bits, so ``has_wd_credit`` is high in every
-cycle with or without the mutant and no output differs. The command has not proved it.
+change; ``wd_credit`` not reset) is left, and we hold that no port can show it. ``wd_credit``
+then goes on following the slice's credit logic while the slice's registers are reset. Through
+the spine's reset these pulses are dropped, except when ``rst_n`` falls and rises between two
+clock edges: the synchronizer then releases the spine while the slice's registers are still
+reset, for one edge before the change for V1 and for two edges with it, since the slice's logic
+now resets from a second register. The spine can then count one credit more for each such edge,
+at most 34 for that slice's 32 line slots. It never gains more, because every reset clears the
+count. A slice holds at most 17 host lines (8 WRITEs under request credits up to stage C, one
+in stage D, 8 write descriptors), and at most three credits are on their way back (the slice's
+count drains one a cycle and lines commit one every two cycles, plus the pair stage and the
+router register), so the count stays between 12 and 34. It never reaches zero and never wraps
+in its 6 bits, so ``has_wd_credit`` is high in every cycle with or without the mutant and no
+output differs. The command has not proved it, and no run has counted the extra credits.
 
 For the seed-2 draw, mutant 21 is now caught and the other four stay. Each argument is given in
 full.
