@@ -402,11 +402,22 @@ outside the sign-off command and ran ``+test=flush`` alone: the arm's branch poi
 cycles over the four slices (``BRDA:137,0,1,9``), and 2 before the case was added, both in
 "flush: in mid-traffic, round 1".
 
-With the change for finding V1, ``make bench`` (the command's ``--only
-lock,design,bench,coverage``) covers 891 of 891 lines and 480 of 481 branches at the slice
-and 1,190 of 1,190 lines and 577 of 578 branches at the top. The branch missed there is the else
-arm of ``ppe_index_ctrl.sv`` line 127, the fill waiting in ``S_MISS_FILL`` for a command slot,
-so that arm too is reached only by chance timing and needs a directed case.
+With the change for finding V1 alone, ``make bench`` (the command's ``--only
+lock,design,bench,coverage``) covered 891 of 891 lines and 480 of 481 branches at the slice
+and 1,190 of 1,190 lines and 577 of 578 branches at the top. The branch missed there was the
+else arm of ``ppe_index_ctrl.sv`` line 127, the metadata fill waiting in ``S_MISS_FILL``, which
+earlier runs had reached only by chance timing. ``+test=miss`` now reaches it on purpose at
+every slice: "miss: fill waits for a read descriptor" makes four pages resident, holds the
+channel's read data, takes all 32 read descriptors with READ hits, and then sends a WRITE to an
+unused index, whose fill must wait for a descriptor. Holding ``ch_cmd_ready`` low does not reach
+the arm, because a miss returns its own command slot, so a slot is always free in
+``S_MISS_FILL``. The case fails if the fill reaches the channel while the descriptors are held,
+and checks the count of fills, the order of accesses and the data against the reference model;
+in scratch copies, releasing the data early and changing one expected bit each made it fail at
+all four slices. With Verilator's branch coverage outside the sign-off command, ``+test=miss``
+alone counts 256 cycles in the arm over the four slices (``BRDA:127,0,1``), against 0 without
+the case. ``make bench`` then covers 891 of 891 lines and 481 of 481 branches at the slice, and
+1,190 of 1,190 lines and 578 of 578 branches at the top.
 
 The two points left cannot be reached from the engine's ports.
 
