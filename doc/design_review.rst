@@ -439,8 +439,7 @@ The two points left cannot be reached from the engine's ports.
        op 3 at the host port, where the mapping is covered.
 
 Both are written as ``[[coverage.exclude]]`` entries (module, the line's text and the reason
-above) in the two sign-off configurations. With them, ``make bench`` gives 879 of 879 lines and
-478 of 478 branches at the slice, and 1,178 of 1,178 lines and 575 of 575 branches at the top.
+above) in the two sign-off configurations. The figures above are counted with them.
 The entry for line 53 matches the whole line, so it also removes the covered arm of its ``?:``.
 
 Surviving mutants
