@@ -467,11 +467,15 @@ module ppe_lookup
   assign ix_cmd_go = ix_cmd_req && !c_cmd && cmd_ok && (ix_cmd_fill ? rdesc_ok : wdesc_ready);
 
   // The counts are summed without this cycle's issue, which then only selects the result.
+  // cmd_accepted comes from ch_cmd_ready in its own cycle, so it too only selects: between
+  // the free count with and without the command that the channel takes.
   logic [CMD_W-1:0]   cmd_base;
+  logic [CMD_W-1:0]   cmd_next;
   logic [RDESC_W-1:0] rdesc_base;
   logic [SECT_W-1:0]  sect_base;
 
-  assign cmd_base   = cmd_free - CMD_W'(ix_cmd_go) + CMD_W'(release_cmd) + CMD_W'(cmd_accepted);
+  assign cmd_base   = cmd_free - CMD_W'(ix_cmd_go) + CMD_W'(release_cmd);
+  assign cmd_next   = issue ? cmd_base - 1'b1 : cmd_base;
   assign rdesc_base = rdesc_free - RDESC_W'(ix_cmd_go && ix_cmd_fill) + RDESC_W'(release_rdesc) + RDESC_W'(rd_retire);
   assign sect_base  = sect_free + SECT_W'(release_sect) + SECT_W'(rd_retire_sectors);
 
@@ -481,7 +485,7 @@ module ppe_lookup
       rdesc_free <= RDESC_W'(READ_DESCS);
       sect_free  <= SECT_W'(SECTORS);
     end else begin
-      cmd_free   <= issue ? cmd_base - 1'b1 : cmd_base;
+      cmd_free   <= cmd_accepted ? cmd_next + 1'b1 : cmd_next;
       rdesc_free <= take_read ? rdesc_base - 1'b1 : rdesc_base;
       sect_free  <= take_read ? sect_base - SECT_W'(2) : sect_base;
     end
