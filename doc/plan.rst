@@ -970,6 +970,12 @@ Changes since the freeze:
        every slice register, missed the channel budget by 54.6 ps at ``ch_rdata_ready`` in the
        slice's global route, behind four levels of the reset's buffer tree, so the gate takes
        a register of its own and the logic's reset follows it.
+   * - The channel's command acceptance selects the lookup's free command-slot count (with or
+       without the accepted command) instead of entering its sum
+     - the slice's layout after that change: ``u_lookup.cmd_free[2]`` was the worst setup
+       endpoint after the tree (-36.8 ps) and after global route (-18.2 ps), on the path from
+       ``ch_cmd_ready`` through a four-operand add after the port's 545 ps budget. The count is
+       the same in every cycle; this cycle's issue already selected the result in the same way.
 
 Clocking
 ========
