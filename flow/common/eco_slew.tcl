@@ -47,7 +47,10 @@ proc odb_pin {name} {
     if {$bterm eq "NULL"} { error "eco_slew: no port $plain" }
     return $bterm
   }
-  set inst [$block findInst [string range $plain 0 [expr {$split - 1}]]]
+  set inst_name [string range $plain 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  # Generated instances (an SRAM in a generate loop) keep their brackets escaped in the database.
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
   if {$inst eq "NULL"} { error "eco_slew: no instance for $plain" }
   set iterm [$inst findITerm [string range $plain [expr {$split + 1}] end]]
   if {$iterm eq "NULL"} { error "eco_slew: no pin $plain" }
@@ -239,7 +242,17 @@ proc eco_slew_split {buffer_size halo_um} {
     }
     if {[string match "*dbBTerm*" $pin]} { lassign [pin_center $pin] lx ly } else { lassign [$pin getAvgXY] ok lx ly }
     set place {}
+    # A macro's pin (an SRAM's clock in r26) gets its buffer beside it, 1 um outside the halo:
+    # halfway along, the rest of the wire round the macro to its pin still broke the limit.
+    if {![string match "*dbBTerm*" $pin] && [[[$pin getInst] getMaster] isBlock]} {
+      set box [[$pin getInst] getBBox]
+      set clear [expr {$halo + round(1.0 * $dbu)}]
+      set x [expr {abs($lx - [$box xMin]) <= abs($lx - [$box xMax]) ? [$box xMin] - $clear : [$box xMax] + $clear}]
+      set y [expr {min(max($ly, [$box yMin]), [$box yMax])}]
+      if {![in_macro $x $y $halo]} { set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] }
+    }
     foreach fraction {0.5 0.4 0.6 0.3 0.7 0.2 0.8} {
+      if {$place ne {}} break
       set x [expr {round($dx + $fraction * ($lx - $dx))}]
       set y [expr {round($dy + $fraction * ($ly - $dy))}]
       if {![in_macro $x $y $halo]} { set place [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]; break }
