@@ -12,8 +12,8 @@ sign-off run and flat timing, and r13 takes the slice with its decoupled channel
 the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
-run r23's ``make signoff THREADS=8 SIGNOFF_ARGS=--record``, which read SIGNOFF PASS at both
-levels on r18's slice and r23's top (``r23_make_signoff.txt``).
+run r26's sign-off runs with ``--record`` (``r26_signoff.txt``), which read SIGNOFF FAIL at both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -261,6 +261,36 @@ levels on r18's slice and r23's top (``r23_make_signoff.txt``).
      - 0
      - 0; sign-off's routing and drc pass
      - tree balanced on the slices' mean register (282.6 ps) in place of their latest (333.1 ps)
+   * - r24
+     - ppe_slice
+     - 8719417 (V1's gate on the reset register)
+     - global route, stopped
+     - -54.7
+     - -76.5
+     - +10.0
+     - not read
+     - not run
+     - ``ch_rdata_ready`` behind four levels of the reset net's tree
+   * - r25
+     - ppe_slice
+     - 0d58cc8 (boundary register for the gate)
+     - global route, stopped
+     - -18.2
+     - -33.5
+     - +8.2
+     - not read
+     - not run
+     - worst path into the lookup's command count from ``ch_cmd_ready``
+   * - r26
+     - both
+     - fcebcad (release 1.0)
+     - ``make all`` from an empty folder and sign-off, SIGNOFF FAIL at both levels
+     - slice +2.0, top +15.6 (sign-off)
+     - 0
+     - slice -4.2 at FF, top +8.3 (sign-off)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass
+     - misses: slice hold at FF, top port skew at SS, one top pin's slew
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -271,4 +301,6 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r19_top_notch_wall.rst`` (with ``r19_signoff_comber_ppe.txt`` and ``r19_flat_timing.txt``),
 ``r21_top_port_clocks.rst`` (with ``r21_signoff_comber_ppe.txt``), ``r22_top_signoff_pass.rst`` (with
 ``r22_signoff_comber_ppe.txt`` and ``r22_flat_timing.txt``), ``r23_top_realigned.rst`` (with
-``r23_make_signoff.txt`` and ``r23_flat_timing.txt``).
+``r23_make_signoff.txt`` and ``r23_flat_timing.txt``), ``r24_r25_slice_reset_gate.rst``,
+``r26_release.rst`` (with ``r26_signoff.txt``, ``r26_flat_timing.txt`` and
+``r26_handoff_manifest.txt``).

@@ -9,21 +9,24 @@ comber_ppe,bench_slice_compressed_lines_per_cycle,0.819
 comber_ppe,bench_slice_raw_lines_per_cycle,0.821
 comber_ppe,bench_steady_end_ns,6966.4
 comber_ppe,bench_steady_start_ns,3194.4
+comber_ppe,bench_table_entries_peak,16
+comber_ppe,bench_table_full_merges,5
+comber_ppe,bench_table_stop_cycles,30
 comber_ppe,bench_write_bytes_per_cycle,32
 comber_ppe,bench_write_lines_held_peak,20
-comber_ppe,cell_area_um2,3672.28
+comber_ppe,cell_area_um2,3721.65
 comber_ppe,core_area_um2,125829
 comber_ppe,die_area_um2,125829
 comber_ppe,excepted_endpoints,3774
 comber_ppe,exceptions,10
-comber_ppe,hold_slack_ns,0.006405
+comber_ppe,hold_slack_ns,0.008279
 comber_ppe,max_delays_ns,5.943
 comber_ppe,period_ns,0.943
-comber_ppe,power_mw,192.096
-comber_ppe,setup_slack_ns,0.049708
+comber_ppe,power_mw,192.425
+comber_ppe,setup_slack_ns,0.015577
 comber_ppe,synth_cells,12861
 comber_ppe,timed_endpoints,31468
-comber_ppe,wire_length_um,361126
+comber_ppe,wire_length_um,360439
 ppe_slice,bench_cycles,12894
 ppe_slice,bench_hit_latency_cycles,7
 ppe_slice,bench_promote_lines_per_cycle,0.33
@@ -34,17 +37,20 @@ ppe_slice,bench_slice_compressed_lines_per_cycle,0.819
 ppe_slice,bench_slice_raw_lines_per_cycle,0.821
 ppe_slice,bench_steady_end_ns,6966.4
 ppe_slice,bench_steady_start_ns,3194.4
+ppe_slice,bench_table_entries_peak,16
+ppe_slice,bench_table_full_merges,5
+ppe_slice,bench_table_stop_cycles,30
 ppe_slice,bench_write_bytes_per_cycle,32
 ppe_slice,bench_write_lines_held_peak,20
-ppe_slice,cell_area_um2,7316.73
+ppe_slice,cell_area_um2,7407.31
 ppe_slice,core_area_um2,25088.8
 ppe_slice,die_area_um2,25395.8
 ppe_slice,excepted_endpoints,0
 ppe_slice,exceptions,2
-ppe_slice,hold_slack_ns,0.004213
+ppe_slice,hold_slack_ns,-0.004173
 ppe_slice,period_ns,0.943
-ppe_slice,power_mw,46.1423
-ppe_slice,setup_slack_ns,0.005819
-ppe_slice,synth_cells,41800
-ppe_slice,timed_endpoints,37346
-ppe_slice,wire_length_um,622556
+ppe_slice,power_mw,46.2158
+ppe_slice,setup_slack_ns,0.001985
+ppe_slice,synth_cells,41433
+ppe_slice,timed_endpoints,37350
+ppe_slice,wire_length_um,625806
