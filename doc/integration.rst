@@ -167,8 +167,7 @@ specification's section on timing budgets. They hold in both orientations of the
 
 Each slice is built to the budgets below, in both orientations. Clock figures are at SS in
 ``func``, the mean of early and late arrival with the derates, from the slice's clock pin. The
-measured figures come from r18's slice, as r23's ``make signoff`` and ``make checks-slice``
-read them.
+measured figures come from release run r26's slice, its sign-off run and ``make checks-slice``.
 
 .. list-table::
    :header-rows: 1
@@ -179,7 +178,7 @@ read them.
      - Measured
    * - ``ch_*`` inputs and outputs
      - 545 ps of the cycle outside the slice
-     - met, slice setup +5.8 ps and hold +4.2 ps in all
+     - setup met (+2.0 ps in all); **hold at FF missed by 4.2 ps** at 12 ``ch_rdata`` inputs
    * - ``req_*``, ``wd_*``, ``rd_*`` and the credits
      - 330 ps outside
      - met
@@ -191,20 +190,21 @@ read them.
      - met
    * - registers' mean arrival behind ``clk``
      - at most 480 ps; the top balances on the clock view's figure
-     - 282.6 ps (170.5 ps at FF)
+     - 273.1 ps (165.4 ps at FF)
    * - registers about their mean
      - within 47.2 ps either way, skew at most 94.3 ps
-     - 46.3 ps before, 43.9 ps after, skew 90.3 ps
+     - 41.5 ps before, 41.8 ps after, skew 83.3 ps
    * - static IR drop on ``VDD`` inside the slice
      - 1% of the 3%
-     - 0.393% (2.75 mV)
+     - 0.395% (2.76 mV)
    * - power at the bench's workload, TT
      - no budget
-     - 46.1 mW, of which 36.1 mW is the six SRAMs from their typical views (an estimate)
+     - 46.2 mW, of which 36.1 mW is the six SRAMs from their typical views (an estimate)
 
-The engine's own clock, as the chip integrator sees it at ``clk``, is shown below for r23. The
-figures at SS are from ``make checks-top``, and those at FF from a timing session at FF on the
-same database. The slices are balanced at SS, so at FF their registers come 9 to 20 ps after the
+The engine's own clock, as the chip integrator sees it at ``clk``, is shown below for r23, the
+last run whose top met its clock limits; release run r26's figures at SS, from ``make
+checks-top``, follow the table. The figures at SS are from ``make checks-top``, and those at FF
+from a timing session at FF on the same database. The slices are balanced at SS, so at FF their registers come 9 to 20 ps after the
 spine's. The top's Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_path`` that
 stop at the slices' clock pins (182.2 and 194.8 ps at SS). They do not give the registers'
 insertion delay, so the chip's tree should be balanced on the figures below.
@@ -225,6 +225,11 @@ insertion delay, so the chip's tree should be balanced on the figures below.
    * - port registers about the engine's mean
      - within 42.8 ps (limit 47.15 ps)
      - within the same limit (sign-off)
+
+In r26 the spine's registers arrive 427.5 to 520.4 ps behind ``clk`` at SS (mean 483.4 ps), the
+slices' registers 471.4 to 485.5 ps, and the port registers within 55.8 ps of the mean at SS,
+over the 47.15 ps limit (the host write-data input registers early), 42.5 ps at TT and 34.8 ps
+at FF. No FF session was run on r26's top for this table.
 
 Slice orientations
 ==================
