@@ -26,7 +26,7 @@ B = $(SLICE_BUILD)
 SLICE_EARLY_DB = $(SLICE_BUILD)/3_2_detail.odb
 
 .PHONY: slice-synth slice-floorplan slice-global slice-detail slice-place slice-views slice-ci slice-check slice-faults \
-  slice-stitch slice-cts slice-route slice-final slice-gds slice-picture slice-eco slice-eco-slew
+  slice-stitch slice-cts slice-route slice-final slice-gds slice-picture slice-eco slice-eco-slew slice-eco-hold
 
 slice-synth:
 	SLICE_LANES=$(SLICE_LANES) $(SLICE_RUN) -name synth -inputs "$(SLICE_RTL) flow/ppe_slice/config.mk flow/ppe_slice/synth.sh flow/ppe_slice/synth_clock_gating.tcl" \
@@ -90,13 +90,20 @@ slice-eco-slew: slice-eco
 	  -script flow/common/extract.tcl -inputs "$(B)/5_4_eco.odb flow/common/session.tcl" -outputs "$(B)/5_4_eco.spef"
 	STAGE_SPEF=$(B)/5_4_eco.spef $(call slice_stage,eco_slew,eco_slew,$(B)/5_4_eco.odb,$(B)/5_5_slew.odb,$(SLICE_SDC) $(SLICE_CLOSURE) $(B)/5_4_eco.spef flow/common/eco_route.tcl flow/common/eco_slew.tcl)
 
+# Hold repair at SS and FF on the slew stage's extraction: the stages above read the slow corner
+# only, and release run r26 missed hold at FF by 4.2 ps at sign-off on channel read-data inputs.
+slice-eco-hold: slice-eco-slew
+	STAGE_IN=$(B)/5_5_slew.odb STAGE_OUT=$(B)/5_5_slew.spef $(SLICE_RUN) -name extract_slew \
+	  -script flow/common/extract.tcl -inputs "$(B)/5_5_slew.odb flow/common/session.tcl" -outputs "$(B)/5_5_slew.spef"
+	STAGE_SPEF=$(B)/5_5_slew.spef $(call slice_stage,eco_hold,eco_hold,$(B)/5_5_slew.odb,$(B)/5_6_hold.odb,$(SLICE_SDC) $(SLICE_CLOSURE) $(B)/5_5_slew.spef flow/common/eco_route.tcl flow/common/eco_slew.tcl)
+
 SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach ram,fakeram7_256x34 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)
 SLICE_GDS = $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-slice-final: slice-eco-slew
-	$(SLICE_ENV) STAGE_IN=$(B)/5_5_slew.odb STAGE_OUT=$(B)/final.odb tclsh flow/common/run_stage.tcl -build $(SLICE_BUILD) \
-	  -name finish -script flow/ppe_slice/finish.tcl -inputs "$(B)/5_5_slew.odb $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_CLOSURE)" \
+slice-final: slice-eco-hold
+	$(SLICE_ENV) STAGE_IN=$(B)/5_6_hold.odb STAGE_OUT=$(B)/final.odb tclsh flow/common/run_stage.tcl -build $(SLICE_BUILD) \
+	  -name finish -script flow/ppe_slice/finish.tcl -inputs "$(B)/5_6_hold.odb $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_CLOSURE)" \
 	  -outputs "$(B)/final.odb $(B)/final.v $(B)/final.def $(B)/final.spef" -env "ASAP7_USE_VT"
 
 slice-picture: slice-final

@@ -150,7 +150,7 @@ top-route: top-cts
 # which writes the extraction of its output as eco_slewROUND_check.spef for the next round
 define top_slew
 	SLEW_ROUND=$(1) STAGE_SPEF=$(4) STAGE_IN=$(3) STAGE_OUT=$(5) $(TOP_ENV) $(TOP_RUN) -name comber_ppe_$(2) -build $(TOP_BUILD) \
-	  -inputs "$(3) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_CLOSURE) flow/common/eco_route.tcl flow/common/eco_slew.tcl $(4)" \
+	  -inputs "$(3) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_CLOSURE) flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/common/eco_port_buffer.tcl $(4)" \
 	  -outputs "$(5) $(TOP_BUILD)/eco_slew$(1)_check.spef" -env "$(TOP_STAGE_ENV) SLEW_ROUND STAGE_SPEF" \
 	  -script $(TOP_STAGES)/eco_slew.tcl
 endef

@@ -292,7 +292,11 @@ proc port_register_gates {} {
 # (as the constraints count it, at SS) moves up the tree by the difference and by bias ps more,
 # since the routed subtree below such a gate came out later than the tree stage's estimate (run
 # r20's first tree: the request-pin registers 31 ps after the mean once routed, where the gate
-# had been moved by the full estimated difference). A farther tree net costs ps_per_um in the
+# had been moved by the full estimated difference). Up to release run r26 the registers' mean
+# was taken from their late arrival alone, about 27 ps after the mean of early and late at SS
+# that the spine's mean and the sign-off port check count: r26 moved the write-data pin gate by
+# 51 ps, and its 261 registers came out 53 ps before the spine's mean once routed, over the 5%
+# window (47.2 ps). Both now count alike. A farther tree net costs ps_per_um in the
 # choice, with the way round the notch counted: with the sensor gate's 0.5 ps/um, the
 # request-pin gate stayed on its own leaf.
 proc align_port_gates {root tolerance bias ps_per_um} {
@@ -304,9 +308,10 @@ proc align_port_gates {root tolerance bias ps_per_um} {
     estimate_parasitics -placement
     set mean [spine_mean_ps ss]
     set pins [gated_clock_pins $gate]
+    # the registers' mean counted as the spine's mean is, from early and late arrival at SS
     set sum 0.0
     foreach pin $pins {
-      set sum [expr {$sum + [clock_arrival_ps "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]}]
+      set sum [expr {$sum + [pin_mean_ps "[[$pin getInst] getName]/[[$pin getMTerm] getName]" ss]}]
     }
     set group [expr {$sum / [llength $pins]}]
     set excess [expr {$group - $mean}]

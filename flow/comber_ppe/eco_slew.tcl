@@ -17,6 +17,7 @@ source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
 source [file join [file dirname [info script]] .. common eco_slew.tcl]
+source [file join [file dirname [info script]] .. common eco_port_buffer.tcl]
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] settings_closure.tcl]
 source [file join [file dirname [info script]] open.tcl]
@@ -51,8 +52,9 @@ if {$round == 1} {
   set before [eco_snapshot]
   global_route -start_incremental
   set resized [eco_slew_resize larger_cells 1]
+  set port_buffers [eco_slew_buffer_ports BUFx4f 2.0]
   set inserted [eco_slew_split_by_net BUFx4f 2.0]
-  puts "eco_slew round $round: $resized drivers resized, $inserted buffers inserted"
+  puts "eco_slew round $round: $resized drivers resized, $port_buffers buffers beside ports, $inserted buffers inserted"
   eco_legalize $before
 
   set report $reports/5_5_slew${round}_drc.rpt

@@ -21,9 +21,12 @@ set leaf_gain 15.0
 # clock nets that reach loads on both sides of the notch, up to this far above its top, are split
 set notch_split_band 10.0
 # clock gates of port registers move up the tree when their registers' mean arrival lies further
-# than this from the spine's mean (the signoff port check allows 5% of the period, 47 ps)
+# than this from the spine's mean (the signoff port check allows 5% of the period, 47 ps), to
+# the mean less the bias. The bias of 20 ps came from run r20, whose routed request-pin registers
+# came out later than estimated; r26's routed write-data registers came out 9 ps earlier than
+# estimated, so no bias is kept.
 set port_gate_tolerance 15
-set port_gate_bias 20
+set port_gate_bias 0
 set port_gate_ps_per_um 0.1
 
 # Repair

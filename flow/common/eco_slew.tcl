@@ -307,6 +307,12 @@ proc eco_slew_split_by_net {buffer_size halo_um} {
       puts "eco_slew: $name drives its net; no buffer splits its wire"
       continue
     }
+    # a port's net that eco_slew_buffer_ports has buffered keeps the extraction of its old wire
+    # until the next extraction
+    if {[info exists ::eco_slew_buffered_nets] && [$net getName] in $::eco_slew_buffered_nets} {
+      puts "eco_slew: $name lies behind a port that has its buffer now"
+      continue
+    }
     dict lappend by_net [$net getName] [list $name $pin]
   }
   set block [ord::get_db_block]
