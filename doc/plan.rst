@@ -1034,8 +1034,9 @@ registers. ``make checks-slice`` and ``make checks-top`` hold each level to them
      - within 14 ps either way
      - Flat timing counts the die ports from the mean of all registers, 85% of which are in the
        slices, so a balance error e moves that reference by 0.85 e. The spine's port registers
-       are aligned to within 35 ps of the spine's mean (next paragraph), which leaves 12 ps of
-       the 47.2 ps port window, and 12 / 0.85 is 14 ps.
+       are given 35 ps about the spine's mean (the tree's 15 ps tolerance in the next paragraph,
+       and what routing then moves), which leaves 12 ps of the 47.2 ps port window, and
+       12 / 0.85 is 14 ps.
    * - ``pclk`` registers
      - 500 ps either way, skew 1 ns
      - 5% and 10% of the 10 ns period
@@ -1043,10 +1044,13 @@ registers. ``make checks-slice`` and ``make checks-top`` hold each level to them
 The flow sets some offsets on purpose, and they are not counted against the window. Each SRAM
 clock pin in the slice hangs on a tree net 60 ps ahead of the registers' mean, for the SRAMs'
 input hold. The sensor's clock gate joins the tree 30 ps ahead of the capture registers' leaf.
-At the top, a clock gate whose registers sit on a port path and arrive more than 15 ps from the
-spine's mean moves up the tree by the difference and 20 ps more, so those registers come up to
-20 ps early, which is inside the window. The slices' clock pins themselves arrive about 210 ps
-after the clock port, one slice mean ahead of the spine's registers.
+At the top, a clock gate whose registers sit on a port path moves up or down the tree by the
+difference when their mean arrival lies more than 15 ps from the spine's mean, both counted as
+the constraints count them, from early and late arrival at SS. Up to release run r26 the
+registers' side was taken from their late arrival alone, about 27 ps later at SS, and the gate
+moved 20 ps further than the difference: r26's 261 host write-data registers came out 53 ps
+before the mean once routed, over the port window. The slices' clock pins themselves arrive
+about 210 ps after the clock port, one slice mean ahead of the spine's registers.
 
 ``sensor_clk`` is made by an ICG (ICGx4) in the sensor interface that passes one ``clk``
 pulse in 16. It is declared on the ICG's output as a clock generated from ``clk`` with edges
