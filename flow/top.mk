@@ -126,6 +126,7 @@ TOP_ECO_DB := $(TOP_BUILD)/5_3_eco.odb
 TOP_ECO2_DB := $(TOP_BUILD)/5_4_eco.odb
 TOP_SLEW_DB := $(TOP_BUILD)/5_5_slew.odb
 TOP_SLEW2_DB := $(TOP_BUILD)/5_6_slew.odb
+TOP_CLEAN_DB := $(TOP_BUILD)/5_7_clean.odb
 TOP_FINAL_DB := $(TOP_BUILD)/final.odb
 
 .PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-picture
@@ -149,9 +150,9 @@ top-route: top-cts
 # $(call top_slew,ROUND,NAME,INPUT,INPUT_SPEF,OUTPUT): a round of flow/comber_ppe/eco_slew.tcl,
 # which writes the extraction of its output as eco_slewROUND_check.spef for the next round
 define top_slew
-	SLEW_ROUND=$(1) STAGE_SPEF=$(4) STAGE_IN=$(3) STAGE_OUT=$(5) $(TOP_ENV) $(TOP_RUN) -name comber_ppe_$(2) -build $(TOP_BUILD) \
-	  -inputs "$(3) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_CLOSURE) flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/common/eco_port_buffer.tcl $(4)" \
-	  -outputs "$(5) $(TOP_BUILD)/eco_slew$(1)_check.spef" -env "$(TOP_STAGE_ENV) SLEW_ROUND STAGE_SPEF" \
+	SLEW_ROUND=$(1) STAGE_SPEF=$(4) STAGE_IN=$(3) STAGE_OUT=$(5) STAGE_DRC=$(6) $(TOP_ENV) $(TOP_RUN) -name comber_ppe_$(2) -build $(TOP_BUILD) \
+	  -inputs "$(3) $(TOP_COMMON) $(TOP_VIEWS) $(TOP_CLOSURE) flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/common/eco_port_buffer.tcl $(4) $(6)" \
+	  -outputs "$(5) $(TOP_BUILD)/eco_slew$(1)_check.spef" -env "$(TOP_STAGE_ENV) SLEW_ROUND STAGE_SPEF STAGE_DRC" \
 	  -script $(TOP_STAGES)/eco_slew.tcl
 endef
 
@@ -161,7 +162,8 @@ endef
 # second round's extraction, since repair_design does not see every pin that extraction shows
 # over its limit (r16: wire8034/A and hold8162/A), and a second slew round on the first one's
 # extraction that swaps Vt flavours and routes nothing (r21: the first round's route of every
-# net put one net of 62 loads over the limit).
+# net put one net of 62 loads over the limit). Last, the violations that the last full route left
+# are mended in place (route_clean; r27's full routes ended with 4).
 top-eco: top-route
 	STAGE_IN=$(TOP_ECO_DB) STAGE_OUT=$(TOP_BUILD)/5_3_eco.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_eco -build $(TOP_BUILD) \
 	  -inputs "$(TOP_ECO_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_3_eco.spef" -env "STAGE_IN STAGE_OUT" \
@@ -171,11 +173,13 @@ top-eco: top-route
 	STAGE_IN=$(TOP_ECO2_DB) STAGE_OUT=$(TOP_BUILD)/5_4_eco.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_eco2 -build $(TOP_BUILD) \
 	  -inputs "$(TOP_ECO2_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_4_eco.spef" -env "STAGE_IN STAGE_OUT" \
 	  -script flow/common/extract.tcl
-	$(call top_slew,1,eco_slew,$(TOP_ECO2_DB),$(TOP_BUILD)/5_4_eco.spef,$(TOP_SLEW_DB))
+	$(call top_slew,1,eco_slew,$(TOP_ECO2_DB),$(TOP_BUILD)/5_4_eco.spef,$(TOP_SLEW_DB),$(TOP_BUILD)/reports/5_4_eco_drc_last.rpt)
 	$(call top_slew,2,eco_slew2,$(TOP_SLEW_DB),$(TOP_BUILD)/eco_slew1_check.spef,$(TOP_SLEW2_DB))
+	STAGE_DRC=$(TOP_BUILD)/reports/5_5_slew1_drc_last.rpt \
+	  $(call top_stage,route_clean,$(TOP_SLEW2_DB),$(TOP_CLEAN_DB),$(TOP_CLOSURE) flow/common/eco_route.tcl $(TOP_BUILD)/reports/5_5_slew1_drc_last.rpt)
 
 top-final: top-eco
-	$(call top_stage,finish,$(TOP_SLEW2_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
+	$(call top_stage,finish,$(TOP_CLEAN_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
 
 top-picture: top-final
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(TOP_FINAL_DB) STAGE_OUT=$(TOP_BUILD)/comber_ppe_routed.png $(TOP_ENV) \

@@ -61,8 +61,10 @@ if {$round == 1} {
   set changed [eco_changed_nets $before]
   set route_args [list -output_drc $report -drc_report_iter_step 4 -droute_end_iter 40 -verbose 1]
   if {[llength $changed] == 0} {
+    # nothing routed: the earlier round's violations, if any, stand
     global_route -end_incremental
-    set violations 0
+    file copy -force $::env(STAGE_DRC) $report
+    set violations [eco_violation_count $report]
   } else {
     # every net from its guides, as in the ECO rounds: r18's route of the changed nets alone
     # left 226 violations beside the notch, before the notch wall's tracks were obstructed
@@ -74,6 +76,8 @@ if {$round == 1} {
     set violations [detailed_route_num_drvs]
   }
   puts "eco_slew round $round detailed route: [llength $changed] nets changed, $violations violations"
+  # the route's last violation list, which the route_clean stage reads
+  file copy -force $report $reports/5_5_slew${round}_drc_last.rpt
   check_antennas -report_file $reports/5_5_slew${round}_antennas.rpt
 } else {
   # a Vt swap moves no cell, which the snapshot confirms
