@@ -19,6 +19,21 @@ check_top_supplies
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_routing_layer-$max_routing_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# The corner above the notch's west wall, where the host port's wall pins enter the spine and the
+# M5 supply strap on the wall line drops a via stack to every row. In run r27 the 7 x 3.2 um above
+# the corner held 55% cells (287 pins) after placement, as in r26, and 62% (324 pins) once the
+# tree and its hold buffers were in, against r26's 55% (279 pins); every full detailed route of
+# r27 ended with 4 or 5 M4 wires on those via stacks' landings. Cells stay out from under the
+# strap for one grid unit above the notch, and global placement keeps the area 6 um either side
+# of the wall at most half full (a trial placement left 4% of the 7 x 3.2 um box under cells),
+# which leaves the later buffers room.
+# The row just above the notch is cut at the walls and ends in fixed end caps, which both regions
+# leave alone (the placement check fails on an end cap inside one).
+set corner_top [expr {$notch_depth + $grid_y}]
+set row_height [expr {[[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight] / 1000.0}]
+create_blockage -region [list [expr {$notch_x0 - 0.6}] [expr {$notch_depth + $row_height}] [expr {$notch_x0 + 0.7}] $corner_top]
+create_blockage -region [list [expr {$notch_x0 - 6.0}] [expr {$notch_depth + $row_height}] [expr {$notch_x0 + 6.0}] $corner_top] -max_density 50
+
 # global placement
 buffer_ports
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
