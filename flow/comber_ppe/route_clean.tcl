@@ -5,7 +5,8 @@
 # since each starts from the same guides. Here the wires of the violating nets and of every net
 # on a cell within eco_rip_margin of a violation are taken out and routed again around the
 # routes that stay, up to three times; a violation that is left stops the stage. A route with
-# no violation passes through unchanged.
+# no violation passes through unchanged. A violation against an obstruction first moves the cells
+# beside it (move_cells_off_obstructions).
 source [file join [file dirname [info script]] .. common session.tcl]
 source [file join [file dirname [info script]] .. common corners.tcl]
 source [file join [file dirname [info script]] .. common eco_route.tcl]
@@ -21,14 +22,67 @@ foreach {layer adjustment} $route_layer_adjustments {
 set reports [file dirname $::env(STAGE_OUT)]/reports
 set last $reports/5_7_clean_drc_last.rpt
 
+# Violations against an obstruction (the notch's or the sensor keep-out's) come from a cell that
+# stands at the obstruction's edge with its pin's M2 within spacing of it: r28's last route left
+# the repair buffer wire7603 at the sensor keep-out with one M2 spacing violation that 40 passes
+# kept. Each cell within 0.3 um of such a violation moves 8 sites (0.432 um) away from it in x and
+# is legalized, with every other cell held in place.
+proc move_cells_off_obstructions {report} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set moved 0
+  set sources ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    if {![regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} continue
+    if {[string first obstruction: $sources] < 0} continue
+    set margin 0.3
+    set bx0 [expr {round(($x0 - $margin) * $dbu)}]
+    set by0 [expr {round(($y0 - $margin) * $dbu)}]
+    set bx1 [expr {round(($x1 + $margin) * $dbu)}]
+    set by1 [expr {round(($y1 + $margin) * $dbu)}]
+    set cx [expr {($x0 + $x1) / 2.0 * $dbu}]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+      if {[$master getType] ne "CORE"} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < $bx0 || [$box xMin] > $bx1 || [$box yMax] < $by0 || [$box yMin] > $by1} continue
+      set icx [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set step [expr {round(0.432 * $dbu) * ($icx >= $cx ? 1 : -1)}]
+      lassign [$inst getLocation] ix iy
+      $inst setLocation [expr {$ix + $step}] $iy
+      puts [format "route_clean: %s moves %.3f um off the obstruction at (%.3f, %.3f)" [$inst getName] [expr {double($step) / $dbu}] $x0 $y0]
+      incr moved
+    }
+  }
+  return $moved
+}
+
 set report $::env(STAGE_DRC)
 set violations [eco_violation_count $report]
+set moved_nets {}
+set started 0
+if {$violations > 0} {
+  set before [eco_snapshot]
+  # the incremental global route starts before any cell moves
+  global_route -start_incremental
+  set started 1
+  if {[move_cells_off_obstructions $report] > 0} {
+    eco_legalize $before
+    set moved_nets [eco_changed_nets $before]
+  }
+}
 puts "route_clean: $violations violations in the route that the slew rounds left ($report)"
 for {set round 0} {$round < 3 && $violations > 0} {incr round} {
-  set nets [lsort -unique [concat [eco_violation_nets $report] [eco_nearby_nets $report $eco_rip_margin]]]
+  set nets [lsort -unique [concat $moved_nets [eco_violation_nets $report] [eco_nearby_nets $report $eco_rip_margin]]]
   puts "route_clean round $round: [llength $nets] nets routed again"
   set next $reports/5_7_clean${round}_drc.rpt
-  global_route -start_incremental
+  if {!$started} { global_route -start_incremental }
+  set started 0
   eco_reroute $nets [list -output_drc $next -verbose 1]
   set violations [detailed_route_num_drvs]
   puts "route_clean round $round: $violations violations"

@@ -34,6 +34,24 @@ proc port_buffer_place {bterm halo} {
   return {}
 }
 
+# 1 when a port lies east of the top's notch and a load west of it, or the other way round, both
+# below the notch's top, so that their route goes round the notch
+proc port_loads_across_notch {bterm loads} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [pin_center $bterm] px py
+  set x0 [expr {$::notch_x0 * $dbu}]
+  set x1 [expr {$::notch_x1 * $dbu}]
+  set top [expr {$::notch_depth * $dbu}]
+  if {$py > $top} { return 0 }
+  foreach load $loads {
+    set iterm [odb_pin [get_full_name $load]]
+    lassign [$iterm getAvgXY] ok lx ly
+    if {$ly > $top} continue
+    if {($px >= $x1 && $lx <= $x0) || ($px <= $x0 && $lx >= $x1)} { return 1 }
+  }
+  return 0
+}
+
 # Returns the number of buffers inserted. buffer_size is a size without its Vt (BUFx4f); the
 # buffers are RVT, as behind a port in eco_slew_split. The names carry ::eco_slew_round. The
 # ports' nets go on ::eco_slew_buffered_nets, which eco_slew_split_by_net then leaves alone.
@@ -62,6 +80,20 @@ proc eco_slew_buffer_ports {buffer_size halo_um} {
     insert_buffer -net $net -load_pins $loads -buffer_cell ${buffer_size}_ASAP7_75t_R -location $place \
       -buffer_name $buffer_name -net_name eco_port_net_${::eco_slew_round}_$inserted
     lappend ::eco_slew_buffered_nets [[$bterm getNet] getName]
+    # A port on one side of the top's notch whose loads lie on the other side has its route round
+    # the notch: a second buffer above the notch's middle halves it. In run r28 the scan_in[2]
+    # and [3] ports east of the notch fed input buffers west of it over 199 and 203 um, 351 ps at
+    # the far end behind a buffer at the port.
+    if {[info exists ::notch_x0]} {
+      set across [port_loads_across_notch $bterm $loads]
+      if {$across} {
+        set waypoint [list [expr {($::notch_x0 + $::notch_x1) / 2.0}] [expr {$::notch_depth + 1.0}]]
+        insert_buffer -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+          -buffer_cell ${buffer_size}_ASAP7_75t_R -location $waypoint \
+          -buffer_name ${buffer_name}_notch -net_name eco_port_net_${::eco_slew_round}_${inserted}_notch
+        puts [format "eco_slew: port %s's loads lie across the notch, a second buffer at (%.3f, %.3f)" $port {*}$waypoint]
+      }
+    }
     puts [format "eco_slew: port %s gets %s beside it at (%.3f, %.3f), before %d loads" $port $buffer_name {*}$place [llength $loads]]
     incr inserted
   }
