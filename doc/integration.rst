@@ -167,7 +167,9 @@ specification's section on timing budgets. They hold in both orientations of the
 
 Each slice is built to the budgets below, in both orientations. Clock figures are at SS in
 ``func``, the mean of early and late arrival with the derates, from the slice's clock pin. The
-measured figures come from release run r26's slice, its sign-off run and ``make checks-slice``.
+measured figures come from release run r26's slice, its sign-off run and ``make checks-slice``,
+except the channel row's hold, which comes from run r28's slice sign-off (the slice has a hold round
+at FF since r27).
 
 .. list-table::
    :header-rows: 1
@@ -178,7 +180,8 @@ measured figures come from release run r26's slice, its sign-off run and ``make 
      - Measured
    * - ``ch_*`` inputs and outputs
      - 545 ps of the cycle outside the slice
-     - setup met (+2.0 ps in all); **hold at FF missed by 4.2 ps** at 12 ``ch_rdata`` inputs
+     - setup met (+2.0 ps in all); hold met, +3.8 ps at FF (r26: -4.2 ps at 12 ``ch_rdata``
+       inputs)
    * - ``req_*``, ``wd_*``, ``rd_*`` and the credits
      - 330 ps outside
      - met

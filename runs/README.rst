@@ -12,8 +12,8 @@ sign-off run and flat timing, and r13 takes the slice with its decoupled channel
 the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
-run r26's sign-off runs with ``--record`` (``r26_signoff.txt``), which read SIGNOFF FAIL at both
-levels.
+run r28's sign-off runs with ``--record`` (``r28_signoff.txt``), which read SIGNOFF PASS at the
+slice and SIGNOFF FAIL at the top.
 
 .. list-table::
    :header-rows: 1
@@ -291,6 +291,26 @@ levels.
      - 0
      - 0; sign-off's routing, drc and lvs pass
      - misses: slice hold at FF, top port skew at SS, one top pin's slew
+   * - r27
+     - both
+     - 271024f (flow only)
+     - slice's hold round and sign-off; top to the second ECO round, stopped
+     - slice +2.0 (sign-off)
+     - 0
+     - slice +3.8 at FF (sign-off)
+     - 0
+     - slice 0; top 4 or 5 after each full route
+     - the top's notch corner crowded by the tree and hold buffers
+   * - r28
+     - both
+     - 7da92f6 (flow only)
+     - both levels from an empty folder and sign-off, SIGNOFF PASS at the slice, FAIL at the top
+     - slice +2.0, top -2.0 (sign-off)
+     - top -2.0
+     - slice +3.8, top +3.7 at FF (sign-off)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass at both levels
+     - misses: top setup at one clock gate, top clock-pin slew at TT
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -303,4 +323,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r22_signoff_comber_ppe.txt`` and ``r22_flat_timing.txt``), ``r23_top_realigned.rst`` (with
 ``r23_make_signoff.txt`` and ``r23_flat_timing.txt``), ``r24_r25_slice_reset_gate.rst``,
 ``r26_release.rst`` (with ``r26_signoff.txt``, ``r26_flat_timing.txt`` and
-``r26_handoff_manifest.txt``).
+``r26_handoff_manifest.txt``), ``r27_slice_hold_top_corner.rst``, ``r28_release.rst`` (with
+``r28_signoff.txt`` and ``r28_flat_timing.txt``).
