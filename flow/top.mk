@@ -127,6 +127,7 @@ TOP_ECO2_DB := $(TOP_BUILD)/5_4_eco.odb
 TOP_SLEW_DB := $(TOP_BUILD)/5_5_slew.odb
 TOP_SLEW2_DB := $(TOP_BUILD)/5_6_slew.odb
 TOP_CLEAN_DB := $(TOP_BUILD)/5_7_clean.odb
+TOP_VT_DB := $(TOP_BUILD)/5_8_vt.odb
 TOP_FINAL_DB := $(TOP_BUILD)/final.odb
 
 .PHONY: top-stitch top-cts top-route top-eco top-final top-gds top-picture
@@ -138,7 +139,7 @@ top-cts: top-stitch
 	$(call top_stage,cts,$(TOP_STITCH_DB),$(TOP_CTS_DB),$(TOP_CLOSURE) flow/common/clock_tree.tcl $(TOP_STAGES)/clock_balance.tcl /opt/signoff/sdc.tcl $(TOP_SLICE_VIEWS)/ppe_slice_ss.clock)
 
 top-route: top-cts
-	$(call top_stage,groute,$(TOP_CTS_DB),$(TOP_GROUTE_DB),$(TOP_CLOSURE))
+	$(call top_stage,groute,$(TOP_CTS_DB),$(TOP_GROUTE_DB),$(TOP_CLOSURE) flow/common/clock_tree.tcl $(TOP_STAGES)/clock_balance.tcl $(TOP_SLICE_VIEWS)/ppe_slice_ss.clock)
 	$(call top_stage,sensor_hold,$(TOP_GROUTE_DB),$(TOP_HOLD_DB),$(TOP_CLOSURE))
 	$(call top_stage,droute,$(TOP_HOLD_DB),$(TOP_DROUTE_DB),$(TOP_CLOSURE) $(TOP_STAGES)/notch_wall.tcl)
 	STAGE_IN=$(TOP_DROUTE_DB) STAGE_OUT=$(TOP_BUILD)/5_2_droute.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_droute -build $(TOP_BUILD) \
@@ -163,7 +164,9 @@ endef
 # over its limit (r16: wire8034/A and hold8162/A), and a second slew round on the first one's
 # extraction that swaps Vt flavours and routes nothing (r21: the first round's route of every
 # net put one net of 62 loads over the limit). Last, the violations that the last full route left
-# are mended in place (route_clean; r27's full routes ended with 4).
+# are mended in place (route_clean; r27's full routes ended with 4), and the last timing round
+# swaps Vt flavours on that route's extraction and routes nothing (eco_vt), so no net is routed
+# again after the last repair.
 top-eco: top-route
 	STAGE_IN=$(TOP_ECO_DB) STAGE_OUT=$(TOP_BUILD)/5_3_eco.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_eco -build $(TOP_BUILD) \
 	  -inputs "$(TOP_ECO_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_3_eco.spef" -env "STAGE_IN STAGE_OUT" \
@@ -177,9 +180,14 @@ top-eco: top-route
 	$(call top_slew,2,eco_slew2,$(TOP_SLEW_DB),$(TOP_BUILD)/eco_slew1_check.spef,$(TOP_SLEW2_DB))
 	STAGE_DRC=$(TOP_BUILD)/reports/5_5_slew1_drc_last.rpt \
 	  $(call top_stage,route_clean,$(TOP_SLEW2_DB),$(TOP_CLEAN_DB),$(TOP_CLOSURE) flow/common/eco_route.tcl $(TOP_BUILD)/reports/5_5_slew1_drc_last.rpt)
+	STAGE_IN=$(TOP_CLEAN_DB) STAGE_OUT=$(TOP_BUILD)/5_7_clean.spef $(TOP_ENV) $(TOP_RUN) -name comber_ppe_extract_clean -build $(TOP_BUILD) \
+	  -inputs "$(TOP_CLEAN_DB) flow/common/session.tcl" -outputs "$(TOP_BUILD)/5_7_clean.spef" -env "STAGE_IN STAGE_OUT" \
+	  -script flow/common/extract.tcl
+	STAGE_SPEF=$(TOP_BUILD)/5_7_clean.spef \
+	  $(call top_stage,eco_vt,$(TOP_CLEAN_DB),$(TOP_VT_DB),$(TOP_CLOSURE) flow/common/clock_tree.tcl $(TOP_STAGES)/clock_balance.tcl $(TOP_SLICE_VIEWS)/ppe_slice_ss.clock $(TOP_BUILD)/5_7_clean.spef)
 
 top-final: top-eco
-	$(call top_stage,finish,$(TOP_CLEAN_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
+	$(call top_stage,finish,$(TOP_VT_DB),$(TOP_FINAL_DB),$(TOP_CLOSURE))
 
 top-picture: top-final
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(TOP_FINAL_DB) STAGE_OUT=$(TOP_BUILD)/comber_ppe_routed.png $(TOP_ENV) \
@@ -202,11 +210,17 @@ top-picture-merged:
 	  --lef $(TOP_PICTURE_LEFS) --out $(TOP_PICTURE_MERGED)
 
 TOP_GDS_LEFS := $(SLICE_LEFS) $(abspath $(TOP_SENSOR_LEF)) $(TOP_SLICE_LEF)
-TOP_GDS_FILES := $(SLICE_GDS) build/ppe_slice/final.gds
+# The slice enters the merge with its kit cells emptied and its own vias renamed
+# (flow/common/gds_block.py), so that the top's GDS defines each kit cell once.
+TOP_SLICE_MERGE_GDS := $(TOP_BUILD)/ppe_slice_merge.gds
+TOP_GDS_FILES := $(SLICE_GDS) $(TOP_SLICE_MERGE_GDS)
 
 top-gds: top-final
+	$(TOP_ENV) $(TOP_RUN) -name comber_ppe_slice_merge_gds -build $(TOP_BUILD) \
+	  -inputs "build/ppe_slice/final.gds flow/common/gds_block.py" -outputs "$(TOP_SLICE_MERGE_GDS)" \
+	  -command "klayout -zz -rd in_gds=build/ppe_slice/final.gds -rd out_gds=$(TOP_SLICE_MERGE_GDS) -rd top=ppe_slice -rd {kit_gds=$(strip $(SLICE_GDS))} -r flow/common/gds_block.py"
 	GDS_ALLOW_EMPTY='fakeram.*|tv_sensor' $(TOP_ENV) $(TOP_RUN) -name comber_ppe_gds -build $(TOP_BUILD) \
-	  -inputs "$(TOP_BUILD)/final.def flow/common/gds.sh flow/common/gds_stubs.py build/ppe_slice/final.gds" -outputs "$(TOP_BUILD)/final.gds" \
+	  -inputs "$(TOP_BUILD)/final.def flow/common/gds.sh flow/common/gds_stubs.py $(TOP_SLICE_MERGE_GDS)" -outputs "$(TOP_BUILD)/final.gds" \
 	  -command "sh flow/common/gds.sh comber_ppe $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds $(TOP_GDS_LEFS) -- $(TOP_GDS_FILES)"
 
 # views of the routed engine for the chip, one corner a session

@@ -1,6 +1,6 @@
 # The project's own layout checks; included by the top Makefile and run from the repository root.
 # make checks-slice [CHECK_DB=...], make checks-top [CHECK_DB=...], make checks-faults,
-# make checks-handoff [CHECK_DB=... CHECK_LEF=...], make checks-handoff-fault
+# make checks-handoff [CHECK_DB=... CHECK_LEF=... CHECK_GDS=...], make checks-handoff-fault
 
 CHECKS_BUILD   := build/checks
 CHECKS_THREADS := 4
@@ -60,8 +60,11 @@ checks-sensor-band-fault:
 .PHONY: checks-handoff checks-handoff-fault
 checks-handoff: CHECK_DB ?= build/comber_ppe/final.odb
 checks-handoff: export CHECK_LEF ?= build/ppe_slice/views/ppe_slice.lef
+checks-handoff: CHECK_GDS ?= build/comber_ppe/final.gds
 checks-handoff:
 	$(call run_checks,comber_ppe,$(CHECK_DB),check_slice_orientation)
+	klayout -zz -rd gds=$(CHECK_GDS) -rd top=comber_ppe -rd block=ppe_slice -rd count=4 \
+	  -rd kit_gds='$(SLICE_GDS)' -r scripts/check_gds_hierarchy.py
 
 checks-handoff-fault: CHECK_DB ?= build/comber_ppe/final.odb
 checks-handoff-fault: CHECK_LEF ?= build/ppe_slice/views/ppe_slice.lef

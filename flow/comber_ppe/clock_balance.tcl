@@ -416,3 +416,173 @@ proc reattach_distant_sinks {reach gain} {
   puts "clock tree: $moved registers moved to a nearer leaf"
   return $moved
 }
+
+# Clock trims on the routed top. The tree stage balances on placement estimates, in steps of
+# one series buffer (about 24 ps at SS), and in run r28 routing then moved the spine's mean 6 ps
+# later: the slices' registers ended up to 16.7 ps ahead of the spine's against the 14 ps
+# budget, and one register-file word 52.7 ps after the mean against the 47.2 ps window. The
+# global routes' estimate is no better a guide (it gave the slices -19 to -33 ps on r29's first
+# tree), so we trim on the extraction of the routed top by swapping the Vt flavour of clock
+# buffers, which keeps each cell's outline and pins and so every route: a few ps a buffer.
+
+proc vt_flavour {master tag} {
+  if {![regsub {_(L|R|SL)$} $master "_$tag" swapped]} { error "clock trim: $master has no Vt flavour" }
+  return $swapped
+}
+
+proc set_flavour {inst master} {
+  if {[[$inst getMaster] getName] ne $master} { replace_cell [$inst getName] $master }
+}
+
+# spine registers' arrivals at SS (ps, mean of early and late) and the slices' leads on them
+proc clock_figures {slices insertion} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set mean [expr {[dict get $means ss] * 1e12}]
+  set arrivals {}
+  dict for {pin corners} $pins { lappend arrivals [list [expr {[dict get $corners ss] * 1e12}] $pin] }
+  set arrivals [lsort -real -index 0 $arrivals]
+  set leads [lmap slice $slices { expr {[pin_mean_ps $slice/clk ss] + $insertion - $mean} }]
+  return [dict create mean $mean arrivals $arrivals leads $leads \
+    early [expr {$mean - [lindex $arrivals 0 0]}] late [expr {[lindex $arrivals end 0] - $mean}]]
+}
+
+proc report_clock_figures {label figures} {
+  puts [format "clock trim, %s: spine mean %.1f ps, earliest %.1f ps before, latest %.1f ps after, slices %s ps" \
+    $label [dict get $figures mean] [dict get $figures early] [dict get $figures late] \
+    [join [lmap lead [dict get $figures leads] {format %+.1f $lead}] /]]
+}
+
+# the clock buffer that drives an instance pin (dbITerm)
+proc driving_buffer {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach other [$net getITerms] {
+    if {![$other isOutputSignal]} continue
+    set driver [$other getInst]
+    if {[string match BUF* [[$driver getMaster] getName]]} { return $driver }
+  }
+  return ""
+}
+
+# Window: the buffers of registers further than target ps from the mean take the fast flavour
+# (late registers) or the slow one (early registers), the leaf first and its parent in the next
+# round. Balance: the series buffers and the slices' own branch take, one at a time, the flavour
+# that leaves the smallest lead of any slice, twice over. A swap stays only while guard, a
+# command, returns 1 (the routed top's hold).
+proc trim_clock_tree {slices insertion window_target guard} {
+  set block [ord::get_db_block]
+  set figures [clock_figures $slices $insertion]
+  report_clock_figures "routed" $figures
+  set tried {}
+  for {set round 0} {$round < 3} {incr round} {
+    set mean [dict get $figures mean]
+    set changes 0
+    foreach item [dict get $figures arrivals] {
+      lassign $item arrival pin
+      if {abs($arrival - $mean) <= $window_target} continue
+      set tag [expr {$arrival > $mean ? "SL" : "R"}]
+      set inst [driving_buffer [sta::sta_to_db_pin $pin]]
+      for {set up 0} {$inst ne "" && $up < $round} {incr up} { set inst [driving_buffer [$inst findITerm A]] }
+      if {$inst eq "" || [regexp {^(clk_balance_|slice_clock_)} [$inst getName]]} continue
+      if {[dict exists $tried [$inst getName]]} continue
+      dict set tried [$inst getName] 1
+      set was [[$inst getMaster] getName]
+      set_flavour $inst [vt_flavour $was $tag]
+      if {![{*}$guard]} {
+        set_flavour $inst $was
+        continue
+      }
+      puts "clock trim: [$inst getName] from $was to [[$inst getMaster] getName] ([get_full_name $pin] at [format %+.1f [expr {$arrival - $mean}]] ps)"
+      incr changes
+    }
+    if {!$changes} break
+    set figures [clock_figures $slices $insertion]
+    report_clock_figures "window round $round, $changes buffers" $figures
+  }
+
+  set trims {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^(clk_balance_\d+_\d+|slice_clock_(port|mid|lower|upper))$} [$inst getName]]} { lappend trims $inst }
+  }
+  if {![llength $trims]} { error "clock trim: no series or slice branch buffer" }
+  set worst [tcl::mathfunc::max {*}[lmap lead [dict get $figures leads] {expr {abs($lead)}}]]
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst $trims {
+      set was [[$inst getMaster] getName]
+      set best [list $worst $was]
+      # the buffers at the slices' pins never take the slow flavour, whose slew the pins would see
+      set tags [expr {[regexp {^slice_clock_(lower|upper)$} [$inst getName]] ? {L SL} : {L R SL}}]
+      foreach tag $tags {
+        set master [vt_flavour $was $tag]
+        if {$master eq $was} continue
+        set_flavour $inst $master
+        set cost [tcl::mathfunc::max {*}[lmap lead [dict get [clock_figures $slices $insertion] leads] {expr {abs($lead)}}]]
+        if {$cost < [lindex $best 0] - 0.05 && [{*}$guard]} { set best [list $cost $master] }
+      }
+      set_flavour $inst [lindex $best 1]
+      set worst [lindex $best 0]
+    }
+  }
+  foreach inst $trims { puts "clock trim: [$inst getName] is [[$inst getMaster] getName]" }
+  set figures [clock_figures $slices $insertion]
+  report_clock_figures "trimmed" $figures
+  return $figures
+}
+
+# Leaf nets whose slowest clock pin sees more than limit ps of slew at SS on the placement
+# estimate are halved along their longer side, the half further from the leaf buffer going to a
+# new buffer of the same cell at its centre, fed from the leaf's own input. In run r28 one leaf
+# of the second pair's request registers drove 19 clock pins over 41 um from its north end and
+# gave them up to 70.4 ps at TT once routed, against 60; the tree stage had estimated 64 ps at SS.
+proc split_slow_leaves {limit} {
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [string match slice_clock_* [$net getName]]} continue
+    set driver ""
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [string match BUF* [$master getName]] || [string match ICG* [$master getName]]} { set leaf 0; break }
+      lappend loads $iterm
+    }
+    if {!$leaf || $driver eq "" || [llength $loads] < 4} continue
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set worst 0.0
+    foreach iterm $loads {
+      set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max_rise]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst <= $limit} continue
+
+    set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+    set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] $axis] $iterm}]]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 1}]
+    set second [lmap item [lrange $sorted $half end] {lindex $item 1}]
+    set at [lindex [$driver getAvgXY] $axis]
+    set far [expr {abs([lindex $sorted 0 0] - $at) > abs([lindex $sorted end 0] - $at) ? $first : $second}]
+    set sx 0.0
+    set sy 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] ok x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set count [llength $far]
+    set location [list [ord::dbu_to_microns [expr {round($sx / $count)}]] [ord::dbu_to_microns [expr {round($sy / $count)}]]]
+    puts [format "clock tree: %s drives %d clock pins, the slowest at %.1f ps" [$net getName] [llength $loads] $worst]
+    foreach iterm $far { $iterm disconnect }
+    clock_buffer [[$inst findITerm A] getNet] $far [[$inst getMaster] getName] leaf_split_$split $location
+    incr split
+  }
+  puts "clock tree: $split slow leaves split"
+  return $split
+}

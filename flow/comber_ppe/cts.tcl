@@ -37,6 +37,7 @@ elapsed clock_tree_synthesis
 set_propagated_clock [all_clocks]
 reattach_distant_sinks $leaf_reach $leaf_gain
 split_notch_crossings $notch_split_band
+split_slow_leaves $clock_leaf_slew_limit
 
 # slice pins: one buffer between each pair, both fed from one beside the sensor, midway, and that
 # one from a buffer at the clock port
@@ -75,6 +76,18 @@ for {set round 0} {$round < 3} {incr round} {
 hang_gate_clock $sensor_gate $sensor_gate_root $sensor_gate_lead {ppe_slice tv_sensor}
 detailed_placement
 align_port_gates $root $port_gate_tolerance $port_gate_bias $port_gate_ps_per_um
+detailed_placement
+
+# The core reset synchronizer drives the enables of clock gates, whose clock arrives a gate
+# delay and more ahead of the registers', across the die: in run r28 its path to a register-file
+# word's gate at the notch corner missed setup by 2.0 ps. Its two registers take the clock
+# reset_sync_lead ps ahead of the spine's mean.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match u_core_reset_sync* [$inst getName]] || ![string match DFF* [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  $clock_pin disconnect
+  hang_gate_clock $clock_pin $root $reset_sync_lead {ppe_slice tv_sensor}
+}
 detailed_placement
 estimate_parasitics -placement
 

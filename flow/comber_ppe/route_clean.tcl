@@ -56,15 +56,48 @@ proc move_cells_off_obstructions {report} {
       lassign [$inst getLocation] ix iy
       $inst setLocation [expr {$ix + $step}] $iy
       puts [format "route_clean: %s moves %.3f um off the obstruction at (%.3f, %.3f)" [$inst getName] [expr {double($step) / $dbu}] $x0 $y0]
+      lappend ::moved_cells $inst
       incr moved
     }
   }
   return $moved
 }
 
+# The signal and clock nets of every cell within margin um of the given cells, themselves
+# included. In run r28 the clean-up's first incremental route stopped on DRT-1231 at a
+# scan-enable pin that no listed net touched: once a cell had moved beside it, the router found
+# no access to it past the wires that stayed, and after the stop it had lost every wire, so
+# that the retry routed every net again from its guides. The nets of a moved cell's new
+# neighbours are therefore routed again with it, from the first attempt.
+proc nets_beside {cells margin} {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $margin]
+  set boxes [lmap cell $cells {
+    set box [$cell getBBox]
+    list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]
+  }]
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set cell [$inst getBBox]
+    set near 0
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMax] >= $x0 && [$cell xMin] <= $x1 && [$cell yMax] >= $y0 && [$cell yMin] <= $y1} { set near 1; break }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set nets [$net getName] 1 }
+    }
+  }
+  return [dict keys $nets]
+}
+
 set report $::env(STAGE_DRC)
 set violations [eco_violation_count $report]
 set moved_nets {}
+set moved_cells {}
 set started 0
 if {$violations > 0} {
   set before [eco_snapshot]
@@ -73,7 +106,8 @@ if {$violations > 0} {
   set started 1
   if {[move_cells_off_obstructions $report] > 0} {
     eco_legalize $before
-    set moved_nets [eco_changed_nets $before]
+    set moved_nets [lsort -unique [concat [eco_changed_nets $before] [nets_beside $moved_cells $eco_rip_margin]]]
+    puts "route_clean: [llength $moved_nets] nets on the moved cells and their neighbours"
   }
 }
 puts "route_clean: $violations violations in the route that the slew rounds left ($report)"

@@ -14,12 +14,15 @@ set min_clock_layer M4
 set delay_buffer BUFx12_ASAP7_75t_L
 set delay_step 24
 set sensor_gate_lead 30
+set reset_sync_lead 30
 # a register further than this from its leaf buffer moves to a leaf of the same tree that is at
 # least leaf_gain nearer
 set leaf_reach 30.0
 set leaf_gain 15.0
 # clock nets that reach loads on both sides of the notch, up to this far above its top, are split
 set notch_split_band 10.0
+# leaf nets whose slowest pin is over this slew at SS on the placement estimate are halved
+set clock_leaf_slew_limit 48
 # clock gates of port registers move up the tree when their registers' mean arrival lies further
 # than this from the spine's mean (the signoff port check allows 5% of the period, 47 ps), to
 # the mean less the bias. The bias of 20 ps came from run r20, whose routed request-pin registers
@@ -28,6 +31,9 @@ set notch_split_band 10.0
 set port_gate_tolerance 15
 set port_gate_bias 0
 set port_gate_ps_per_um 0.1
+# on the routed top, clock buffers of registers further than this from the spine's mean take
+# a faster or slower Vt flavour (the specification's window is 5% of the period, 47.2 ps)
+set clock_window_target 38
 
 # Repair
 set setup_margin 5
