@@ -1052,6 +1052,29 @@ moved 20 ps further than the difference: r26's 261 host write-data registers cam
 before the mean once routed, over the port window. The slices' clock pins themselves arrive
 about 210 ps after the clock port, one slice mean ahead of the spine's registers.
 
+The core reset synchronizer's two registers join the tree 30 ps ahead of the spine's mean. The
+synchronized reset feeds the enables of clock gates across the die, and a gate sees its clock
+a gate delay and a subtree earlier than its registers do. In r28 the path to a register-file
+word's gate at the notch corner missed setup by 2.0 ps after the last route.
+
+A leaf net whose slowest clock pin sees more than 48 ps of slew at SS on the placement estimate
+is split in two along its longer side, and the half further from the leaf buffer gets a buffer
+of its own at its centre. In r28 one leaf of the second pair's request registers drove 19 pins
+over 41 um from its north end, and they saw up to 70.4 ps at TT once routed, against the 60 ps
+limit.
+
+The series delay works in steps of one buffer, about 24 ps at SS, and the tree stage balances
+on placement estimates. In r28 routing moved the spine's mean 6 ps later, and two slices ended
+14.0 and 16.7 ps ahead of it. The global routes' estimate gave no better guide (19 to 33 ps
+ahead on r29's tree). The last timing stage (``eco_vt``) therefore trims on the extraction of
+the routed top. It changes only the Vt flavour of clock buffers, which keeps every cell's
+outline, pins and routes. Buffers of registers more than 38 ps from the spine's mean take the
+fast (late registers) or the slow flavour (early ones), the leaf first and then its parent.
+Then each series buffer and each buffer of the slices' branch takes, one at a time, the flavour
+that leaves the smallest lead of any slice. The buffers at the slice pins never take the slow
+flavour, because the pins would see its slew. A swap stays only while hold at FF and setup at
+SS stay where they were or above zero.
+
 ``sensor_clk`` is made by an ICG (ICGx4) in the sensor interface that passes one ``clk``
 pulse in 16. It is declared on the ICG's output as a clock generated from ``clk`` with edges
 1, 2 and 33 (period 15.088 ns). Because the gate is in the core tree, the sensor's clock pin

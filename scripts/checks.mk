@@ -1,6 +1,6 @@
 # The project's own layout checks; included by the top Makefile and run from the repository root.
 # make checks-slice [CHECK_DB=...], make checks-top [CHECK_DB=...], make checks-faults,
-# make checks-handoff [CHECK_DB=... CHECK_LEF=... CHECK_GDS=...], make checks-handoff-fault
+# make checks-handoff [CHECK_DB=... CHECK_LEF=... CHECK_GDS=...], make checks-handoff-fault, make checks-gds-fault
 
 CHECKS_BUILD   := build/checks
 CHECKS_THREADS := 4
@@ -65,6 +65,18 @@ checks-handoff:
 	$(call run_checks,comber_ppe,$(CHECK_DB),check_slice_orientation)
 	klayout -zz -rd gds=$(CHECK_GDS) -rd top=comber_ppe -rd block=ppe_slice -rd count=4 \
 	  -rd kit_gds='$(SLICE_GDS)' -r scripts/check_gds_hierarchy.py
+
+# the hierarchy check on a top GDS merged with the slice's GDS as it is, kit cells and all
+.PHONY: checks-gds-fault
+checks-gds-fault:
+	@mkdir -p $(CHECKS_BUILD)/faults/gds
+	cp build/comber_ppe/final.def $(CHECKS_BUILD)/faults/gds/final.def
+	GDS_ALLOW_EMPTY='fakeram.*|tv_sensor' FLOW_HOME=$(or $(FLOW_HOME),/opt/orfs/flow) sh flow/common/gds.sh comber_ppe \
+	  $(CHECKS_BUILD)/faults/gds/final.def $(CHECKS_BUILD)/faults/gds/doubled.gds $(TOP_GDS_LEFS) -- $(SLICE_GDS) build/ppe_slice/final.gds
+	@if klayout -zz -rd gds=$(CHECKS_BUILD)/faults/gds/doubled.gds -rd top=comber_ppe -rd block=ppe_slice -rd count=4 \
+	  -rd kit_gds='$(SLICE_GDS)' -r scripts/check_gds_hierarchy.py; then \
+	  echo "fault gds_hierarchy: the check passed a GDS with the slice's kit cells merged twice"; exit 1; \
+	else echo "fault gds_hierarchy: the check failed, as it must"; fi
 
 checks-handoff-fault: CHECK_DB ?= build/comber_ppe/final.odb
 checks-handoff-fault: CHECK_LEF ?= build/ppe_slice/views/ppe_slice.lef

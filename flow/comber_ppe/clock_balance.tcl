@@ -452,52 +452,59 @@ proc report_clock_figures {label figures} {
     [join [lmap lead [dict get $figures leads] {format %+.1f $lead}] /]]
 }
 
-# the clock buffer that drives an instance pin (dbITerm)
+# the clock buffer or clock gate that drives an instance pin (dbITerm), and its clock input
 proc driving_buffer {iterm} {
   set net [$iterm getNet]
   if {$net eq "NULL"} { return "" }
   foreach other [$net getITerms] {
     if {![$other isOutputSignal]} continue
     set driver [$other getInst]
-    if {[string match BUF* [[$driver getMaster] getName]]} { return $driver }
+    if {[string match BUF* [[$driver getMaster] getName]] || [string match ICG* [[$driver getMaster] getName]]} { return $driver }
   }
   return ""
 }
 
+proc clock_input {inst} {
+  return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
 # Window: the buffers of registers further than target ps from the mean take the fast flavour
-# (late registers) or the slow one (early registers), the leaf first and its parent in the next
-# round. Balance: the series buffers and the slices' own branch take, one at a time, the flavour
-# that leaves the smallest lead of any slice, twice over. A swap stays only while guard, a
-# command, returns 1 (the routed top's hold).
+# (late registers) or the slow one (early registers), the leaf first, its parent in the next
+# round and so on; a clock gate counts as a buffer. A swap stays only where the furthest
+# register from the mean is no further than before and guard, a command, returns 1 (the routed
+# top's setup and hold). Balance: the series buffers and the slices' own branch take, one at a
+# time, the flavour that leaves the smallest lead of any slice, twice over, under the same guard.
 proc trim_clock_tree {slices insertion window_target guard} {
   set block [ord::get_db_block]
   set figures [clock_figures $slices $insertion]
   report_clock_figures "routed" $figures
   set tried {}
-  for {set round 0} {$round < 3} {incr round} {
-    set mean [dict get $figures mean]
+  for {set round 0} {$round < 4} {incr round} {
     set changes 0
+    set mean [dict get $figures mean]
     foreach item [dict get $figures arrivals] {
       lassign $item arrival pin
       if {abs($arrival - $mean) <= $window_target} continue
       set tag [expr {$arrival > $mean ? "SL" : "R"}]
       set inst [driving_buffer [sta::sta_to_db_pin $pin]]
-      for {set up 0} {$inst ne "" && $up < $round} {incr up} { set inst [driving_buffer [$inst findITerm A]] }
+      for {set up 0} {$inst ne "" && $up < $round} {incr up} { set inst [driving_buffer [clock_input $inst]] }
       if {$inst eq "" || [regexp {^(clk_balance_|slice_clock_)} [$inst getName]]} continue
       if {[dict exists $tried [$inst getName]]} continue
       dict set tried [$inst getName] 1
       set was [[$inst getMaster] getName]
       set_flavour $inst [vt_flavour $was $tag]
-      if {![{*}$guard]} {
+      if {[[$inst getMaster] getName] eq $was} continue
+      set offset [expr {max([dict get $figures early], [dict get $figures late])}]
+      set next [clock_figures $slices $insertion]
+      if {max([dict get $next early], [dict get $next late]) > $offset + 0.05 || ![{*}$guard]} {
         set_flavour $inst $was
         continue
       }
+      set figures $next
       puts "clock trim: [$inst getName] from $was to [[$inst getMaster] getName] ([get_full_name $pin] at [format %+.1f [expr {$arrival - $mean}]] ps)"
       incr changes
     }
-    if {!$changes} break
-    set figures [clock_figures $slices $insertion]
-    report_clock_figures "window round $round, $changes buffers" $figures
+    report_clock_figures "window round $round, $changes cells" $figures
   }
 
   set trims {}

@@ -25,9 +25,7 @@ set_wire_parasitics
 set_top_layers
 
 proc worst {kind corner} {
-  set path [lindex [find_timing_paths -path_delay $kind -corner $corner -group_path_count 1 -endpoint_path_count 1] 0]
-  if {$path eq ""} { error "eco_vt: no $kind path at $corner" }
-  return [expr {[$path slack] * 1e12}]
+  return [sta::worst_slack -$kind -corner $corner]
 }
 
 # every cell's master, place and orientation, and each master's outline and pin shapes
