@@ -167,9 +167,8 @@ specification's section on timing budgets. They hold in both orientations of the
 
 Each slice is built to the budgets below, in both orientations. Clock figures are at SS in
 ``func``, the mean of early and late arrival with the derates, from the slice's clock pin. The
-measured figures come from release run r26's slice, its sign-off run and ``make checks-slice``,
-except the channel row's hold, which comes from run r28's slice sign-off (the slice has a hold round
-at FF since r27).
+measured figures come from release run r30's slice, its sign-off run and ``make checks-slice``
+(the slice has had a hold round at FF since r27).
 
 .. list-table::
    :header-rows: 1
@@ -205,8 +204,8 @@ at FF since r27).
      - 46.2 mW, of which 36.1 mW is the six SRAMs from their typical views (an estimate)
 
 The engine's own clock, as the chip integrator sees it at ``clk``, is shown below for r23, the
-last run whose top met its clock limits; release run r26's figures at SS, from ``make
-checks-top``, follow the table. The figures at SS are from ``make checks-top``, and those at FF
+last run with a timing session at FF; release run r30's figures at SS, from ``make
+checks-top`` and its sign-off, follow the table. The figures at SS are from ``make checks-top``, and those at FF
 from a timing session at FF on the same database. The slices are balanced at SS, so at FF their registers come 9 to 20 ps after the
 spine's. The top's Liberty views give ``min_clock_tree_path`` and ``max_clock_tree_path`` that
 stop at the slices' clock pins (182.2 and 194.8 ps at SS). They do not give the registers'
@@ -229,10 +228,10 @@ insertion delay, so the chip's tree should be balanced on the figures below.
      - within 42.8 ps (limit 47.15 ps)
      - within the same limit (sign-off)
 
-In r26 the spine's registers arrive 427.5 to 520.4 ps behind ``clk`` at SS (mean 483.4 ps), the
-slices' registers 471.4 to 485.5 ps, and the port registers within 55.8 ps of the mean at SS,
-over the 47.15 ps limit (the host write-data input registers early), 42.5 ps at TT and 34.8 ps
-at FF. No FF session was run on r26's top for this table.
+In r30 (release 1.1) the spine's registers arrive 443.2 to 532.7 ps behind ``clk`` at SS (mean
+486.5 ps), the slices' registers 482.9 to 492.1 ps, and the port registers lie within 31.6 ps
+of the mean at SS, 26.5 ps at TT and 23.3 ps at FF (limit 47.15 ps). No FF session was run on
+r30's top for this table.
 
 Slice orientations
 ==================
@@ -276,6 +275,20 @@ SPEF do not depend on orientation. The top's GDS holds four references to the sl
 the west ones mirrored about the y axis, so a flattened layout gets the mirror from it. A new
 placement of the copies must keep the west copies MY and the east copies R0, or the channel
 pins face the spine.
+
+The top's GDS (``comber_ppe``) has one level of blocks below it. It defines ``ppe_slice`` once
+and places it four times, places ``tv_sensor`` once as an empty cell (the project has the sensor's LEF, not its
+layout), and places standard cells and the vias of its own DEF. Inside
+``ppe_slice`` are the slice's standard cells, its vias (named ``ppe_slice_VIA_*``, so that
+they cannot merge with the top's vias of the same name) and its six SRAMs as empty cells
+(``fakeram*``). Every standard cell is defined once, with the kit's shapes, and both levels
+share that definition. Up to run r28 the merge read the slice's GDS with its own copies of the
+kit cells, and each of those cells ended up with its shapes twice (175 of 196 in r30's layout).
+DRC and LVS passed all the same. The slice now enters the merge with its kit cells emptied
+(``flow/common/gds_block.py``). ``make checks-handoff`` reads the hierarchy of the top's GDS
+and fails unless the slice is one cell placed four times and each kit cell has exactly the
+kit's shapes. ``make checks-gds-fault`` shows it failing on a top GDS merged the old way.
+The SRAM and sensor cells must be replaced by their real layouts before tape-out.
 
 ``make checks-handoff`` holds the handed-off LEF to the routed top. It reads the LEF as text,
 places every pin shape by each copy's orientation and requires the orientation to be allowed

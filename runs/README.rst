@@ -12,8 +12,8 @@ sign-off run and flat timing, and r13 takes the slice with its decoupled channel
 the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
-run r28's sign-off runs with ``--record`` (``r28_signoff.txt``), which read SIGNOFF PASS at the
-slice and SIGNOFF FAIL at the top.
+release run r30's sign-off runs with ``--record`` (``r30_signoff.txt``), which read SIGNOFF PASS
+at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +311,26 @@ slice and SIGNOFF FAIL at the top.
      - 0
      - 0; sign-off's routing, drc and lvs pass at both levels
      - misses: top setup at one clock gate, top clock-pin slew at TT
+   * - r29
+     - top
+     - d406e15 in the making (flow only)
+     - tree stage twice and a global route, in a working build
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - the 19 slow clock pins on one leaf; global-route estimates no guide for a clock trim
+   * - r30
+     - both
+     - b44e39e (release 1.1; flow only since 1.0)
+     - both levels from an empty folder, sign-off with ``--record`` and ``--release``, SIGNOFF PASS at both levels
+     - slice +2.0, top +31.7 (sign-off)
+     - 0
+     - slice +3.8, top +6.4 at FF (sign-off)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass at both levels
+     - every project check passes; the last timing stage ran twice
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -324,4 +344,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r23_make_signoff.txt`` and ``r23_flat_timing.txt``), ``r24_r25_slice_reset_gate.rst``,
 ``r26_release.rst`` (with ``r26_signoff.txt``, ``r26_flat_timing.txt`` and
 ``r26_handoff_manifest.txt``), ``r27_slice_hold_top_corner.rst``, ``r28_release.rst`` (with
-``r28_signoff.txt`` and ``r28_flat_timing.txt``).
+``r28_signoff.txt`` and ``r28_flat_timing.txt``), ``r29_top_tree_trials.rst``, ``r30_release.rst``
+(with ``r30_signoff.txt``, ``r30_flat_timing.txt`` and ``r30_handoff_manifest.txt``).

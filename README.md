@@ -7,39 +7,43 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
-![The whole engine from run r28's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r28_top_merged.png)
+![The whole engine from run r30's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r30_top_merged.png)
 
 Both levels are laid out at full size through detailed routing, fill and GDS.
 
-**The engine is not signed off.** The latest run, r28 (`runs/r28_release.rst`), built both
-levels from an empty build folder on commit 7da92f6's flow. The sign-off command read
-**SIGNOFF PASS** at the slice and **SIGNOFF FAIL** at the top, on two items that
-`signoff/pending` lists with their causes:
+**Release 1.1 is signed off.** Run r30 (`runs/r30_release.rst`) built it from an empty build
+folder, and its sign-off was run on commit b44e39e. The sign-off command read **SIGNOFF PASS**
+at both levels with `--record` (27 groups at the slice, 29 at the top) and again with
+`--release` (29 and 30 groups). The project's own checks pass too: layout targets and the specification's clock
+budgets at both levels, the sensor crossing, the slice's LEF in the top, the top's GDS
+hierarchy, scan shift at both levels and flat timing. `signoff/pending` is empty.
 
-- top: setup at SS misses by 2.0 ps at one endpoint, the clock-gating check of a register-file
-  word's clock gate, fed from the core reset synchronizer;
-- top: clock-pin slew at TT is 70.4 ps against 60 ps at 19 of 5,816 pins.
+![The slice after detailed routing, from r28; r30's slice is byte-identical](runs/images/r28_slice_routed.png)
 
-Release 1.0's three misses (run r26) are closed in r28: the slice's hold at FF (+3.8 ps, by a
-new hold round at SS and FF after the slew stage), the top's port skew (30.3 ps at SS against
-47.15, by aligning the port registers' clock gates on the same mean that the check uses), and the
-top's slew (no pin over, by buffers beside input ports and above the notch). The project's own
-clock check still fails on the specification's spine budgets (skew 98.0 ps against 94.3, window
-52.7 ps against 47.2, two slices 14.0 and 16.7 ps from the spine's mean against 14), and flat
-timing on the top's setup miss.
+## Releases
 
-![The slice after detailed routing in r28](runs/images/r28_slice_routed.png)
+**1.1** is commit b44e39e, run r30. Its RTL is that of 1.0. Against 1.0 it adds these flow
+changes, each with its reason in `runs/`:
 
-## Release 1.0
+- the slice's hold round at SS and FF after the slew stage (r27);
+- the top's port-register clock gates aligned on the same mean that the port check uses, buffers
+  beside input ports and above the notch, and the placement limits at the notch's west corner
+  (r27, r28);
+- in the top's tree stage, a leaf net with too much clock slew is split, and the core reset
+  synchronizer takes the clock 30 ps ahead of the spine's mean (r29);
+- a last timing stage on the routed top, `eco_vt`, trims the clock balance and window and
+  repairs setup by Vt swaps only, so that no net is routed after the last repair (r30);
+- the slice's GDS merged into the top's with each kit cell defined once, and a check of the
+  hierarchy.
 
-1.0 is the tag `v1.0` on the commit that holds run r26's record (`runs/r26_release.rst`). It
-contains the RTL with finding V1's fix and the lookup's command-count change, both levels'
-flows, constraints, sign-off configurations and locked limits, the testbench with full line and
-branch coverage, the project's checks, and the documents under `doc/`; `make handoff` gives the
-files for chip integration (r26's MANIFEST: `runs/r26_handoff_manifest.txt`). **1.0 is not signed
-off**: r26 missed the slice's hold at FF, the top's port skew and one top slew pin. The RTL has
-not changed since 1.0; the flow has (r27 and r28), and no later commit is tagged, since r28 is
-not signed off either.
+r30's run was not quite straight. The slice was built in the clone before it moved to the
+top's commit, with every input the same. The top's layout ran once, and then its last timing
+stage was fixed and run again from the same routed database before sign-off. The record says
+which stage ran on which commit.
+
+**1.0** is commit 2ff6f66, run r26 (`runs/r26_release.rst`). **It was not signed off.** r26
+missed the slice's hold at FF, the top's port skew and one top slew pin. Its tag `v1.0` is not
+in the landed repository.
 
 ## RTL freeze
 
@@ -57,68 +61,75 @@ finding V1 and the slice's global route; the lookup's command count, from the sl
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV (10% on the SRAMs, whose timing views are
 typical only, so every path through an SRAM is an estimate), 30 ps setup and 8 ps hold
-uncertainty. Each row names the run that its figures come from: r28 (`runs/r28_release.rst`,
-both levels from an empty build folder, the latest) or release run r26 (`runs/r26_release.rst`)
-where r28 did not read the figure again; r28's slice is byte-identical to r27's. Bench figures
-come from `make bench`.
+uncertainty. Every figure below comes from release run r30 (`runs/r30_release.rst`): its
+sign-off runs, `make signoff`'s own checks, or the bench in the sign-off run. r30's slice is
+byte-identical to r27's and r28's.
 
-| target | specification | measured | run |
+| target | specification | measured in r30 | from |
 |---|---|---|---|
-| slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func` | r28, sign-off |
-| slice hold at FF and SS, both modes | met | met, +3.8 ps at FF, +27.6 ps at SS (r26: **-4.2 ps at FF**) | r28, sign-off |
-| slice slew (0.2 ns) | met | met, worst 0.1997 ns at SS | r26, sign-off |
-| slice routing, DRC, LVS | clean | 0 detailed-route violations; sign-off's routing, drc (54 of 266 windows drawn) and lvs pass | r26, sign-off |
-| slice gate-level simulation | passes | every test, from every seed, on both netlists | r26, sign-off |
-| slice utilization | 54% | 58.9% | r26, `make checks-slice` |
-| SLVT share | at most 35% of cells | 8.0% (slice), 3.9% (spine) | r26, `make checks-slice checks-top` |
-| clock budgets (specification, Clocking) | registers within 47.2 ps of their level's mean; slice mean at most 480 ps; each slice within 14 ps of the spine's mean | slice mean 273.1 ps (window 41.8 ps); spine 449.1 to 547.1 ps, mean 494.4 ps, **skew 98.0 ps and window 52.7 ps, missed**; slices **-16.7** to -6.9 ps from the spine's mean (r26: window 55.8 ps) | r28, `make checks-slice checks-top` |
-| top setup, both modes | met | **missed by 2.0 ps** at 1 of 14,123 endpoints (a register-file word's clock gate) (r26: +15.6) | r28, sign-off |
-| top hold, both modes | met | met, worst +3.7 ps at FF (r26: +8.3) | r28, sign-off |
-| top slew (0.32 ns) | met | met, no pin over (r26: one pin at 0.3322 ns) | r28, sign-off |
-| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | port skew 30.3 ps at SS, met (r26: 55.8 ps); **clock-pin slew 70.4 ps at TT at 19 pins, missed** (r26: 57.4 ps) | r28, sign-off |
-| top routing | clean | 0 detailed-route violations; sign-off's routing check passes | r28, sign-off |
-| top DRC and LVS | clean | the deck passes on the windows that the run drew (259 of 1,292); LVS passes | r26, sign-off |
-| flat timing, both levels' netlists and parasitics | met | **setup at SS missed by 2.0 ps** at the top's own endpoint; hold +3.7 ps at FF, +27.6 ps at SS (r26: hold at FF -3.4 ps) | r28, `make flat-timing` |
-| cells | about 110,000 (four slices and the spine) | 163,565 logic cells in all levels (37,855 in each slice at LANES 8, with 8,389 registers; 12,145 in the spine); the specification's Size section sets them against the estimate | r26, sign-off |
-| SRAM macros and sensor | 24 and one | 6 in each slice (two window banks, two line-buffer banks, tags, vectors), the sensor at the centre of the spine | r26, sign-off's macros check and `make checks-slice checks-top` |
-| power at the bench's workload (TT) | no figure | slice 46.2 mW (36.1 mW of it the SRAMs, from their typical views, an estimate); whole engine 192.5 mW | r28, sign-off |
+| slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func` | sign-off |
+| slice hold at FF and SS, both modes | met | met, +3.8 ps at FF, +27.6 ps at SS | sign-off |
+| slice slew (0.2 ns) | met | met, worst 0.1999 ns at SS | sign-off |
+| slice routing, DRC, LVS | clean | 0 detailed-route violations; sign-off's routing, drc (54 of 266 windows drawn) and lvs pass | sign-off |
+| slice gate-level simulation | passes | every test, from every seed, on both netlists | sign-off |
+| slice utilization | 54% | 59.0% of the core, standard cells and SRAMs together. The outline was set for 55.5% at placement (r06); the figure now also holds the clock tree, the repair and hold buffers and the port buffers, so it lies above the target, which sets the outline and is not a ceiling | `make checks-slice` |
+| SLVT share | at most 35% of cells | 8.4% (slice), 4.2% (top's own cells), fill, taps and ties counted | the finish stages' logs |
+| clock budgets (specification, Clocking) | registers within 47.2 ps of their level's mean; slice mean at most 480 ps; each slice within 14 ps of the spine's mean | slice mean 273.1 ps, window 41.8 ps, skew 83.3 ps; spine 443.2 to 532.7 ps, mean 486.5 ps, window 43.3 ps before and 46.2 ps after (0.9 ps to spare), skew 89.5 ps; slices -3.5 to +5.6 ps from the spine's mean | `make checks-slice checks-top` |
+| top setup, both modes | met | met, worst +31.7 ps at SS (`ch3_rdata[159]` into `u_slice3`); the reset synchronizer's path to the base-word clock gate that missed in r28 has +60.5 ps | sign-off; the path from a one-corner STA session on the final database |
+| top hold, both modes | met | met, worst +6.4 ps at FF, +23.6 ps at SS | sign-off |
+| top slew (0.32 ns) | met | met, no pin over | sign-off |
+| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | port skew 31.6 ps at SS; clock-pin slew 55.7 ps at TT (4.3 ps to spare; r28: 70.4 ps) | sign-off |
+| top routing | clean | 0 detailed-route violations; sign-off's routing check passes | sign-off |
+| top DRC and LVS | clean | the deck passes on the windows that the run drew (259 of 1,292); LVS passes | sign-off |
+| top GDS | one slice cell, each kit cell once | `ppe_slice` defined once and placed four times; each of 196 kit cells defined once with the kit's shapes | `make checks-handoff` |
+| flat timing, both levels' netlists and parasitics | met | met: setup +2.0 ps at SS (the slice's own worst path), hold +6.4 ps at FF and +23.6 ps at SS | `make flat-timing` |
+| cells | about 110,000 (four slices and the spine) | 163,565 logic cells in all levels (37,855 in each slice at LANES 8, with 8,389 registers; 12,145 in the spine); the specification's Size section sets them against the estimate | sign-off |
+| SRAM macros and sensor | 24 and one | 6 in each slice (two window banks, two line-buffer banks, tags, vectors), the sensor at the centre of the spine | sign-off's macros check and `make checks-slice checks-top` |
+| power at the bench's workload (TT) | no figure | slice 46.2 mW (36.1 mW of it the SRAMs, from their typical views, an estimate); whole engine 192.5 mW | sign-off |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
-| coverage | 90% of lines and branches | 100%: 891 of 891 lines and 481 of 481 branches at the slice, 1,190 and 578 at the top, two unreachable arms excluded with reasons | `make bench`, r26's sign-off |
-| mutants | 85% of 30, 70% of 20 in control logic | slice 30 of 30, control 19 of 20 (survivor 104, argued in the design review); top 30 of 30, control 20 of 20 | `make mutants`, r26's sign-off |
-| channel between slices | 8 to 12 um | 8.64 um | r26, `make checks-top` |
-| centre crossing (R10) | M5 and M7 under half the tracks | M5 32.9% across the spine, 39.6% across the keep-out; M7 10.9% and 15.4% | r28, `make checks-sensor-band` |
-| static IR drop | 3% (VDD), 2% (sensor); the slice's share of the VDD budget is 1%, the top's 2% | slice 0.395% (2.76 mV); top 1.752% on VDD (12.3 mV at `u_slice0`), 1.659% on VSS, 0.055% on the sensor's supply | r28, sign-off |
+| coverage | 90% of lines and branches | 100%: 892 of 892 lines and 483 of 483 branches at the slice, 1,191 and 580 at the top, two unreachable arms excluded with reasons | sign-off |
+| mutants, default draw | 85% of 30, 70% of 20 in control logic | slice 30 of 30, control 19 of 20 (survivor 104); top 30 of 30, control 20 of 20 | sign-off |
+| mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 29 of 30 (17), control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on the release's RTL |
+| channel between slices | 8 to 12 um | 8.64 um | `make checks-top` |
+| centre crossing (R10) | M5 and M7 under half the tracks | M5 33.4% across the spine, 40.0% across the keep-out; M7 10.5% and 15.4% | `make checks-sensor-band` |
+| static IR drop | 3% (VDD), 2% (sensor); the slice's share of the VDD budget is 1%, the top's 2% | slice 0.395% (2.76 mV); top 1.752% on VDD (12.3 mV) | sign-off |
 
 ## What is open
 
-- Run r28's two top sign-off misses, each in `signoff/pending`: setup -2.0 ps at the clock gate
-  of `u_spine.u_regs.g_base_slice[3].g_base_word[3]` (the ECO rounds had left +5.1 ps; the last
-  full route took it below zero; a stage of Vt swaps on the routed top is the planned fix and
-  has not been run), and clock-pin slew at TT, 70.4 ps at 19 pins (not yet read for its cause).
-- The specification's clock budgets at the top (`make checks-top`): skew, the spine's window
-  and the balance of `u_slice0` and `u_slice1`, listed in `signoff/pending`. The tree stage
-  balances on estimates in steps of about 24 ps, and routing moved the spine's mean 6 ps later.
-- The route clean-up stage's incremental route can stop on DRT-1231, after which the router has
-  lost every wire and routes every net from its guides (r28).
+Nothing is open in `signoff/pending`. These are known limits and weaknesses:
+
+- Thin margins in r30: the spine's latest register is 46.2 ps after the mean against the 47.2 ps
+  window, the worst clock pin sees 55.7 ps at TT against 60 (a leaf of the second pair's request
+  registers, 13 pins, which the tree stage's 48 ps split threshold at SS did not catch), and
+  hold at FF is +6.4 ps. A new layout can lose them.
+- The trims of `eco_vt` are greedy. In r30's first run of the stage, a parent buffer swapped
+  for an early register moved a large subtree and took the window from 49.0 to 57.2 ps. Each
+  swap is now kept only where the furthest register gets no further, which is a local test.
+- In r28 the route clean-up's incremental route stopped on DRT-1231 at an untouched scan-enable
+  pin, after which the router had lost every wire and routed every net again. The stage now
+  routes a moved cell's neighbours with it, and no stage after `eco_vt` routes, but the
+  DRT-1231 case was not met again in r30 (its clean-up had nothing to mend), so the change is
+  not proven.
+- The step that lengthened the leaf of r28's 19 pins over r26 was not found, since neither
+  run's database was on this machine. The tree stage now splits any such leaf.
 - The top's repair sessions load SS and FF together. With both loaded, the fast libraries warn
-  that some arcs of the slow ones are missing (STA-1111) on this machine's kit; sign-off times
+  that some arcs of the slow ones are missing (STA-1111) on this machine's kit. Sign-off times
   one corner at a time.
-- The DRC deck ran on the windows that each sign-off run draws (r28's top: see its record); the
+- The DRC deck ran on the windows that each sign-off run draws (r30's top: 259 of 1,292); the
   other windows have not been checked.
 - The slices' registers are about 480 ps behind the clock port, and the spine pads its tree to
-  match them with series delay. A faster slice branch would shorten both trees; it has not been
-  tried.
-- Mutant 104 (105 before V1's fix; `wd_credit` not reset) survives the default draw at the slice;
-  the design review argues that no port shows it, and the command has not proved it. The seed-2
-  draw's survivors 3, 7, 13 and 96 are argued there too (measured on the tree of 202207d; the
-  seed-2 draw was not run again on the latest RTL).
+  match them with eight series buffers. A faster slice branch would shorten both trees. It has
+  not been tried.
+- Mutant survivors, each without a better test yet: 104 in the default draw at the slice
+  (`wd_credit` not reset; the design review argues that no port shows it); in the seed-2 draw,
+  3, 7, 14 and 96 at the slice and 17 (`u_apb_reset_sync.stage_q` stuck at 1), 93 and 99
+  (`converted_en_q` inverted) at the top. The top's three are new in this draw and have not
+  been argued.
 - RTL simulation started from random register values stops at the first edge on the SRAM
-  wrappers' one-access assertions, which have no reset guard; the bench holds assertions off
+  wrappers' one-access assertions, which have no reset guard. The bench holds assertions off
   for the first two edges.
-
-`signoff/pending` lists every sign-off item that is open, with its figure and cause.
 
 ## Using the repository
 
