@@ -36,6 +36,9 @@ changes, each with its reason in `runs/`:
 - the slice's GDS merged into the top's with each kit cell defined once, and a check of the
   hierarchy.
 
+`make handoff` gave the files for chip integration from r30's databases and sign-off runs
+(its MANIFEST: `runs/r30_handoff_manifest.txt`).
+
 r30's run was not quite straight. The slice was built in the clone before it moved to the
 top's commit, with every input the same. The top's layout ran once, and then its last timing
 stage was fixed and run again from the same routed database before sign-off. The record says
