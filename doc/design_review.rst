@@ -556,3 +556,43 @@ full.
        where the mutant loads it. The metadata line takes ``victim_vector`` in the cycle after
        the write-back command goes (``S_WAIT_FILL``, or ``S_WRITE`` in a flush walk, whose write
        leaves the output at the old word), and it is the victim's vector in both designs.
+
+On the RTL of release 1.1 the seed-2 draw leaves slice survivors 3, 7, 14 and 96 and top
+survivors 17, 93 and 99, and the default draw leaves slice survivor 104. Slice mutants 3, 7, 96
+and 104 are those argued above, and 14 is mutant 13 (the vector SRAM's enable), one number higher
+in this draw. A scratch copy of the bench that logged every output port at every edge gave the
+same log with and without each of these eight mutants in all twelve runs, except for mutant 17.
+The three top survivors are argued below. None of the eight can be caught by a test that holds to
+the interface specification as it stands.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Mutant
+     - Change
+     - Argument or test
+   * - 93
+     - ``ppe_window.sv`` line 364, slice 3: ``read_offset_q`` loads in every cycle without a read
+     - The argument for 3 holds for every register under that enable. ``read_offset_q`` is used
+       only through ``entry_load``, in the cycle after the read, where it holds the entry's
+       offset in both designs.
+   * - 99
+     - ``ppe_sensor_if.sv`` line 69: ``converted_en_q`` inverted
+     - The inversion is on the register's output, which its hold path feeds back, so between
+       loads the register changes in every cycle. Its only reader is ``new_code``, and only
+       with ``check_q``, which is ``gate_open_q`` two edges later. The register loads at the
+       first of those edges and changes once more at the second, so ``new_code`` sees the
+       enable of the conversion, as in the design. A core reset clears ``check_q`` with it, so
+       the value before the first load is never read.
+   * - 17
+     - ``ppe_reset_sync.sv`` line 10: ``stage_q`` of the APB reset synchronizer stuck at 1
+     - The APB slave then leaves reset at the first ``pclk`` edge after ``presetn`` rises
+       instead of the second, and its reset is still asserted asynchronously. The only
+       difference at a port is the length of a transfer whose setup phase is in the first
+       ``pclk`` cycle after ``presetn`` rises. The design samples that setup phase one edge
+       late, so the transfer takes six ``pclk`` cycles, and with the mutant it takes five, as an
+       isolated transfer does (the scratch copy, in "apb reset: presetn 0 pclk edges into a
+       write" and in the first transfer after the initial reset). The interface specification
+       says only that such a transfer completes normally. Once it gives the six cycles,
+       ``+test=apb_reset`` can check them and catch the mutant.

@@ -125,11 +125,11 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
 - The slices' registers are about 480 ps behind the clock port, and the spine pads its tree to
   match them with eight series buffers. A faster slice branch would shorten both trees. It has
   not been tried.
-- Mutant survivors, each without a better test yet: 104 in the default draw at the slice
-  (`wd_credit` not reset; the design review argues that no port shows it); in the seed-2 draw,
-  3, 7, 14 and 96 at the slice and 17 (`u_apb_reset_sync.stage_q` stuck at 1), 93 and 99
-  (`converted_en_q` inverted) at the top. The top's three are new in this draw and have not
-  been argued.
+- Mutant survivors: 104 in the default draw at the slice, and in the seed-2 draw 3, 7, 14 and 96
+  at the slice and 17, 93 and 99 at the top. The design review argues for each that no port
+  shows it under the interface specification. Top mutant 17 (`u_apb_reset_sync.stage_q` stuck
+  at 1) shortens the first APB transfer after `presetn` from six `pclk` cycles to five, a
+  length that the specification does not give.
 - RTL simulation started from random register values stops at the first edge on the SRAM
   wrappers' one-access assertions, which have no reset guard. The bench holds assertions off
   for the first two edges.
