@@ -572,8 +572,13 @@ First access after each reset
 
    * - Access
      - Outcome
-   * - APB access in the first ``pclk`` cycle after ``presetn`` rises
-     - Completes normally.
+   * - APB access whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises
+       (from the first rising edge of ``pclk`` after the rise to the second)
+     - Completes normally in six ``pclk`` cycles, one more than an isolated transfer. The APB
+       side leaves its reset at the second ``pclk`` edge after ``presetn`` rises, through the
+       two registers of its reset synchronizer, so it first samples a setup phase at the third
+       edge. A setup phase that begins at the second edge or later takes the usual five
+       cycles, and one already in the cycle in which ``presetn`` rises takes seven.
    * - APB access in the first cycles after ``rst_n`` rises
      - Completes, possibly after the crossing's acknowledge falls; reads return reset values.
    * - first host request after a core reset
