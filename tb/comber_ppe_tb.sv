@@ -395,6 +395,71 @@ module comber_ppe_tb;
       bench::fail($sformatf("APB transfer to %03h completed during a core reset", apb_paddr));
   end
 
+  // APB transfer length
+  // A transfer is isolated when it follows an idle pclk cycle, neither reset falls during it,
+  // and its setup phase begins at the second pclk edge after each reset rises or later. A
+  // one-cycle core pulse can fall between two pclk edges, so each fall is held until the next
+  // rising edge of pclk.
+  bit core_reset_fell = 0;
+  bit apb_reset_fell = 0;
+  int pclk_after_core = 0;
+  int pclk_after_apb = 0;
+  int apb_length = 0;
+  int apb_last_length = 0;
+  int apb_setup_after_core = 0;
+  int apb_setup_after_apb = 0;
+  bit apb_reset_met = 0;
+  bit apb_idle_before = 0;
+  bit apb_psel_before = 0;
+  int apb_isolated_checked = 0;
+
+  always @(negedge rst_n)
+    core_reset_fell = 1;
+
+  always @(negedge presetn)
+    apb_reset_fell = 1;
+
+  always @(posedge pclk) begin
+    if (apb_length > 0 && (core_reset_fell || apb_reset_fell))
+      apb_reset_met = 1;
+    if (!rst_n || core_reset_fell)
+      pclk_after_core = 0;
+    else
+      pclk_after_core++;
+    if (!presetn || apb_reset_fell)
+      pclk_after_apb = 0;
+    else
+      pclk_after_apb++;
+    core_reset_fell = 0;
+    apb_reset_fell = 0;
+  end
+
+  always @(negedge pclk) begin
+    if (!apb_psel) begin
+      apb_length = 0;
+    end else begin
+      if (apb_length == 0) begin
+        apb_setup_after_core = pclk_after_core;
+        apb_setup_after_apb = pclk_after_apb;
+        apb_reset_met = 0;
+        apb_idle_before = !apb_psel_before;
+      end
+      apb_length++;
+      if (!rst_n || !presetn || core_reset_fell || apb_reset_fell)
+        apb_reset_met = 1;
+      if (apb_penable && apb_pready) begin
+        apb_last_length = apb_length;
+        if (apb_idle_before && !apb_reset_met && apb_setup_after_core >= 2 && apb_setup_after_apb >= 2) begin
+          apb_isolated_checked++;
+          if (apb_length != APB_ISOLATED_CYCLES)
+            bench::fail($sformatf("isolated APB %s of %03h took %0d pclk cycles including the setup phase, expected %0d",
+                                  bench::choose(apb_pwrite, "write", "read"), apb_paddr, apb_length, APB_ISOLATED_CYCLES));
+        end
+        apb_length = 0;
+      end
+    end
+    apb_psel_before = apb_psel;
+  end
 
   bit finishing = 0;
 
@@ -402,6 +467,10 @@ module comber_ppe_tb;
     if (finishing)
       return;
     finishing = 1;
+    if (apb_isolated_checked == 0)
+      bench::fail("no isolated APB transfer ended, so no transfer length was checked");
+    else
+      $display("INFO  %0d isolated APB transfers checked for length", apb_isolated_checked);
     $display("SUMMARY test=%s seed=%0d cycles=%0d requests=%0d lines_checked=%0d errors=%0d",
              test_name, seed, bench::cycle, bench::requests_issued, bench::lines_checked, bench::errors);
     $display("FIGURE cycles %0d", bench::cycle);
@@ -2663,6 +2732,9 @@ module comber_ppe_tb;
       apb_expect(REG_CTRL, 32'h3, 32'h1);
       if (apb_after_apb != 1)
         bench::fail($sformatf("the first APB access after presetn rose started in pclk cycle %0d, not the first", apb_after_apb));
+      if (apb_last_length != APB_FIRST_AFTER_PRESETN_CYCLES)
+        bench::fail($sformatf("the first APB access after presetn rose took %0d pclk cycles including the setup phase, expected %0d",
+                              apb_last_length, APB_FIRST_AFTER_PRESETN_CYCLES));
       apb_read(REG_THR_HIGH, data);
       if (data[11:0] !== 12'h111 && data[11:0] !== written[11:0])
         bench::fail($sformatf("THR_HIGH reads %03h after an interrupted write, expected %03h or %03h",

@@ -16,6 +16,10 @@ package ppe_tb_pkg;
 
   localparam int HOST_REQ_CREDITS = 8;
 
+  // APB transfer lengths in pclk cycles, setup phase included
+  localparam int APB_ISOLATED_CYCLES = 5;
+  localparam int APB_FIRST_AFTER_PRESETN_CYCLES = 6;
+
   // APB register map
   localparam logic [11:0] REG_ID          = 12'h000;
   localparam logic [11:0] REG_CTRL        = 12'h004;
