@@ -15,8 +15,8 @@ specification's section on models. Layout figures name their run in the table of
 
 The bench results come from the sign-off command's ``bench``, ``coverage`` and ``mutants``
 checks on the RTL as it stands. At the top (``signoff run signoff/comber_ppe.toml --only
-lock,design,bench,coverage``) all twelve runs pass, 16 of 16 bench items, and coverage passes 3
-of 3 items. The slice's configuration runs the same bench with the slice as the four
+lock,design,bench,coverage``) all twelve runs pass, 16 of 16 bench items, and coverage passes 5
+of 5 items. The slice's configuration runs the same bench with the slice as the four
 ``u_sliceN`` and passes the twelve runs too. Figures below are from the latest top-level bench
 run. Both models pass with the rules as built, and each run with an old rule fails with its
 counterexample. Coverage and the mutant survivors are given at the end.
@@ -328,8 +328,9 @@ Each reset alone is applied in mid-traffic, and the first access after it ends i
    * - ``presetn`` alone
      - ``+test=apb_reset``: "presetn 0 pclk edges into a write" to "3" (host traffic running,
        ``rst_n`` high)
-     - APB read in the first ``pclk`` cycle after ``presetn`` rises, checked to the cycle; host
-       traffic checked against the reference throughout
+     - APB read whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises,
+       checked to the cycle at its start and held to six ``pclk`` cycles in all; host traffic
+       checked against the reference throughout
 
 Full table
 ==========
@@ -562,8 +563,9 @@ survivors 17, 93 and 99, and the default draw leaves slice survivor 104. Slice m
 and 104 are those argued above, and 14 is mutant 13 (the vector SRAM's enable), one number higher
 in this draw. A scratch copy of the bench that logged every output port at every edge gave the
 same log with and without each of these eight mutants in all twelve runs, except for mutant 17.
-The three top survivors are argued below. None of the eight can be caught by a test that holds to
-the interface specification as it stands.
+The three top mutants are argued below. None of the other seven can be caught by a test that
+holds to the interface specification. Mutant 17 is now caught, since the specification gives the
+length of the first APB transfer after ``presetn`` and the bench checks it.
 
 .. list-table::
    :header-rows: 1
@@ -587,12 +589,13 @@ the interface specification as it stands.
        the value before the first load is never read.
    * - 17
      - ``ppe_reset_sync.sv`` line 10: ``stage_q`` of the APB reset synchronizer stuck at 1
-     - The APB slave then leaves reset at the first ``pclk`` edge after ``presetn`` rises
-       instead of the second, and its reset is still asserted asynchronously. The only
+     - Caught. The APB slave then leaves reset at the first ``pclk`` edge after ``presetn``
+       rises instead of the second, and its reset is still asserted asynchronously. The only
        difference at a port is the length of a transfer whose setup phase is in the first
-       ``pclk`` cycle after ``presetn`` rises. The design samples that setup phase one edge
-       late, so the transfer takes six ``pclk`` cycles, and with the mutant it takes five, as an
-       isolated transfer does (the scratch copy, in "apb reset: presetn 0 pclk edges into a
-       write" and in the first transfer after the initial reset). The interface specification
-       says only that such a transfer completes normally. Once it gives the six cycles,
-       ``+test=apb_reset`` can check them and catch the mutant.
+       ``pclk`` cycle after ``presetn`` rises, which takes six ``pclk`` cycles in the design and
+       five with the mutant. The interface specification now gives the six cycles (First access
+       after each reset), and ``+test=apb_reset`` requires them at each of its four points. In
+       ``signoff run signoff/comber_ppe.toml --only mutants --seed 2`` on the bench of commit
+       27ac7f8, that run fails on the mutant ("the first APB access after presetn rose took 5 pclk
+       cycles including the setup phase, expected 6"), and every other mutant of the draw keeps
+       its verdict.

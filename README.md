@@ -94,7 +94,7 @@ byte-identical to r27's and r28's.
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
 | coverage | 90% of lines and branches | 100%: 892 of 892 lines and 483 of 483 branches at the slice, 1,191 and 580 at the top, two unreachable arms excluded with reasons | sign-off |
 | mutants, default draw | 85% of 30, 70% of 20 in control logic | slice 30 of 30, control 19 of 20 (survivor 104); top 30 of 30, control 20 of 20 | sign-off |
-| mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 29 of 30 (17), control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on the release's RTL |
+| mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 30 of 30, control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on the release's RTL (top mutant 17 survived release 1.1's bench) |
 | channel between slices | 8 to 12 um | 8.64 um | `make checks-top` |
 | centre crossing (R10) | M5 and M7 under half the tracks | M5 33.4% across the spine, 40.0% across the keep-out; M7 10.5% and 15.4% | `make checks-sensor-band` |
 | static IR drop | 3% (VDD), 2% (sensor); the slice's share of the VDD budget is 1%, the top's 2% | slice 0.395% (2.76 mV); top 1.752% on VDD (12.3 mV) | sign-off |
@@ -126,10 +126,11 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
   match them with eight series buffers. A faster slice branch would shorten both trees. It has
   not been tried.
 - Mutant survivors: 104 in the default draw at the slice, and in the seed-2 draw 3, 7, 14 and 96
-  at the slice and 17, 93 and 99 at the top. The design review argues for each that no port
-  shows it under the interface specification. Top mutant 17 (`u_apb_reset_sync.stage_q` stuck
-  at 1) shortens the first APB transfer after `presetn` from six `pclk` cycles to five, a
-  length that the specification does not give.
+  at the slice and 93 and 99 at the top. The design review argues for each that no port shows
+  it under the interface specification. Top mutant 17 of the seed-2 draw
+  (`u_apb_reset_sync.stage_q` stuck at 1) shortens the first APB transfer after `presetn` from
+  six `pclk` cycles to five. It survived release 1.1's bench, and `+test=apb_reset` now catches
+  it, since the interface specification gives the six cycles.
 - RTL simulation started from random register values stops at the first edge on the SRAM
   wrappers' one-access assertions, which have no reset guard. The bench holds assertions off
   for the first two edges.
