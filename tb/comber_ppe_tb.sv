@@ -212,7 +212,11 @@ module comber_ppe_tb;
   initial begin
     wait (seeded);
     #(pclk_phase);
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #5.0 pclk = ~pclk;
+      if (pclk)
+        count_pclk_edge();
+    end
   end
 
   // ------------------------------------------------------------------
@@ -340,7 +344,10 @@ module comber_ppe_tb;
   longint          first_credit_edge = -1;
   longint          first_request_edge = -1;
 
-  always @(posedge pclk) begin
+  // Counted by the thread that raises pclk, right after the edge. An edge at the very time
+  // that a reset rises then counts as the APB master sees it, whichever of the two threads
+  // the simulator runs first.
+  function automatic void count_pclk_edge();
     if (!rst_n) begin
       pclk_since_core = 0;
       apb_after_core = -1;
@@ -353,6 +360,18 @@ module comber_ppe_tb;
     end else begin
       pclk_since_apb++;
     end
+  endfunction
+
+  // A core reset of a few clk cycles can fall and rise between two pclk edges, so each
+  // fall of either reset restarts its count at once.
+  always @(negedge rst_n) begin
+    pclk_since_core = 0;
+    apb_after_core = -1;
+  end
+
+  always @(negedge presetn) begin
+    pclk_since_apb = 0;
+    apb_after_apb = -1;
   end
 
   always @(posedge apb_psel) begin
