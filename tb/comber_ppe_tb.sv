@@ -2669,9 +2669,15 @@ module comber_ppe_tb;
           @(negedge clk);
           waited++;
         end
+        // Random traffic can leave the slice without a request for many cycles, so the
+        // commands are held until one waits rather than for a fixed time.
         bench::mem_hold_cmd_ready[slice] = 1;
-        wait_cycles(12);
         @(negedge clk);
+        waited = 0;
+        while (channel_waiting(slice) != 2'b11 && waited < 400) begin
+          @(negedge clk);
+          waited++;
+        end
         waiting = channel_waiting(slice);
         if (waiting != 2'b11)
           bench::fail($sformatf("test error: before the reset channel %0d has a command waiting %0b, a write beat waiting %0b",
