@@ -1020,7 +1020,7 @@ module comber_ppe_tb;
 
     bench::set_case("decompress: pages of every slot code, known-answer records");
     for (int code = 0; code < 16; code++)
-      pool.push_back(bench::new_page(code % 4, -1, code, 25));
+      pool.push_back(bench::new_page(code % 4, -1, code, 25, 1));
     for (int s = 0; s < 4; s++) begin
       page_t page;
       page = bench::make_page(s, 255 - s, 28'(bench::rand64()));

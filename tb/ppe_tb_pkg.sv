@@ -458,19 +458,25 @@ package ppe_tb_pkg;
       return record;
     endfunction
 
+    // one encoding of each class, undefined codes last
+    static function logic [7:0] class_encoding(int encoding_class);
+      logic [7:0] choices [7];
+      logic [7:0] odd_codes [6];
+      choices = '{ENC_ZERO, ENC_B8D1, ENC_B8D2, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_ESCAPE};
+      odd_codes = '{8'h06, 8'h0E, 8'h10, 8'h7F, 8'h80, 8'hFF};
+      if (encoding_class < 7)
+        return choices[encoding_class];
+      return odd_codes[rand_below(6)];
+    endfunction
+
     // encodings whose record fits a slot
     static function logic [7:0] rand_encoding(int slot);
       logic [7:0] fitting [$];
-      logic [7:0] choices [8];
-      choices = '{ENC_ZERO, ENC_B8D1, ENC_B8D2, ENC_B4D1, ENC_B4D2, ENC_B2D1, ENC_ESCAPE, 8'h00};
-      for (int i = 0; i < 7; i++)
-        if (record_size(choices[i]) <= slot)
-          fitting.push_back(choices[i]);
-      if (slot >= 65 && chance(15)) begin
-        logic [7:0] odd_codes [6];
-        odd_codes = '{8'h06, 8'h0E, 8'h10, 8'h7F, 8'h80, 8'hFF};
-        return odd_codes[rand_below(6)];
-      end
+      for (int e = 0; e < 7; e++)
+        if (record_size(class_encoding(e)) <= slot)
+          fitting.push_back(class_encoding(e));
+      if (slot >= 65 && chance(15))
+        return class_encoding(7);
       return fitting[rand_below(fitting.size())];
     endfunction
 
@@ -666,7 +672,8 @@ package ppe_tb_pkg;
 
     // The compressed image holds a record for every line, also for lines that start
     // raw, so a READ that takes the wrong copy returns wrong data.
-    static function void setup_page(page_t page, logic [3:0] code, int raw_percent, bit use_kat = 0);
+    static function void setup_page(page_t page, logic [3:0] code, int raw_percent, bit use_kat = 0,
+                                    bit every_encoding = 0);
       byte unsigned region [4608];
       logic [63:0] vector;
       int slot;
@@ -681,9 +688,20 @@ package ppe_tb_pkg;
       kat_next = 0;
       for (int line = 0; line < 64; line++) begin
         record_t record;
-        record = make_record(rand_encoding(slot));
+        logic [7:0] encoding;
+        bit chosen;
+        // Lines 0 to 7 hold one record of each class that fits the slot, left compressed,
+        // so that reading every line of the page reads every class.
+        chosen = 0;
+        if (every_encoding && line < 8) begin
+          encoding = class_encoding(line);
+          chosen = record_size(encoding) <= slot;
+        end
+        if (!chosen)
+          encoding = rand_encoding(slot);
+        record = make_record(encoding);
         // half the records come from the encoder, which may find a smaller one
-        if (chance(50)) begin
+        if (!chosen && chance(50)) begin
           record_t encoded;
           encoded = encode_line(decode_record(record));
           if (record_size(encoded[7:0]) <= slot) begin
@@ -705,7 +723,7 @@ package ppe_tb_pkg;
         for (int b = 0; b < record_size(record[7:0]); b++)
           region[line * slot + b] = record[8*b +: 8];
         line_encoding[{page, 6'(line)}] = record[7:0];
-        vector[line] = !use_kat && chance(raw_percent);
+        vector[line] = !use_kat && !chosen && chance(raw_percent);
       end
       for (int l = 0; l < 72; l++) begin
         line_t value;
@@ -1158,7 +1176,8 @@ package ppe_tb_pkg;
       return 4'(9 + rand_below(7));
     endfunction
 
-    static function page_t new_page(int slice, int index = -1, int code = -1, int raw_percent = 25);
+    static function page_t new_page(int slice, int index = -1, int code = -1, int raw_percent = 25,
+                                    bit every_encoding = 0);
       page_t page;
       int tries;
       tries = 0;
@@ -1173,7 +1192,7 @@ package ppe_tb_pkg;
       page = make_page(slice, index, 28'(rand64()));
       while (pages.exists(page))
         page = make_page(slice, index, 28'(rand64()));
-      setup_page(page, code < 0 ? random_code() : 4'(code), raw_percent);
+      setup_page(page, code < 0 ? random_code() : 4'(code), raw_percent, 0, every_encoding);
       return page;
     endfunction
 
