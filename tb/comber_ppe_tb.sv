@@ -1530,12 +1530,12 @@ module comber_ppe_tb;
   } table_replay_t;
 
   // Replays one slice's table from its ports, by the rules of the specification's
-  // pending-update table. Every request must be a hit that gives one command, and
-  // ch_cmd_ready must stay high, so that each lookup is issued 3 edges before its
-  // command is launched (stage A ends at edge 4, ch_cmd at edge 7). A cycle with no
-  // lookup then drains the lowest pending entry, and allocations take the lowest free one.
-  // With a count, only the first count requests and commands are replayed, as when a
-  // flush stops the slice after them.
+  // pending-update table. Every request must be a hit that gives one command, no READ may
+  // lack a read descriptor, and ch_cmd_ready must stay high, so that each lookup is issued
+  // 3 edges before its command is launched (stage A ends at edge 4, ch_cmd at edge 7). A
+  // cycle with no lookup then drains the lowest pending entry, and allocations take the
+  // lowest free one. With a count, only the first count requests and commands are replayed,
+  // as when a flush stops the slice after them.
   function automatic table_replay_t replay_table(int slice, logic [1:0] ops[$], page_t pages[$], int lines[$], int count = -1);
     table_replay_t result;
     table_entry_t entries [16];
@@ -1840,6 +1840,7 @@ module comber_ppe_tb;
         logic [1:0] ops [$];
         page_t pages [$];
         int lines [$];
+        int gaps [$];
         int first_line [24];
         int merge_from;
         int merge_step;
@@ -1866,10 +1867,17 @@ module comber_ppe_tb;
             lines.push_back(first_line[older]);
           end
         end
+        foreach (ops[i])
+          gaps.push_back(1);
+
+        // The READs of the written lines go at the host port's read rate. Back to back
+        // they can take all 32 read descriptors, and a READ that waits for one is outside
+        // what the replay models.
         for (int i = 0; i < 24; i++) begin
           ops.push_back(OP_READ);
           pages.push_back(full_pool[i]);
           lines.push_back(first_line[i]);
+          gaps.push_back(2);
         end
 
         settle(8);
@@ -1879,7 +1887,7 @@ module comber_ppe_tb;
         bench::log_commands = 1;
         log_request_credits = 1;
         foreach (ops[i])
-          bench::push_request(ops[i], pages[i], lines[i], 1);
+          bench::push_request(ops[i], pages[i], lines[i], gaps[i]);
         wait_idle();
         wait_cycles(40);
         bench::log_commands = 0;
