@@ -338,8 +338,10 @@ Full table
 The bench sees the table only through the channel. In "table: full table, merge and drain"
 every request is a hit that gives one command and ``ch1_cmd_ready`` stays high, so each lookup
 is issued exactly 3 edges before its command is launched (stage A ends at edge 4, ``ch_cmd`` is
-launched at edge 7). The bench then replays the table edge by edge with the rules of the
-specification's pending-update table: a WRITE's update enters the table 2 edges after its
+launched at edge 7). The READs of the written lines at the end of a round follow one every two
+cycles, the host port's read rate, so that no READ waits for one of the 32 read descriptors,
+which the replay does not model. The bench then replays the table edge by edge with the rules
+of the specification's pending-update table: a WRITE's update enters the table 2 edges after its
 issue, a cycle with no lookup drains the lowest pending entry, a drained entry is freed one edge
 later unless a merge arrives, and an allocation takes the lowest free entry. It also keeps the
 RTL's registered occupancy count (rule 5), and a request reaches the slice 2 edges after its
@@ -357,6 +359,50 @@ on a copy of the case with 12 WRITE pages a round ("held at most 10 entries"). T
 same probe read at most 7 entries in "table: 14 + 3 burst and its neighbours" and 11 in "table:
 merge beside a drain, table part full". The sustained runs of ``+test=slice_rate`` fill the
 table too, but nothing there checks it.
+
+Other seeds
+===========
+
+Sign-off runs each test at the seed that its name gives. We also ran all twelve tests at
+``+seed=1`` to ``120``, and ``+test=core_reset`` and ``+test=apb_reset`` up to ``300``, with the
+bench built as the sign-off command builds it. Every run passes. Before the changes below, 52
+of the 480 runs at seeds 1 to 40 failed, and every failure was in the bench's stimulus or its
+monitor. No run showed the RTL breaking the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Run and case
+     - Failure and cause
+     - Change
+   * - ``+test=core_reset``: "core reset: random point" (seeds 3 and 64)
+     - At seed 3, "the first APB access after rst_n rose started in pclk cycle 53". A reset of
+       5 to 8 ``clk`` cycles fell and rose between two ``pclk`` edges, so the monitor's count
+       of ``pclk`` edges ran on from the previous reset. Seed 64 then also showed a ``pclk``
+       edge in the very picosecond of the rise, which the monitor counted after the rise and
+       the APB master before it.
+     - A fall of ``rst_n`` or ``presetn`` restarts its count at once, and the edges are
+       counted by the thread that raises ``pclk``. The access is then in the first ``pclk``
+       cycle at every seed that we ran.
+   * - ``+test=core_reset``: "channel N outputs from the reset edge" (seeds 12, 17, 18, 30, 33
+       and 36)
+     - At seed 12, "test error: before the reset channel 2 has a command waiting 0". The slice
+       was idle with every reservation free, and under random traffic its next request came
+       just after the 12 cycles for which the case held ``chN_cmd_ready``.
+     - ``chN_cmd_ready`` is held until a command waits, up to 400 cycles. The checks from
+       edge 2 of the reset are unchanged.
+   * - ``+test=decompress``: "decompress: every line of every page" (18 seeds)
+     - At seed 7, "test error: no record of encoding class 2 was read from a page of slot code
+       15". Each slot code has one page of random records, which could miss a class.
+     - Lines 0 to 7 of each of those pages hold one record of every class that fits the slot
+       and stay compressed.
+   * - ``+test=table``: "table: full table, merge and drain" (27 seeds)
+     - At seed 1, "request 82 (op 0, page 3fda6c3d86) waited at edge 23908 with the occupancy
+       count at 12". The READs at the end of a round went back to back and took all 32 read
+       descriptors, a wait that the specification's reservation rule gives and the replay
+       leaves out.
+     - Those READs follow one every two cycles. The replay's checks are unchanged.
 
 Coverage
 ========

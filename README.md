@@ -131,6 +131,8 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
   (`u_apb_reset_sync.stage_q` stuck at 1) shortens the first APB transfer after `presetn` from
   six `pclk` cycles to five. It survived release 1.1's bench, and `+test=apb_reset` now catches
   it, since the interface specification gives the six cycles.
+- Sign-off runs each test at one seed. All twelve also pass at seeds 1 to 120 (the design
+  review's Other seeds), but no make target repeats that sweep.
 - RTL simulation started from random register values stops at the first edge on the SRAM
   wrappers' one-access assertions, which have no reset guard. The bench holds assertions off
   for the first two edges.
