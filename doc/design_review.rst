@@ -404,6 +404,13 @@ monitor. No run showed the RTL breaking the interface specification.
        leaves out.
      - Those READs follow one every two cycles. The replay's checks are unchanged.
 
+With these changes the twelve runs and coverage still pass at both levels, with coverage
+unchanged (892 of 892 lines and 483 of 483 branches at the slice, 1,191 and 580 at the top).
+The four mutant draws keep their verdicts: at the top 30 of 30 and 20 of 20 in the default draw
+and 30 of 30 and 18 of 20 (survivors 93 and 99) at seed 2, and at the slice 30 of 30 and 19 of
+20 (survivor 104) and 27 of 30 (survivors 3, 7 and 14) and 19 of 20 (survivor 96). Seed-2 slice
+mutant 21 is still caught by "table: full table, merge and drain".
+
 Coverage
 ========
 
