@@ -594,6 +594,6 @@ First access after each reset
      - Uses the bases loaded after the reset.
 
 During a core reset no port takes or gives a transfer: ``host_req_credit``,
-``host_wd_credit`` and ``host_rd_valid`` are low, and inputs are ignored. The channel outputs
-are low from edge 2 of the reset, as given under Channel ports at a core reset, with the
-exception stated there for edge 2.
+``host_wd_credit`` and ``host_rd_valid`` are low, and inputs are ignored. The channel valids
+and ``chN_rdata_ready`` fall in the cycle that edge 1 of the reset starts, so no channel transfer
+completes from edge 2 on, as given under Channel ports at a core reset.
