@@ -228,8 +228,8 @@ insertion delay, so the chip's tree should be balanced on the figures below.
      - within 42.8 ps (limit 47.15 ps)
      - within the same limit (sign-off)
 
-In r30 (release 1.1) the spine's registers arrive 443.2 to 532.7 ps behind ``clk`` at SS (mean
-486.5 ps), the slices' registers 482.9 to 492.1 ps, and the port registers lie within 31.6 ps
+In r30 and r31 (release 1.1, the same layout) the spine's registers arrive 443.2 to 532.7 ps
+behind ``clk`` at SS (mean 486.5 ps), the slices' registers 482.9 to 492.1 ps, and the port registers lie within 31.6 ps
 of the mean at SS, 26.5 ps at TT and 23.3 ps at FF (limit 47.15 ps). No FF session was run on
 r30's top for this table.
 

@@ -12,8 +12,8 @@ sign-off run and flat timing, and r13 takes the slice with its decoupled channel
 the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
-release run r30's sign-off runs with ``--record`` (``r30_signoff.txt``), which read SIGNOFF PASS
-at both levels.
+release run r31's sign-off runs with ``--record`` (``r31_signoff.txt``), which read SIGNOFF PASS
+at both levels and wrote the same rows as r30's.
 
 .. list-table::
    :header-rows: 1
@@ -331,6 +331,16 @@ at both levels.
      - 0
      - 0; sign-off's routing, drc and lvs pass at both levels
      - every project check passes; the last timing stage ran twice
+   * - r31
+     - both
+     - 4016f23 for the layout, 52a9158 for ``--release`` (release 1.1)
+     - one ``make signoff`` from an empty folder, then ``--release``, SIGNOFF PASS at both levels
+     - slice +2.0, top +31.7 (sign-off)
+     - 0
+     - slice +3.8, top +6.4 at FF (sign-off)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass at both levels
+     - every database byte-identical to r30's; every project check passes
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -345,4 +355,6 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r26_release.rst`` (with ``r26_signoff.txt``, ``r26_flat_timing.txt`` and
 ``r26_handoff_manifest.txt``), ``r27_slice_hold_top_corner.rst``, ``r28_release.rst`` (with
 ``r28_signoff.txt`` and ``r28_flat_timing.txt``), ``r29_top_tree_trials.rst``, ``r30_release.rst``
-(with ``r30_signoff.txt``, ``r30_flat_timing.txt`` and ``r30_handoff_manifest.txt``).
+(with ``r30_signoff.txt``, ``r30_flat_timing.txt`` and ``r30_handoff_manifest.txt``),
+``r31_release.rst`` (with ``r31_signoff.txt``, ``r31_flat_timing.txt`` and
+``r31_handoff_manifest.txt``).

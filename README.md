@@ -7,22 +7,22 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
-![The whole engine from run r30's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r30_top_merged.png)
+![The whole engine from run r30's GDS (r31's holds the same shapes) with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r30_top_merged.png)
 
 Both levels are laid out at full size through detailed routing, fill and GDS.
 
-**Release 1.1 is signed off.** Run r30 (`runs/r30_release.rst`) built it from an empty build
-folder, and its sign-off was run on commit b44e39e. The sign-off command read **SIGNOFF PASS**
-at both levels with `--record` (27 groups at the slice, 29 at the top) and again with
-`--release` (29 and 30 groups). The project's own checks pass too: layout targets and the specification's clock
+**Release 1.1 is signed off.** Run r31 (`runs/r31_release.rst`) built it with one
+`make signoff` from an empty build folder, on commit 4016f23. The sign-off command read
+**SIGNOFF PASS** at both levels with `--record` (28 groups at the slice, 29 at the top) and
+again with `--release` on commit 52a9158 (29 and 30 groups). The project's own checks pass too: layout targets and the specification's clock
 budgets at both levels, the sensor crossing, the slice's LEF in the top, the top's GDS
 hierarchy, scan shift at both levels and flat timing. `signoff/pending` is empty.
 
-![The slice after detailed routing, from r28; r30's slice is byte-identical](runs/images/r28_slice_routed.png)
+![The slice after detailed routing, from r28; the slices of r30 and r31 are byte-identical](runs/images/r28_slice_routed.png)
 
 ## Releases
 
-**1.1** is commit b44e39e, run r30. Its RTL is that of 1.0. Against 1.0 it adds these flow
+**1.1** is commit 52a9158, run r31. Its RTL is that of 1.0. Against 1.0 it adds these flow
 changes, each with its reason in `runs/`:
 
 - the slice's hold round at SS and FF after the slew stage (r27);
@@ -36,13 +36,16 @@ changes, each with its reason in `runs/`:
 - the slice's GDS merged into the top's with each kit cell defined once, and a check of the
   hierarchy.
 
-`make handoff` gave the files for chip integration from r30's databases and sign-off runs
-(its MANIFEST: `runs/r30_handoff_manifest.txt`).
+It also adds the bench's checks of APB transfer lengths, and four fixes of the bench that a
+sweep over seeds found (the design review's Other seeds).
 
-r30's run was not quite straight. The slice was built in the clone before it moved to the
-top's commit, with every input the same. The top's layout ran once, and then its last timing
-stage was fixed and run again from the same routed database before sign-off. The record says
-which stage ran on which commit.
+The flow of 1.1 was first signed off in run r30 on commit b44e39e, but that run was not
+straight: the top's last timing stage was fixed and run again from the same routed database
+before sign-off. r31 then ran `make signoff` straight through on 4016f23, whose flow, RTL and
+settings are those of b44e39e, and every database it wrote is byte-identical to r30's. The
+later commits up to 52a9158 change only the bench and documents. `make handoff` on 52a9158
+gave the files for chip integration from r31's databases and sign-off runs (its MANIFEST:
+`runs/r31_handoff_manifest.txt`).
 
 **1.0** is commit 2ff6f66, run r26 (`runs/r26_release.rst`). **It was not signed off.** r26
 missed the slice's hold at FF, the top's port skew and one top slew pin. Its tag `v1.0` is not
@@ -64,11 +67,11 @@ finding V1 and the slice's global route; the lookup's command count, from the sl
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV (10% on the SRAMs, whose timing views are
 typical only, so every path through an SRAM is an estimate), 30 ps setup and 8 ps hold
-uncertainty. Every figure below comes from release run r30 (`runs/r30_release.rst`): its
-sign-off runs, `make signoff`'s own checks, or the bench in the sign-off run. r30's slice is
-byte-identical to r27's and r28's.
+uncertainty. Every figure below comes from release run r31 (`runs/r31_release.rst`): its
+sign-off runs, `make signoff`'s own checks, or the bench in the sign-off run. r31's databases
+are byte-identical to r30's, and its slice to r27's and r28's.
 
-| target | specification | measured in r30 | from |
+| target | specification | measured in r31 | from |
 |---|---|---|---|
 | slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func` | sign-off |
 | slice hold at FF and SS, both modes | met | met, +3.8 ps at FF, +27.6 ps at SS | sign-off |
@@ -94,7 +97,7 @@ byte-identical to r27's and r28's.
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
 | coverage | 90% of lines and branches | 100%: 892 of 892 lines and 483 of 483 branches at the slice, 1,191 and 580 at the top, two unreachable arms excluded with reasons | sign-off |
 | mutants, default draw | 85% of 30, 70% of 20 in control logic | slice 30 of 30, control 19 of 20 (survivor 104); top 30 of 30, control 20 of 20 | sign-off |
-| mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 30 of 30, control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on the release's RTL (top mutant 17 survived release 1.1's bench) |
+| mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 30 of 30, control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on the bench of 1057e14, which release 1.1 holds |
 | channel between slices | 8 to 12 um | 8.64 um | `make checks-top` |
 | centre crossing (R10) | M5 and M7 under half the tracks | M5 33.4% across the spine, 40.0% across the keep-out; M7 10.5% and 15.4% | `make checks-sensor-band` |
 | static IR drop | 3% (VDD), 2% (sensor); the slice's share of the VDD budget is 1%, the top's 2% | slice 0.395% (2.76 mV); top 1.752% on VDD (12.3 mV) | sign-off |
@@ -103,8 +106,8 @@ byte-identical to r27's and r28's.
 
 Nothing is open in `signoff/pending`. These are known limits and weaknesses:
 
-- Thin margins in r30: the spine's latest register is 46.2 ps after the mean against the 47.2 ps
-  window, the worst clock pin sees 55.7 ps at TT against 60 (a leaf of the second pair's request
+- Thin margins in r30 and r31: the spine's latest register is 46.2 ps after the mean against
+  the 47.2 ps window, the worst clock pin sees 55.7 ps at TT against 60 (a leaf of the second pair's request
   registers, 13 pins, which the tree stage's 48 ps split threshold at SS did not catch), and
   hold at FF is +6.4 ps. A new layout can lose them.
 - The trims of `eco_vt` are greedy. In r30's first run of the stage, a parent buffer swapped
@@ -113,14 +116,14 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
 - In r28 the route clean-up's incremental route stopped on DRT-1231 at an untouched scan-enable
   pin, after which the router had lost every wire and routed every net again. The stage now
   routes a moved cell's neighbours with it, and no stage after `eco_vt` routes, but the
-  DRT-1231 case was not met again in r30 (its clean-up had nothing to mend), so the change is
+  DRT-1231 case was not met again in r30 or r31 (their clean-up had nothing to mend), so the change is
   not proven.
 - The step that lengthened the leaf of r28's 19 pins over r26 was not found, since neither
   run's database was on this machine. The tree stage now splits any such leaf.
 - The top's repair sessions load SS and FF together. With both loaded, the fast libraries warn
   that some arcs of the slow ones are missing (STA-1111) on this machine's kit. Sign-off times
   one corner at a time.
-- The DRC deck ran on the windows that each sign-off run draws (r30's top: 259 of 1,292); the
+- The DRC deck ran on the windows that each sign-off run draws (the top in r30 and r31: 259 of 1,292); the
   other windows have not been checked.
 - The slices' registers are about 480 ps behind the clock port, and the spine pads its tree to
   match them with eight series buffers. A faster slice branch would shorten both trees. It has
@@ -129,8 +132,8 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
   at the slice and 93 and 99 at the top. The design review argues for each that no port shows
   it under the interface specification. Top mutant 17 of the seed-2 draw
   (`u_apb_reset_sync.stage_q` stuck at 1) shortens the first APB transfer after `presetn` from
-  six `pclk` cycles to five. It survived release 1.1's bench, and `+test=apb_reset` now catches
-  it, since the interface specification gives the six cycles.
+  six `pclk` cycles to five. It survived the bench of r30, and `+test=apb_reset` now catches it,
+  since the interface specification gives the six cycles.
 - Sign-off runs each test at one seed. All twelve also pass at seeds 1 to 120 (the design
   review's Other seeds), but no make target repeats that sweep.
 - RTL simulation started from random register values stops at the first edge on the SRAM
