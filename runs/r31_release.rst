@@ -153,9 +153,11 @@ The stages that took three minutes or more, from ``scripts/stage_times.py``:
 All stages together took 98.9 min at the slice and 53.3 min at the top. The sign-off runs
 with ``--record`` and the project's checks took the remaining 44 min.
 
-Not run
+Mutants
 =======
 
-- The mutants of the seed-2 draw were not run on 52a9158 itself. They ran on the bench of
-  1057e14, which 52a9158 holds unchanged: slice 27 of 30 and control 19 of 20, top 30 of 30
-  and control 18 of 20.
+The ``--release`` runs on 52a9158 drew the default mutants: slice 30 of 30 and control 19 of 20
+(104 survives), top 30 of 30 and control 20 of 20. ``signoff run signoff/NAME.toml --only
+mutants --seed 2`` on 52a9158 gave slice 27 of 30 (3, 7 and 14 survive) and control 19 of 20
+(96), top 30 of 30 and control 18 of 20 (93 and 99). Top mutant 17, which survived r30's bench,
+is caught. The design review argues for each survivor that no port shows it.
