@@ -37,13 +37,96 @@ proc report_corners {label} {
     }
   }
 }
+# For each marker in a detailed-route list, the new cell (not in the snapshot) that owns one of
+# the marker's nets and lies within 1 um of it, or else a new cell under the marker, moves one
+# site right, else left, else three sites either way, where the row is free. Returns the signal
+# and clock nets of the moved cells.
+proc eco_move_marker_cells {before report} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set fresh {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} { lappend fresh $inst }
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set sources [regexp -all -inline {srcs:[^\n]*} $text]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  if {[llength $sources] != [llength $boxes] / 5} { error "eco: unparsed markers in $report" }
+  set movers {}
+  set index 0
+  foreach {all x0 y0 x1 y1} $boxes {
+    set nets [regsub -all {net:} [string range [lindex $sources $index] 5 end] {}]
+    incr index
+    set cx [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+    set cy [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
+    set best ""
+    set best_distance 1e9
+    foreach inst $fresh {
+      set box [$inst getBBox]
+      set distance [expr {max(0, [$box xMin] - $cx, $cx - [$box xMax]) + max(0, [$box yMin] - $cy, $cy - [$box yMax])}]
+      if {$distance > [ord::microns_to_dbu 1.0]} continue
+      set owns 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $nets} { set owns 1 }
+      }
+      if {!$owns && $distance > 0} continue
+      if {$distance < $best_distance} { set best $inst; set best_distance $distance }
+    }
+    if {$best eq ""} {
+      puts "eco: no new cell at the marker ($x0, $y0) - ($x1, $y1)"
+    } else {
+      dict set movers [$best getName] $best
+    }
+  }
+  set nets {}
+  foreach inst [dict values $movers] {
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set moved 0
+    foreach step {1 -1 3 -3} {
+      set nx [expr {$x + $step * $site}]
+      if {[eco_row_free $inst $nx [expr {$nx + $width}]]} {
+        $inst setLocation $nx $y
+        set moved $step
+        break
+      }
+    }
+    puts "eco: [$inst getName] moved by $moved sites"
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { lappend nets [$net getName] }
+    }
+  }
+  check_placement -verbose
+  return [lsort -unique $nets]
+}
+
+# whether the span from x0 to x1 in an instance's row is inside the core and holds no other cell
+proc eco_row_free {inst x0 x1} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x0 < [$core xMin] || $x1 > [$core xMax]} { return 0 }
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set cell [$other getBBox]
+    if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+    if {[$cell xMin] < $x1 && [$cell xMax] > $x0} { return 0 }
+  }
+  return 1
+}
+
 report_corners "routed, before hold repair"
 report_checks -path_delay min -corner ff -digits 1
 
-# With CLOCK_TREE=1.2 the round's margin of 13 ps added 168 buffers (36 in r31). Legalized
-# against their neighbours, they left 38 shorts and spacing markers at M2 pin access that
-# neither the incremental nor a full detailed route cleared, so the new cells keep a site free
-# either side.
+# With CLOCK_TREE=1.2 the round's margin of 13 ps added 168 buffers (36 in r31), and the new
+# cells keep a site free either side. That padding did not clear the routing markers at their
+# pins in run r33 (the move rounds below did); it stays because the move rounds were proven on
+# the placement that it gives.
 set padding [expr {$clock_tree eq "1.2" ? 1 : 0}]
 set before [eco_snapshot]
 global_route -start_incremental
@@ -75,16 +158,22 @@ if {[llength $changed] > 0} {
 }
 puts "eco_hold detailed route: [llength $changed] nets routed again, $violations violations"
 
-# Markers left at the new cells' pins come from old wires that the changed nets may not move:
-# up to three rounds route the markers' nets and every net of the cells within 2 um again.
+# Markers left at the new cells' pins: with CLOCK_TREE=1.2 the 168 buffers of run r33 left 38
+# M2 shorts and spacing markers at the pin access of new buffers, 27 of them on buffers at even
+# sites. They stayed through 60 iterations of a full detailed route, through padding, and through
+# a clean-up round that routed the 3,706 nets within 2 um again. Moving each new cell at a marker
+# by one site to a free place and routing its nets again cleared all 38 in one round (8 minutes)
+# on r33's database. Up to three such rounds run; a marker with no new cell within 1 um is left,
+# and the stage then stops on the count.
 set report $build/reports/eco_hold_drc.rpt
 for {set round 0} {$round < 3 && $violations > 0} {incr round} {
-  set nets [lsort -unique [concat [eco_violation_nets $report] [eco_nearby_nets $report 2.0]]]
-  set report $build/reports/eco_hold_clean${round}_drc.rpt
+  set nets [eco_move_marker_cells $before $report]
+  if {[llength $nets] == 0} break
+  set report $build/reports/eco_hold_move${round}_drc.rpt
   global_route -start_incremental
   eco_reroute $nets [list -output_drc $report -verbose 1]
   set violations [detailed_route_num_drvs]
-  puts "eco_hold clean-up round $round: [llength $nets] nets routed again, $violations violations"
+  puts "eco_hold move round $round: [llength $nets] nets routed again, $violations violations"
 }
 if {$violations > 0} { error "eco_hold detailed route ends with $violations violations" }
 
