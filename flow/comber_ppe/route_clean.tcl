@@ -94,6 +94,74 @@ proc nets_beside {cells margin} {
   return [dict keys $nets]
 }
 
+# A marker that a round of rip-up and reroute keeps sits at a cell's pin access. In the slice's
+# hold round of run r33, 38 markers at new hold buffers stayed through 60 passes of a full route
+# and through rip-up of every net within 2 um, and moving each such buffer by one site cleared
+# them all in one route. Here, from the second round on, each cell under a marker that owns
+# one of the marker's nets moves one site right, else left, else three sites either way, where
+# the row is free, and its nets and its new neighbours' are routed again.
+proc move_cells_at_markers {report} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSpacing]
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set sources [regexp -all -inline {srcs:[^\n]*} $text]
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  if {[llength $sources] != [llength $boxes] / 5} { error "route_clean: unparsed markers in $report" }
+  set movers {}
+  set index 0
+  foreach {all x0 y0 x1 y1} $boxes {
+    set nets [regsub -all {net:} [string range [lindex $sources $index] 5 end] {}]
+    incr index
+    set cx [ord::microns_to_dbu [expr {($x0 + $x1) / 2}]]
+    set cy [ord::microns_to_dbu [expr {($y0 + $y1) / 2}]]
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master getType] ne "CORE" || [$inst getPlacementStatus] ne "PLACED"} continue
+      set box [$inst getBBox]
+      if {$cx < [$box xMin] || $cx > [$box xMax] || $cy < [$box yMin] || $cy > [$box yMax]} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getName] in $nets} { dict set movers [$inst getName] $inst }
+      }
+    }
+  }
+  foreach inst [dict values $movers] {
+    lassign [$inst getLocation] x y
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set moved 0
+    foreach step {1 -1 3 -3} {
+      set nx [expr {$x + $step * $site}]
+      if {[row_free $inst $nx [expr {$nx + $width}]]} {
+        $inst setLocation $nx $y
+        set moved $step
+        break
+      }
+    }
+    puts "route_clean: [$inst getName] at a marker moved by $moved sites"
+    if {$moved != 0} { lappend ::moved_cells $inst }
+  }
+  check_placement -verbose
+  return [llength [dict keys $movers]]
+}
+
+# whether the span from x0 to x1 in an instance's row is inside the core and holds no other cell
+proc row_free {inst x0 x1} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  if {$x0 < [$core xMin] || $x1 > [$core xMax]} { return 0 }
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other eq $inst} continue
+    set cell [$other getBBox]
+    if {[$cell yMin] >= [$box yMax] || [$cell yMax] <= [$box yMin]} continue
+    if {[$cell xMin] < $x1 && [$cell xMax] > $x0} { return 0 }
+  }
+  return 1
+}
+
 set report $::env(STAGE_DRC)
 set violations [eco_violation_count $report]
 set moved_nets {}
@@ -112,6 +180,13 @@ if {$violations > 0} {
 }
 puts "route_clean: $violations violations in the route that the slew rounds left ($report)"
 for {set round 0} {$round < 3 && $violations > 0} {incr round} {
+  if {$round > 0} {
+    set moved_cells {}
+    if {[move_cells_at_markers $report] > 0} {
+      set moved_nets [nets_beside $moved_cells $eco_rip_margin]
+      puts "route_clean: [llength $moved_nets] nets on the cells moved at markers and their neighbours"
+    }
+  }
   set nets [lsort -unique [concat $moved_nets [eco_violation_nets $report] [eco_nearby_nets $report $eco_rip_margin]]]
   puts "route_clean round $round: [llength $nets] nets routed again"
   set next $reports/5_7_clean${round}_drc.rpt
