@@ -142,6 +142,10 @@ if {$padding > 0} {
   puts "eco_hold: [llength $changed] new cells keep $padding site either side"
 }
 eco_legalize $before
+# the padding serves the legalization only: the move rounds below place a cell one site away
+if {$padding > 0} {
+  set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+}
 
 set route_args [list -output_drc $build/reports/eco_hold_drc.rpt -verbose 1]
 set changed [eco_changed_nets $before]
