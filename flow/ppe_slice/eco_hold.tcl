@@ -14,8 +14,14 @@ source [file join [file dirname [info script]] settings_closure.tcl]
 # r26 (-8.5 against -4.2 ps at ch_rdata[24]), so a small margin on it (eco_hold_margin in
 # settings_closure.tcl) is enough for release 1.1.
 set corners {ss ff}
+set build $::env(SLICE_BUILD)
+# A move round (below) runs in a session of its own, started by the round before it with
+# ECO_HOLD_MOVE_ROUND set, on the database that that round saved.
+set move_round [expr {[info exists ::env(ECO_HOLD_MOVE_ROUND)] ? $::env(ECO_HOLD_MOVE_ROUND) : -1}]
+set markers_db $build/5_6_hold_markers.odb
+set snapshot_file $build/5_6_hold_before.txt
 read_corner_libs $corners
-read_db $::env(STAGE_IN)
+read_db [expr {$move_round >= 0 ? $markers_db : $::env(STAGE_IN)}]
 # the SPEF is read again after the SDC, whose set_load is timed wrongly until then
 foreach corner $corners { read_spef -corner $corner $::env(STAGE_SPEF) }
 read_constraints_after_tree $::env(SLICE_SDC)
@@ -26,7 +32,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 foreach {layer adjustment} $route_layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set build $::env(SLICE_BUILD)
 
 proc report_corners {label} {
   puts "$label:"
@@ -120,64 +125,90 @@ proc eco_row_free {inst x0 x1} {
   return 1
 }
 
-report_corners "routed, before hold repair"
-report_checks -path_delay min -corner ff -digits 1
+if {$move_round < 0} {
+  report_corners "routed, before hold repair"
+  report_checks -path_delay min -corner ff -digits 1
 
-# With CLOCK_TREE=1.2 the round's margin of 13 ps added 168 buffers (36 in r31), and the new
-# cells keep a site free either side. That padding did not clear the routing markers at their
-# pins in run r33 (the move rounds below did); it stays because the move rounds were proven on
-# the placement that it gives.
-set padding [expr {$clock_tree eq "1.2" ? 1 : 0}]
-set before [eco_snapshot]
-global_route -start_incremental
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
-  -max_utilization $max_repair_utilization
-if {$padding > 0} {
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} { lappend changed $name }
+  # With CLOCK_TREE=1.2 the round's margin of 13 ps added 168 buffers (36 in r31), and the new
+  # cells keep a site free either side. That padding did not clear the routing markers at their
+  # pins in run r33 (the move rounds below did); it stays because the move rounds were proven on
+  # the placement that it gives.
+  set padding [expr {$clock_tree eq "1.2" ? 1 : 0}]
+  set before [eco_snapshot]
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $setup_margin \
+    -max_utilization $max_repair_utilization
+  if {$padding > 0} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name]} { lappend changed $name }
+    }
+    set_placement_padding -instances [get_cells $changed] -left $padding -right $padding
+    puts "eco_hold: [llength $changed] new cells keep $padding site either side"
   }
-  set_placement_padding -instances [get_cells $changed] -left $padding -right $padding
-  puts "eco_hold: [llength $changed] new cells keep $padding site either side"
-}
-eco_legalize $before
-# the padding serves the legalization only: the move rounds below place a cell one site away
-if {$padding > 0} {
-  set_placement_padding -instances [get_cells $changed] -left 0 -right 0
-}
+  eco_legalize $before
+  # the padding serves the legalization only: the move rounds below place a cell one site away
+  if {$padding > 0} {
+    set_placement_padding -instances [get_cells $changed] -left 0 -right 0
+  }
 
-set route_args [list -output_drc $build/reports/eco_hold_drc.rpt -verbose 1]
-set changed [eco_changed_nets $before]
-if {[llength $changed] > 0} {
-  eco_reroute $changed $route_args
-  for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
-    repair_antennas
-    detailed_route {*}$route_args
+  set route_args [list -output_drc $build/reports/eco_hold_drc.rpt -verbose 1]
+  set changed [eco_changed_nets $before]
+  if {[llength $changed] > 0} {
+    eco_reroute $changed $route_args
+    for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
+      repair_antennas
+      detailed_route {*}$route_args
+    }
+    set violations [detailed_route_num_drvs]
+  } else {
+    global_route -end_incremental
+    set violations 0
   }
-  set violations [detailed_route_num_drvs]
+  puts "eco_hold detailed route: [llength $changed] nets routed again, $violations violations"
+
 } else {
-  global_route -end_incremental
-  set violations 0
+  set handle [open $snapshot_file]
+  set before [read $handle]
+  close $handle
+  set report $build/reports/eco_hold_[expr {$move_round == 0 ? "drc" : "move[expr {$move_round - 1}]_drc"}].rpt
+  set violations [eco_violation_count $report]
 }
-puts "eco_hold detailed route: [llength $changed] nets routed again, $violations violations"
 
 # Markers left at the new cells' pins: with CLOCK_TREE=1.2 the 168 buffers of run r33 left 38
 # M2 shorts and spacing markers at the pin access of new buffers, 27 of them on buffers at even
 # sites. They stayed through 60 iterations of a full detailed route, through padding, and through
-# a clean-up round that routed the 3,706 nets within 2 um again. Moving each new cell at a marker
-# by one site to a free place and routing its nets again cleared all 38 in one round (8 minutes)
-# on r33's database. Up to three such rounds run; a marker with no new cell within 1 um is left,
-# and the stage then stops on the count.
-set report $build/reports/eco_hold_drc.rpt
-for {set round 0} {$round < 3 && $violations > 0} {incr round} {
-  set nets [eco_move_marker_cells $before $report]
-  if {[llength $nets] == 0} break
-  set report $build/reports/eco_hold_move${round}_drc.rpt
-  global_route -start_incremental
-  eco_reroute $nets [list -output_drc $report -verbose 1]
-  set violations [detailed_route_num_drvs]
-  puts "eco_hold move round $round: [llength $nets] nets routed again, $violations violations"
+# a clean-up round that routed the 3,706 nets within 2 um again. In a new session on the saved
+# database, moving each new cell at a marker by one site to a free place and routing its nets
+# again cleared all 38 in one round (8 minutes). The same move in the session that had routed
+# them left the same 38 markers at the same places, so each round saves the database and runs
+# in a session of its own. Up to three rounds run; a marker with no new cell within 1 um is
+# left, and the stage then stops on the count.
+if {$violations > 0 && $move_round < 3} {
+  if {$move_round >= 0} {
+    set nets [eco_move_marker_cells $before $report]
+    if {[llength $nets] > 0} {
+      set report $build/reports/eco_hold_move${move_round}_drc.rpt
+      global_route -start_incremental
+      eco_reroute $nets [list -output_drc $report -verbose 1]
+      set violations [detailed_route_num_drvs]
+      puts "eco_hold move round $move_round: [llength $nets] nets routed again, $violations violations"
+    }
+  }
+  if {$violations > 0 && $move_round < 2} {
+    set handle [open $snapshot_file w]
+    puts $handle $before
+    close $handle
+    write_db $markers_db
+    set next [expr {$move_round + 1}]
+    puts "eco_hold: $violations violations; move round $next runs in a new session"
+    set ::env(ECO_HOLD_MOVE_ROUND) $next
+    exec openroad -exit -no_init -no_splash -threads $::env(FLOW_THREADS) \
+      -log $build/logs/eco_hold_move$next.log [info script] >@ stdout 2>@ stderr
+    puts "eco_hold: move round $next and the rest of the stage ran in $build/logs/eco_hold_move$next.log"
+    exit
+  }
 }
 if {$violations > 0} { error "eco_hold detailed route ends with $violations violations" }
 
