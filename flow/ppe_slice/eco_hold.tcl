@@ -17,11 +17,22 @@ set corners {ss ff}
 set build $::env(SLICE_BUILD)
 # A move round (below) runs in a session of its own, started by the round before it with
 # ECO_HOLD_MOVE_ROUND set, on the database that that round saved.
+# A route attempt after DRT-1231 runs likewise with ECO_HOLD_ROUTE_ATTEMPT set, on the database
+# saved before the first attempt.
 set move_round [expr {[info exists ::env(ECO_HOLD_MOVE_ROUND)] ? $::env(ECO_HOLD_MOVE_ROUND) : -1}]
+set route_attempt [expr {[info exists ::env(ECO_HOLD_ROUTE_ATTEMPT)] ? $::env(ECO_HOLD_ROUTE_ATTEMPT) : 0}]
 set markers_db $build/5_6_hold_markers.odb
+set legal_db $build/5_6_hold_legal.odb
 set snapshot_file $build/5_6_hold_before.txt
+set nets_file $build/5_6_hold_nets.txt
 read_corner_libs $corners
-read_db [expr {$move_round >= 0 ? $markers_db : $::env(STAGE_IN)}]
+if {$move_round >= 0} {
+  read_db $markers_db
+} elseif {$route_attempt > 0} {
+  read_db $legal_db
+} else {
+  read_db $::env(STAGE_IN)
+}
 # the SPEF is read again after the SDC, whose set_load is timed wrongly until then
 foreach corner $corners { read_spef -corner $corner $::env(STAGE_SPEF) }
 read_constraints_after_tree $::env(SLICE_SDC)
@@ -125,7 +136,56 @@ proc eco_row_free {inst x0 x1} {
   return 1
 }
 
-if {$move_round < 0} {
+# One detailed route of the named nets after their wires are destroyed. Returns the net of the
+# pin that stopped the router with DRT-1231, or an empty string when the route ran through.
+# After such a stop the router has lost every wire of the session, so the caller routes again
+# in a new session from the database saved before the route (r33: the retry in the same session
+# routed every net from its guides, 20 minutes, and changed the routes of nets far from the
+# repair).
+proc hold_route {names route_args} {
+  set block [ord::get_db_block]
+  puts "eco: [eco_destroy_wires $names] nets routed again"
+  global_route -end_incremental
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} { return "" }
+  if {![regexp {Pin (\S+) does not have access point} "$message\n$output" -> pin]} { error $message }
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} $inst_name]] }
+  if {$inst eq "NULL"} { error "eco: no instance for pin $pin after: $message" }
+  set net [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+  puts "eco: DRT-1231 on $pin, net $net"
+  return $net
+}
+
+proc write_list {path items} {
+  set handle [open $path w]
+  puts $handle $items
+  close $handle
+}
+
+proc read_list {path} {
+  set handle [open $path]
+  set items [read $handle]
+  close $handle
+  return $items
+}
+
+# runs this script again in a new session with the variable set, and ends this session
+proc continue_in_new_session {variable value label} {
+  puts "eco_hold: $label runs in a new session"
+  set ::env($variable) $value
+  set log $::build/logs/eco_hold_[string tolower [string map {ECO_HOLD_ {}} $variable]]$value.log
+  exec openroad -exit -no_init -no_splash -threads $::env(FLOW_THREADS) -log $log $::script >@ stdout 2>@ stderr
+  puts "eco_hold: $label and the rest of the stage ran in $log"
+  exit
+}
+set script [info script]
+
+if {$move_round < 0 && $route_attempt == 0} {
   report_corners "routed, before hold repair"
   report_checks -path_delay min -corner ff -digits 1
 
@@ -156,7 +216,26 @@ if {$move_round < 0} {
   set route_args [list -output_drc $build/reports/eco_hold_drc.rpt -verbose 1]
   set changed [eco_changed_nets $before]
   if {[llength $changed] > 0} {
-    eco_reroute $changed $route_args
+    write_list $snapshot_file $before
+    write_list $nets_file $changed
+    write_db $legal_db
+  }
+} elseif {$move_round < 0} {
+  # a route attempt after DRT-1231, on the database saved before the first one
+  set before [read_list $snapshot_file]
+  set changed [read_list $nets_file]
+  set route_args [list -output_drc $build/reports/eco_hold_drc.rpt -verbose 1]
+  global_route -start_incremental
+}
+
+if {$move_round < 0} {
+  if {[llength $changed] > 0} {
+    set stopped [hold_route $changed $route_args]
+    if {$stopped ne ""} {
+      if {$route_attempt >= 7} { error "eco_hold: the route still stops on a pin without access after eight attempts" }
+      write_list $nets_file [lsort -unique [concat $changed [list $stopped]]]
+      continue_in_new_session ECO_HOLD_ROUTE_ATTEMPT [expr {$route_attempt + 1}] "route attempt [expr {$route_attempt + 1}]"
+    }
     for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
       repair_antennas
       detailed_route {*}$route_args
@@ -169,9 +248,7 @@ if {$move_round < 0} {
   puts "eco_hold detailed route: [llength $changed] nets routed again, $violations violations"
 
 } else {
-  set handle [open $snapshot_file]
-  set before [read $handle]
-  close $handle
+  set before [read_list $snapshot_file]
   set report $build/reports/eco_hold_[expr {$move_round == 0 ? "drc" : "move[expr {$move_round - 1}]_drc"}].rpt
   set violations [eco_violation_count $report]
 }
@@ -197,17 +274,10 @@ if {$violations > 0 && $move_round < 3} {
     }
   }
   if {$violations > 0 && $move_round < 2} {
-    set handle [open $snapshot_file w]
-    puts $handle $before
-    close $handle
+    write_list $snapshot_file $before
     write_db $markers_db
-    set next [expr {$move_round + 1}]
-    puts "eco_hold: $violations violations; move round $next runs in a new session"
-    set ::env(ECO_HOLD_MOVE_ROUND) $next
-    exec openroad -exit -no_init -no_splash -threads $::env(FLOW_THREADS) \
-      -log $build/logs/eco_hold_move$next.log [info script] >@ stdout 2>@ stderr
-    puts "eco_hold: move round $next and the rest of the stage ran in $build/logs/eco_hold_move$next.log"
-    exit
+    puts "eco_hold: $violations violations"
+    continue_in_new_session ECO_HOLD_MOVE_ROUND [expr {$move_round + 1}] "move round [expr {$move_round + 1}]"
   }
 }
 if {$violations > 0} { error "eco_hold detailed route ends with $violations violations" }
