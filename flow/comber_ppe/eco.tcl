@@ -37,7 +37,12 @@ set before [eco_snapshot]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_passes 5
-repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization
+# With CLOCK_TREE=1.2 the hold repair keeps setup above the setup margin: in the proving run r33
+# its 107 hold buffers took the routed top's setup from +28.9 to +7.4 ps without it. Release
+# 1.1's round inserted nothing (r31), and its command stays as it was.
+set hold_args {}
+if {$clock_tree eq "1.2"} { lappend hold_args -setup_margin $setup_margin }
+repair_timing -hold -hold_margin $eco_hold_margin -max_utilization $max_repair_utilization {*}$hold_args
 eco_legalize $before
 report_slack "repaired, placed"
 
