@@ -95,7 +95,10 @@ slice-eco-slew: slice-eco
 slice-eco-hold: slice-eco-slew
 	STAGE_IN=$(B)/5_5_slew.odb STAGE_OUT=$(B)/5_5_slew.spef $(SLICE_RUN) -name extract_slew \
 	  -script flow/common/extract.tcl -inputs "$(B)/5_5_slew.odb flow/common/session.tcl" -outputs "$(B)/5_5_slew.spef"
-	STAGE_SPEF=$(B)/5_5_slew.spef $(call slice_stage,eco_hold,eco_hold,$(B)/5_5_slew.odb,$(B)/5_6_hold.odb,$(SLICE_SDC) $(SLICE_CLOSURE) $(B)/5_5_slew.spef flow/common/eco_route.tcl flow/common/eco_slew.tcl)
+	STAGE_SPEF=$(B)/5_5_slew.spef $(SLICE_ENV) STAGE_IN=$(B)/5_5_slew.odb STAGE_OUT=$(B)/5_6_hold.odb tclsh flow/common/run_stage.tcl \
+	  -build $(SLICE_BUILD) -name eco_hold -command "tclsh flow/ppe_slice/eco_hold_run.tcl" \
+	  -inputs "$(B)/5_5_slew.odb $(SLICE_COMMON) $(SLICE_SDC) $(SLICE_CLOSURE) $(B)/5_5_slew.spef flow/common/eco_route.tcl flow/common/eco_slew.tcl flow/ppe_slice/eco_hold.tcl flow/ppe_slice/eco_hold_run.tcl" \
+	  -outputs "$(B)/5_6_hold.odb" -env "ASAP7_USE_VT SLICE_MACRO_ROWS SLICE_SDC_EXTRA SLICE_VIEW_CORNER CLOCK_TREE"
 
 SLICE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach ram,fakeram7_256x34 fakeram_256x64 fakeram7_64x256,$(FLOW_HOME)/platforms/asap7/lef/$(ram).lef)

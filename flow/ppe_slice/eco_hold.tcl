@@ -15,9 +15,9 @@ source [file join [file dirname [info script]] settings_closure.tcl]
 # settings_closure.tcl) is enough for release 1.1.
 set corners {ss ff}
 set build $::env(SLICE_BUILD)
-# A move round (below) runs in a session of its own, started by the round before it with
-# ECO_HOLD_MOVE_ROUND set, on the database that that round saved.
-# A route attempt after DRT-1231 runs likewise with ECO_HOLD_ROUTE_ATTEMPT set, on the database
+# The stage runs through flow/ppe_slice/eco_hold_run.tcl. A move round (below) runs in a session
+# of its own with ECO_HOLD_MOVE_ROUND set, on the database that the session before it saved. A
+# route attempt after DRT-1231 runs likewise with ECO_HOLD_ROUTE_ATTEMPT set, on the database
 # saved before the first attempt.
 set move_round [expr {[info exists ::env(ECO_HOLD_MOVE_ROUND)] ? $::env(ECO_HOLD_MOVE_ROUND) : -1}]
 set route_attempt [expr {[info exists ::env(ECO_HOLD_ROUTE_ATTEMPT)] ? $::env(ECO_HOLD_ROUTE_ATTEMPT) : 0}]
@@ -174,16 +174,13 @@ proc read_list {path} {
   return $items
 }
 
-# runs this script again in a new session with the variable set, and ends this session
+# ends this session and names the setting of the next one, which flow/ppe_slice/eco_hold_run.tcl
+# starts once this one has ended
 proc continue_in_new_session {variable value label} {
-  puts "eco_hold: $label runs in a new session"
-  set ::env($variable) $value
-  set log $::build/logs/eco_hold_[string tolower [string map {ECO_HOLD_ {}} $variable]]$value.log
-  exec openroad -exit -no_init -no_splash -threads $::env(FLOW_THREADS) -log $log $::script >@ stdout 2>@ stderr
-  puts "eco_hold: $label and the rest of the stage ran in $log"
+  puts "eco_hold: $label follows in a new session"
+  write_list $::build/5_6_hold_next.txt [list $variable $value]
   exit
 }
-set script [info script]
 
 if {$move_round < 0 && $route_attempt == 0} {
   report_corners "routed, before hold repair"
