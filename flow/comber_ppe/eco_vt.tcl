@@ -62,6 +62,12 @@ puts [format "eco_vt: routed, before the swaps: setup %.1f ps at SS, hold %.1f p
 report_checks -path_delay max -corner ss -digits 1
 
 set before [vt_snapshot]
+# With CLOCK_TREE=1.2 the swaps run inside an incremental global route. Without one, a cell
+# swap in r33's top crashed OpenROAD (signal 11 in grt::GlobalRouter::addDirtyNet, called from
+# dbInst::swapMaster), at the clock trims' second swap at 8 threads and at the setup repair's
+# first at 4. Release 1.1's stage (r31) made no swap that crashed, and stays as it was.
+set incremental [expr {$clock_tree eq "1.2"}]
+if {$incremental} { global_route -start_incremental }
 
 # clock trims, each kept only while hold at FF and setup at SS stay at least where they were
 # or at the floor
@@ -90,6 +96,7 @@ if {[worst min ff] < $hold_floor - 0.05} {
   }
   puts [format "eco_vt: the setup repair took hold at FF below %.1f ps; its %d swaps are undone" $hold_floor $undone]
 }
+if {$incremental} { global_route -end_incremental }
 set after [vt_snapshot]
 
 set db [ord::get_db]
