@@ -292,8 +292,10 @@ reviewed before the work began. It found J1 to J5. Runs are those of the table o
      - The top's tree, series and slice-branch buffers stay LVT at the tree stage. The slice
        branch is shortened by buffer size and layers (BUFx12f, M7 and M6) instead.
      - r33
-     - open: r33 has not reached the top. In r32's trials the branch stays LVT and the slice
-       pins come 153 ps after the port, against 207 ps
+     - open: r33 has not signed off. In its top's first pass the branch stayed LVT at the tree
+       stage and the slice pins came 141 ps after the port (tree stage's estimate, r31: about
+       210 ps); in a scratch run of the Vt stage on that top the trims swapped one series
+       buffer toward SLVT and three clock buffers toward RVT
    * - J3
      - The margin targets cannot come from a shorter tree alone, since the repair rounds stop at
        5 ps of setup and 3 to 5 ps of hold and ``eco_vt`` keeps any swap above zero.
@@ -302,8 +304,9 @@ reviewed before the work began. It found J1 to J5. Runs are those of the table o
        routed hold round), and ``eco_vt`` keeps a swap only while setup at SS and hold at FF
        stay above +10 ps.
      - r33
-     - open: r33 stopped in the slice's hold round, with setup at +16.8 ps after the slice's
-       ECO round
+     - open: r33 has not signed off. On the flow's extraction the slice's hold round ended at
+       setup +10.3 ps (SS) and hold +13.0 ps (FF) in a scratch session; the top's ECO round
+       lost setup to its hold repair until it kept the setup margin too (commit 12e4489)
    * - J4
      - A release run on a commit whose default still builds 1.1 would sign off the old trees.
      - high
@@ -320,8 +323,9 @@ reviewed before the work began. It found J1 to J5. Runs are those of the table o
      - Both are shortened: the slice's own tree and the slices' branch at the top. The series
        buffers follow from the tree stage's balance.
      - r33
-     - open: in r32's trials, with release 1.1's slice view, the series buffers fall from 8
-       to 6 and the spine's mean from 488.3 to 436.2 ps
+     - open: in r33's top's first pass, with its slice's clock view (223.2 ps), the series buffers
+       fall from 8 to 3 and the spine's mean to 362.9 ps on the tree stage's estimate
+       (r31: 486.5 ps at sign-off); not yet signed off
 
 Findings from verification
 ==========================

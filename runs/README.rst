@@ -352,15 +352,19 @@ at both levels and wrote the same rows as r30's.
      - n/a
      - slice tree mean 289.6 to 221.6 ps on the estimate; slice pins at the top 207 to 153 ps
    * - r33
-     - slice
-     - 8ece2ff to 11c29dd, ``CLOCK_TREE=1.2`` (flow only)
-     - proving run of release 1.2's trees; stopped in the slice's hold round
-     - slice +16.8 after the ECO round (placed)
+     - slice, top
+     - 8ece2ff to 0e0cc0b, ``CLOCK_TREE=1.2`` (flow only)
+     - proving run of release 1.2's trees; not signed off; the top's first pass stopped in
+       its Vt stage (OpenROAD signal 11)
+     - slice +10.3 after the hold round, top +28.9 routed before its ECO round (both the
+       flow's extraction)
      - n/a
-     - slice -7.0 at FF before the hold round
+     - slice +13.0 at FF after the hold round (the flow's extraction)
      - 0
-     - 38 after the hold round's route
-     - global route's legalizer reach and the hold round's routing; top not started
+     - 0 after the slice's hold round and the top's clean-up
+     - legalizer reach, hold round's routing (DRT-1231 retry in a new session, move rounds,
+       sessions one after another), top ECO round's setup margin, top Vt stage's swaps inside
+       an incremental global route (scratch session only)
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,

@@ -251,8 +251,8 @@ if {$move_round < 0} {
 }
 
 # Markers left at the new cells' pins: with CLOCK_TREE=1.2 the 168 buffers of run r33 left 38
-# M2 shorts and spacing markers at the pin access of new buffers, 27 of them on buffers at even
-# sites. They stayed through 60 iterations of a full detailed route, through padding, and through
+# M2 shorts and spacing markers, 33 of them on new buffers (25 of the 89 buffers at even sites
+# and 4 of the 79 at odd ones carried one). They stayed through 60 iterations of a full detailed route, through padding, and through
 # a clean-up round that routed the 3,706 nets within 2 um again. In a new session on the saved
 # database, moving each new cell at a marker by one site to a free place and routing its nets
 # again cleared all 38 in one round (8 minutes). The same move in the session that had routed

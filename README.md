@@ -55,8 +55,15 @@ In the slice, the tree takes larger clusters on BUFx16f leaves, no dummy loads, 
 the top, the slices' branch takes BUFx12f with its long runs on M7. On release 1.1's placement
 these settings bring the slice's registers from 289.6 to 221.6 ps behind the pin and the slice
 pins from 207 to 153 ps behind the port, both on the placement estimate (run r32, with the
-level tables of `scripts/clock_tree_levels.tcl`). The proving run r33 has not yet passed the slice's hold
-round (`runs/r33_proving_run.rst`).
+level tables of `scripts/clock_tree_levels.tcl`). The proving run r33 has not signed off
+(`runs/r33_proving_run.rst`). Its slice's hold round now routes clean: a route that stops on
+`DRT-1231` runs again in a new session from the database saved before it, and the round's
+sessions run one after another. The top's first pass, on an earlier slice, put the spine's
+registers at 362.9 ps and the slice pins at 141 ps behind `clk` on the tree stage's estimate
+(three series buffers instead of eight), and stopped in its Vt stage on a crash of OpenROAD
+(signal 11 in the global router's callback on a cell swap); under `CLOCK_TREE=1.2` that stage
+now makes its swaps inside an incremental global route, which ran without a crash on the same
+database in a scratch session.
 
 **1.0** is commit 2ff6f66, run r26 (`runs/r26_release.rst`). **It was not signed off.** r26
 missed the slice's hold at FF, the top's port skew and one top slew pin. Its tag `v1.0` is not
@@ -138,9 +145,13 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
   other windows have not been checked.
 - In release 1.1 the slices' registers are about 480 ps behind the clock port, and the spine
   pads its tree to match them with eight series buffers. The shorter trees of `CLOCK_TREE=1.2`
-  are not yet signed off: their proving run r33 stopped in the slice's hold round, where the
-  round's 168 hold buffers left 38 routing violations that padding and rerouting of the
-  neighbouring nets did not clear.
+  are not yet signed off. In their proving run r33 the slice's hold round routes clean since
+  commit 05548da; the top's Vt stage crashed (signal 11 in `grt::GlobalRouter::addDirtyNet`
+  under `dbInst::swapMaster`), at a different swap at 8 and at 4 threads. The stage now swaps
+  inside an incremental global route, which passed once in a scratch session and is not yet
+  proven in a run. The slice's registers sit 223.8 ps behind its pin in r33's clock view, above the
+  plan's 200 ps (r32 records the attempts), and its latest registers 51.9 ps after that mean,
+  beyond the specification's 47.2 ps; that branch has not been traced yet.
 - Mutant survivors: 104 in the default draw at the slice, and in the seed-2 draw 3, 7, 14 and 96
   at the slice and 93 and 99 at the top. The design review argues for each that no port shows
   it under the interface specification. Top mutant 17 of the seed-2 draw
