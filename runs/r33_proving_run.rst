@@ -179,7 +179,9 @@ arrival with the derates, 70 ps at the pin) puts the registers' mean 223.8 ps be
 (51.9 ps after it; the 99th percentile 270.0 ps, 46.2 ps after). The skew, 78.6 ps, is below
 r31's 83.3 ps, but the latest registers lie beyond the specification's 47.2 ps about the mean,
 where r31's lay 41.8 ps after it. The tree stage's estimate had put them 40.2 ps after the mean
-(r32). Which branch carries them has not been traced yet; the release cannot go out with it.
+(r32). The 41 latest registers (272.2 to 275.7 ps) hang on three leaf nets of one clock gate's
+tree (``clknet_leaf_11__37098_``, ``clknet_leaf_14__37098_`` and ``clknet_leaf_15__37098_``);
+why that tree is late has not been traced yet, and the release cannot go out with it.
 At FF the view gives a mean of 148.5 ps (r31: 165.4 ps), from 127.2 to 181.9 ps.
 
 The top's first pass

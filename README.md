@@ -151,7 +151,8 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
   inside an incremental global route, which passed once in a scratch session and is not yet
   proven in a run. The slice's registers sit 223.8 ps behind its pin in r33's clock view, above the
   plan's 200 ps (r32 records the attempts), and its latest registers 51.9 ps after that mean,
-  beyond the specification's 47.2 ps; that branch has not been traced yet.
+  beyond the specification's 47.2 ps (the latest 41 hang on three leaves of one clock gate's
+  tree, not yet traced further).
 - Mutant survivors: 104 in the default draw at the slice, and in the seed-2 draw 3, 7, 14 and 96
   at the slice and 93 and 99 at the top. The design review argues for each that no port shows
   it under the interface specification. Top mutant 17 of the seed-2 draw
