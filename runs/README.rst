@@ -381,4 +381,4 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r28_signoff.txt`` and ``r28_flat_timing.txt``), ``r29_top_tree_trials.rst``, ``r30_release.rst``
 (with ``r30_signoff.txt``, ``r30_flat_timing.txt`` and ``r30_handoff_manifest.txt``),
 ``r31_release.rst`` (with ``r31_signoff.txt``, ``r31_flat_timing.txt`` and
-``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst``.
+``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst`` (with ``r33_signoff_ppe_slice.txt``).

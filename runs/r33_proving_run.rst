@@ -184,6 +184,50 @@ tree (``clknet_leaf_11__37098_``, ``clknet_leaf_14__37098_`` and ``clknet_leaf_1
 why that tree is late has not been traced yet, and the release cannot go out with it.
 At FF the view gives a mean of 148.5 ps (r31: 165.4 ps), from 127.2 to 181.9 ps.
 
+The slice's sign-off
+====================
+
+``make signoff-slice CLOCK_TREE=1.2 THREADS=8`` ran on that slice in the second clone, without
+``--record`` (excerpt: ``r33_signoff_ppe_slice.txt``). Every item passed except ``record``,
+which compares the figures with ``runs/signoff.csv``, written by release 1.1's run: the cell
+area (7,159 against 7,409.9 um2) and the power (44.68 against 46.22 mW) differ from 1.1's by
+more than its tolerance, both lower. The verdict is therefore SIGNOFF FAIL; a release run with
+``--record`` writes the new figures. The sign-off command's figures against r31's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - r31 (1.1)
+     - r33 (1.2)
+   * - setup slack, SS
+     - +2.0 ps
+     - +10.3 ps
+   * - hold slack, FF
+     - +3.8 ps
+     - +13.0 ps
+   * - clock arrival at the registers, SS / TT / FF
+     - 285.4 / 211.5 / 169.1 ps
+     - 221.8 / 173.4 / 147.3 ps
+   * - clock skew
+     - 83.3 ps
+     - 78.6 ps
+   * - clock-pin slew
+     - 52.1 ps
+     - 54.3 ps (worse than r31, under the plan's 55 ps)
+   * - clock power at the bench's workload, TT
+     - 4.27 mW
+     - 2.74 mW
+   * - power at the bench's workload, TT
+     - 46.22 mW
+     - 44.68 mW
+   * - utilization
+     - 59.0%
+     - 58.0%
+
+The project's own checks (``make checks-slice``) were not run on it; by the clock view above
+they would fail the window after the mean.
+
 The top's first pass
 ====================
 
@@ -238,8 +282,8 @@ swapped, setup +21.0 ps at SS and hold +11.5 ps at FF. Commit 0e0cc0b does this 
 Not done
 ========
 
-* Sign-off at either level, the project's checks and flat timing on 1.2. No target of the plan
-  is measured on a signed-off database of 1.2.
+* Sign-off of the top, the project's checks and flat timing on 1.2. The slice's sign-off
+  passed every item but ``record`` (above).
 * The top with the fixed hold round's slice, the ECO round's setup margin and the Vt stage's
   incremental global route, in one run.
 * The clock power of 1.2. Release 1.1's, from its sign-off runs: 4.27 mW in each slice and

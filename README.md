@@ -56,7 +56,9 @@ the top, the slices' branch takes BUFx12f with its long runs on M7. On release 1
 these settings bring the slice's registers from 289.6 to 221.6 ps behind the pin and the slice
 pins from 207 to 153 ps behind the port, both on the placement estimate (run r32, with the
 level tables of `scripts/clock_tree_levels.tcl`). The proving run r33 has not signed off
-(`runs/r33_proving_run.rst`). Its slice's hold round now routes clean: a route that stops on
+(`runs/r33_proving_run.rst`). Its slice passed every sign-off item but `record` (its figures
+differ from release 1.1's: setup +10.3 ps at SS, hold +13.0 ps at FF, clock power 2.74 against
+4.27 mW, power 44.68 against 46.22 mW). Its slice's hold round now routes clean: a route that stops on
 `DRT-1231` runs again in a new session from the database saved before it, and the round's
 sessions run one after another. The top's first pass, on an earlier slice, put the spine's
 registers at 362.9 ps and the slice pins at 141 ps behind `clk` on the tree stage's estimate
