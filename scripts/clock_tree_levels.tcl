@@ -80,6 +80,7 @@ if {$level eq "slice"} {
   set level_rules {
     {^clock_port_buffer$}                 {port buffer}
     {^clock_split_}                       {copies of split tree buffers}
+    {^macro_clock_buffer_}                {SRAM clock buffers}
     {^clkbuf_regs_0_clk$}                 {split: gates' and registers' trees}
     {^clkbuf_0_clk$}                      {gates' tree root}
     {^clkbuf_([0-9]+)_[0-9]+_([0-9]+_)?clk$} {gates' tree level \1}

@@ -58,9 +58,37 @@ proc mean_register_arrival_ps {{skip {}}} {
   return [expr {1e12 * $sum / $count}]
 }
 
+# A buffer of its own for a clock load, fed from a tree net and placed two fifths of the way from
+# the net's driver to the load: it takes most of the run and the load's pin off the net's other
+# loads, and the run is cut in two. Returns the buffer's name.
+proc own_clock_driver {net iterm cell prefix} {
+  set block [ord::get_db_block]
+  set index 0
+  while {[$block findInst ${prefix}_$index] ne "NULL"} { incr index }
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "clock tree: no cell $cell" }
+  set inst [odb::dbInst_create $block $master ${prefix}_$index]
+  set driver ""
+  foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+  if {$driver eq ""} { error "clock tree: [$net getName] has no driver" }
+  lassign [$driver getAvgXY] ok dx dy
+  lassign [$iterm getAvgXY] ok px py
+  $inst setLocation [expr {$dx + int(0.4 * ($px - $dx))}] [expr {$dy + int(0.4 * ($py - $dy))}]
+  $inst setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${prefix}_${index}_net]
+  $output setSigType CLOCK
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $output
+  if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+  $iterm connect $output
+  return ${prefix}_$index
+}
+
 # Each detached macro pin goes to the tree net nearest to it among those whose driver sees the
-# clock about lead ps before the registers' mean arrival.
-proc hang_macro_clocks {detached lead} {
+# clock about lead ps before the registers' mean arrival. With a buffer cell given, the pin gets a
+# driver of its own (own_clock_driver), so that the long run to the macro and its pin load stay off
+# the tree net's other loads; the choice then allows for buffer_ps of the buffer's delay.
+proc hang_macro_clocks {detached lead {buffer ""} {buffer_ps 0}} {
   estimate_parasitics -placement
   set target [expr {[mean_register_arrival_ps] - $lead}]
   set candidates {}
@@ -85,13 +113,18 @@ proc hang_macro_clocks {detached lead} {
     foreach candidate [dict get $candidates [$root getName]] {
       lassign $candidate net arrival x y
       set distance [ord::dbu_to_microns [expr {abs($x - $px) + abs($y - $py)}]]
-      set score [expr {abs($arrival - $target) + 0.5 * $distance}]
+      set score [expr {abs($arrival + $buffer_ps - $target) + 0.5 * $distance}]
       if {$best eq "" || $score < [lindex $best 0]} { set best [list $score $net $arrival $distance] }
     }
     lassign $best score net arrival distance
-    $iterm connect $net
-    puts [format "clock tree: %s/%s on %s, driver arrival %.0f ps (target %.0f), %.0f um away" \
-      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $arrival $target $distance]
+    set through ""
+    if {$buffer eq ""} {
+      $iterm connect $net
+    } else {
+      set through " through [own_clock_driver $net $iterm $buffer macro_clock_buffer]"
+    }
+    puts [format "clock tree: %s/%s on %s%s, driver arrival %.0f ps (target %.0f), %.0f um away" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] $through $arrival $target $distance]
   }
 }
 
@@ -217,7 +250,12 @@ proc remove_surplus_delay_buffers {} {
 # A tree net of the builder's whose slowest pin is over the slew limit at the later corner is
 # halved: the far half of its loads moves to a copy of its driver at their centre, fed from the
 # driver's own input, so the level count stays. Returns the count split.
-proc split_slow_tree_nets {limit rounds} {
+#
+# With a reach in um, a leaf net (one that clocks registers) is split too where a load lies farther
+# than that from its driver: on
+# the routed slice of run r33 such leaf nets, within the slew limit on the placement estimate,
+# gave the slowest register clock pins (54.3 ps at TT, 30 to 35 um from their driver).
+proc split_slow_tree_nets {limit rounds {reach 0}} {
   set block [ord::get_db_block]
   set split 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -239,11 +277,21 @@ proc split_slow_tree_nets {limit rounds} {
         set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
       }
-      if {$worst > $limit} { lappend nets [list $net $driver $loads $worst] }
+      set far 0.0
+      set leaf 0
+      foreach iterm $loads { if {[regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1 } }
+      if {$reach > 0 && $leaf} {
+        lassign [$driver getAvgXY] ok dx dy
+        foreach iterm $loads {
+          lassign [$iterm getAvgXY] ok x y
+          set far [expr {max($far, [ord::dbu_to_microns [expr {abs($x - $dx) + abs($y - $dy)}]])}]
+        }
+      }
+      if {$worst > $limit || ($reach > 0 && $far > $reach)} { lappend nets [list $net $driver $loads $worst $far] }
     }
     if {[llength $nets] == 0} break
     foreach item $nets {
-      lassign $item net driver loads worst
+      lassign $item net driver loads worst reached
       set inst [$driver getInst]
       set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
       set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
@@ -274,10 +322,94 @@ proc split_slow_tree_nets {limit rounds} {
         $iterm disconnect
         $iterm connect $output
       }
-      puts [format "clock tree: %s had %d loads, the slowest at %.1f ps; clock_split_%d takes %d" \
-        [$net getName] [llength $loads] $worst $split [llength $far]]
+      puts [format "clock tree: %s had %d loads, the slowest at %.1f ps, the farthest %.0f um away; clock_split_%d takes %d" \
+        [$net getName] [llength $loads] $worst $reached $split [llength $far]]
       incr split
     }
   }
   return $split
+}
+
+# registers' clock pins below a net, through every buffer and clock gate of the tree
+proc gated_registers {net} {
+  set pins {}
+  set todo [list $net]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(DFF|SDF)} $master]} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend todo [[$inst findITerm GCLK] getNet]
+      } elseif {[string match BUF* $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend todo $out }
+      }
+    }
+  }
+  return $pins
+}
+
+# The builder balances the clock gates' branches against each other coarsely: a gate that clocks
+# several hundred registers gets a root buffer and one level more below it than its neighbours,
+# and on the routed slice of run r33 the 537 registers of one gate came 40 to 55 ps after the
+# registers' mean, beyond the Clocking section's window. Where a gate's registers come more than
+# threshold ps after the mean and its branch starts with a single root buffer that drives no more
+# than four tree buffers, the gate takes the larger cell given and drives those buffers itself.
+# (Moving such a gate up its branch behind a buffer of its own gained under 10 ps on the
+# placement estimate: the buffer and the longer run ate the level saved.) Returns the count.
+proc collapse_late_gate_roots {threshold cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} { error "clock tree: no cell $cell" }
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set all [gated_registers [[$block findBTerm clk] getNet]]
+  if {[llength $all] == 0} { error "clock tree: no register found below the clk port" }
+  set sum 0.0
+  foreach pin $all { set sum [expr {$sum + [clock_arrival_ps $pin]}] }
+  set mean [expr {$sum / [llength $all]}]
+  set moves {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gclk [[$inst findITerm GCLK] getNet]
+    if {$gclk eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
+    set pins [gated_registers $gclk]
+    if {[llength $pins] == 0} continue
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [clock_arrival_ps $pin]}] }
+    set late [expr {$sum / [llength $pins] - $mean}]
+    if {$late <= $threshold} continue
+    set loads [lmap iterm [$gclk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} continue
+    set root [[lindex $loads 0] getInst]
+    if {![string match clkbuf_* [$root getName]] || ![string match BUF* [[$root getMaster] getName]]} continue
+    set below [[$root findITerm Y] getNet]
+    set next [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $next] > 4} continue
+    set buffers 1
+    foreach iterm $next { if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffers 0 } }
+    if {!$buffers} continue
+    lappend moves [list $inst $root $below $next $late [llength $pins]]
+  }
+  foreach move $moves {
+    lassign $move inst root below next late count
+    set gclk [[$inst findITerm GCLK] getNet]
+    set name [$root getName]
+    foreach iterm $next {
+      $iterm disconnect
+      $iterm connect $gclk
+    }
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $below
+    set from [[$inst getMaster] getName]
+    $inst swapMaster $master
+    puts [format "clock tree: clock gate %s (%d registers, %.1f ps after the mean of %.1f ps): %s taken out, %d buffers on the gate, %s for %s" \
+      [$inst getName] $count $late $mean $name [llength $next] $cell $from]
+  }
+  return [llength $moves]
 }

@@ -30,10 +30,13 @@ set_propagated_clock [all_clocks]
 if {$clock_remove_surplus_delay} {
   puts "clock tree: [remove_surplus_delay_buffers] surplus delay buffers taken out"
 }
-if {$clock_tree_slew_limit > 0} {
-  puts "clock tree: [split_slow_tree_nets $clock_tree_slew_limit 3] slow tree nets split"
+if {$clock_gate_collapse > 0} {
+  puts "clock tree: [collapse_late_gate_roots $clock_gate_collapse $clock_gate_cell] late clock gates drive their branch directly"
 }
-hang_macro_clocks $detached $sram_clock_lead
+if {$clock_tree_slew_limit > 0} {
+  puts "clock tree: [split_slow_tree_nets $clock_tree_slew_limit 3 $clock_tree_reach] slow tree nets split"
+}
+hang_macro_clocks $detached $sram_clock_lead $sram_clock_buffer $sram_clock_buffer_ps
 detailed_placement
 estimate_parasitics -placement
 puts [format "clock tree: registers' mean arrival %.1f ps on the placement estimate, the later corner" [mean_register_arrival_ps]]

@@ -45,6 +45,15 @@ set clock_port_buffer ""
 set clock_remove_surplus_delay 0
 # tree nets whose slowest pin is over this slew at SS are split (0 for none)
 set clock_tree_slew_limit 0
+# ... and where a load lies farther than this from its driver, in um (0 for none)
+set clock_tree_reach 0
+# a clock gate whose registers' mean comes more than this after all registers' mean, in ps, loses
+# its branch's root buffer and takes the cell given (0 for none)
+set clock_gate_collapse 0
+set clock_gate_cell ""
+# a driver of its own for each SRAM clock pin ("" for none), and its delay allowed for, in ps
+set sram_clock_buffer ""
+set sram_clock_buffer_ps 0
 if {$clock_tree eq "1.2"} {
   # Larger register clusters on BUFx16f leaves, the clock gates' tree in clusters of 16, and no
   # dummy loads. The builder's delay buffers are taken out where the timed tree does not need
@@ -56,6 +65,15 @@ if {$clock_tree eq "1.2"} {
   set clock_port_buffer BUFx16f_ASAP7_75t_SL
   set clock_remove_surplus_delay 1
   set clock_tree_slew_limit 40
+  # Run r33's routed slice: the 537 registers of its largest clock gate came 40 to 55 ps after the
+  # mean (the window allows 47.2), the SRAM clock pins hung on tree nets 44 to 50 um away slowed
+  # those nets' clock gates to 83 ps of slew at TT, and leaf loads 30 to 35 um from their driver
+  # had the slowest register clock pins (54.3 ps at TT).
+  set clock_tree_reach 28
+  set clock_gate_collapse 15
+  set clock_gate_cell ICGx4_ASAP7_75t_SL
+  set sram_clock_buffer BUFx16f_ASAP7_75t_SL
+  set sram_clock_buffer_ps 20
   set setup_margin 16
   set hold_margin 12
   set eco_hold_margin 13
