@@ -355,17 +355,17 @@ proc gated_registers {net} {
 }
 
 # The builder balances the clock gates' branches against each other coarsely: a gate that clocks
-# several hundred registers gets a root buffer and one level more below it than its neighbours,
-# and on the routed slice of run r33 the 537 registers of one gate came 40 to 55 ps after the
-# registers' mean, beyond the Clocking section's window. Where a gate's registers come more than
-# threshold ps after the mean and its branch starts with a single root buffer that drives no more
-# than four tree buffers, the gate takes the larger cell given and drives those buffers itself.
-# (Moving such a gate up its branch behind a buffer of its own gained under 10 ps on the
-# placement estimate: the buffer and the longer run ate the level saved.) Returns the count.
-proc collapse_late_gate_roots {threshold cell} {
+# several hundred registers gets one or two buffer levels more below it than its neighbours. On
+# the routed slice of run r33 the 537 registers of one gate came 40 to 55 ps after the registers'
+# mean, beyond the Clocking section's window; in run r34, with that gate's root buffer taken out
+# and the gate upsized to ICGx4, they still came 37 ps after it (the larger gate was as slow as
+# the two cells it replaced). A gate whose registers come more than threshold ps after the mean
+# now moves up its own branch: its clock pin goes onto the net of the upstream tree buffer whose
+# output sees the clock about as much earlier as the gate's registers are late. The long run that
+# this may add to that net is left to split_slow_tree_nets, which runs after. (Behind a buffer of
+# its own the move gained under 10 ps on the placement estimate.) Returns the count of gates moved.
+proc hoist_late_clock_gates {threshold} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $cell]
-  if {$master eq "NULL"} { error "clock tree: no cell $cell" }
   estimate_parasitics -placement
   sta::worst_slack -max
   set all [gated_registers [[$block findBTerm clk] getNet]]
@@ -376,40 +376,44 @@ proc collapse_late_gate_roots {threshold cell} {
   set moves {}
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} continue
-    set gclk [[$inst findITerm GCLK] getNet]
-    if {$gclk eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} continue
-    set pins [gated_registers $gclk]
+    set clk [$inst findITerm CLK]
+    if {[$clk getNet] eq "NULL"} continue
+    set pins [gated_registers [[$inst findITerm GCLK] getNet]]
     if {[llength $pins] == 0} continue
     set sum 0.0
     foreach pin $pins { set sum [expr {$sum + [clock_arrival_ps $pin]}] }
     set late [expr {$sum / [llength $pins] - $mean}]
     if {$late <= $threshold} continue
-    set loads [lmap iterm [$gclk getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] != 1} continue
-    set root [[lindex $loads 0] getInst]
-    if {![string match clkbuf_* [$root getName]] || ![string match BUF* [[$root getMaster] getName]]} continue
-    set below [[$root findITerm Y] getNet]
-    set next [lmap iterm [$below getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $next] > 4} continue
-    set buffers 1
-    foreach iterm $next { if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffers 0 } }
-    if {!$buffers} continue
-    lappend moves [list $inst $root $below $next $late [llength $pins]]
+    set now [clock_arrival_ps "[$inst getName]/CLK"]
+    set best ""
+    set net [$clk getNet]
+    while {1} {
+      set driver ""
+      foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver $other } }
+      if {$driver eq ""} break
+      set up [$driver getInst]
+      if {![string match BUF* [[$up getMaster] getName]]} break
+      set input [[$up findITerm A] getNet]
+      if {$input eq "NULL"} break
+      set source ""
+      foreach other [$input getITerms] { if {[$other isOutputSignal]} { set source $other } }
+      if {$source eq ""} break
+      set gain [expr {$now - [clock_arrival_ps "[[$source getInst] getName]/[[$source getMTerm] getName]"]}]
+      set miss [expr {abs($gain - $late)}]
+      if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $input $gain] }
+      set net $input
+    }
+    if {$best eq ""} continue
+    lassign $best miss input gain
+    lappend moves [list $inst $clk $input $late $gain [llength $pins]]
   }
   foreach move $moves {
-    lassign $move inst root below next late count
-    set gclk [[$inst findITerm GCLK] getNet]
-    set name [$root getName]
-    foreach iterm $next {
-      $iterm disconnect
-      $iterm connect $gclk
-    }
-    odb::dbInst_destroy $root
-    odb::dbNet_destroy $below
-    set from [[$inst getMaster] getName]
-    $inst swapMaster $master
-    puts [format "clock tree: clock gate %s (%d registers, %.1f ps after the mean of %.1f ps): %s taken out, %d buffers on the gate, %s for %s" \
-      [$inst getName] $count $late $mean $name [llength $next] $cell $from]
+    lassign $move inst clk input late gain count
+    set from [[$clk getNet] getName]
+    $clk disconnect
+    $clk connect $input
+    puts [format "clock tree: clock gate %s (%d registers, %.1f ps after the mean of %.1f ps) moves from %s to %s, whose driver is %.1f ps earlier" \
+      [$inst getName] $count $late $mean $from [$input getName] $gain]
   }
   return [llength $moves]
 }

@@ -30,8 +30,8 @@ set_propagated_clock [all_clocks]
 if {$clock_remove_surplus_delay} {
   puts "clock tree: [remove_surplus_delay_buffers] surplus delay buffers taken out"
 }
-if {$clock_gate_collapse > 0} {
-  puts "clock tree: [collapse_late_gate_roots $clock_gate_collapse $clock_gate_cell] late clock gates drive their branch directly"
+if {$clock_gate_hoist > 0} {
+  puts "clock tree: [hoist_late_clock_gates $clock_gate_hoist] late clock gates moved up their branch"
 }
 if {$clock_tree_slew_limit > 0} {
   puts "clock tree: [split_slow_tree_nets $clock_tree_slew_limit 3 $clock_tree_reach] slow tree nets split"

@@ -47,10 +47,9 @@ set clock_remove_surplus_delay 0
 set clock_tree_slew_limit 0
 # ... and where a load lies farther than this from its driver, in um (0 for none)
 set clock_tree_reach 0
-# a clock gate whose registers' mean comes more than this after all registers' mean, in ps, loses
-# its branch's root buffer and takes the cell given (0 for none)
-set clock_gate_collapse 0
-set clock_gate_cell ""
+# a clock gate whose registers' mean comes more than this after all registers' mean, in ps, moves
+# up its branch (0 for none)
+set clock_gate_hoist 0
 # a driver of its own for each SRAM clock pin ("" for none), and its delay allowed for, in ps
 set sram_clock_buffer ""
 set sram_clock_buffer_ps 0
@@ -69,9 +68,11 @@ if {$clock_tree eq "1.2"} {
   # mean (the window allows 47.2), the SRAM clock pins hung on tree nets 44 to 50 um away slowed
   # those nets' clock gates to 83 ps of slew at TT, and leaf loads 30 to 35 um from their driver
   # had the slowest register clock pins (54.3 ps at TT).
-  set clock_tree_reach 28
-  set clock_gate_collapse 15
-  set clock_gate_cell ICGx4_ASAP7_75t_SL
+  # In r34 a leaf's loads 20 to 26 um from its driver still saw 55.0 ps at TT: the reach is now
+  # 20 um. The late gates move up their branch (r34 took out their root buffer instead, which
+  # gained about 3 ps).
+  set clock_tree_reach 20
+  set clock_gate_hoist 15
   set sram_clock_buffer BUFx16f_ASAP7_75t_SL
   set sram_clock_buffer_ps 20
   set setup_margin 16
