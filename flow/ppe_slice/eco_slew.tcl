@@ -24,7 +24,10 @@ report_slack "routed, before slew repair"
 
 set before [eco_snapshot]
 global_route -start_incremental
-set resized [eco_slew_resize]
+# With CLOCK_TREE=1.2 a size is judged on the driver's input nets too, as at the top: in run r34
+# output1163 went from BUFx2 to BUFx24 for its port's wire, and the INVx1 that feeds it then left
+# 7 pins of its own net over the limit (0.2232 ns at SS), which the slice's sign-off failed.
+set resized [eco_slew_resize larger_cells [expr {$clock_tree eq "1.2"}]]
 set inserted [eco_slew_split BUFx4f 2.0]
 puts "eco_slew: $resized drivers resized, $inserted buffers inserted"
 eco_legalize $before
