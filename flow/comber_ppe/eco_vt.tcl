@@ -62,11 +62,19 @@ puts [format "eco_vt: routed, before the swaps: setup %.1f ps at SS, hold %.1f p
 report_checks -path_delay max -corner ss -digits 1
 
 set before [vt_snapshot]
-# With CLOCK_TREE=1.2 the swaps run inside an incremental global route. Without one, a cell
-# swap in r33's top crashed OpenROAD (signal 11 in grt::GlobalRouter::addDirtyNet, called from
-# dbInst::swapMaster), at the clock trims' second swap at 8 threads and at the setup repair's
-# first at 4. Release 1.1's stage (r31) made no swap that crashed, and stays as it was.
+# With CLOCK_TREE=1.2 the global router's incremental mode is opened before the swaps. Without
+# it, a cell swap in r33's top crashed OpenROAD (signal 11 in grt::GlobalRouter::addDirtyNet,
+# called from dbInst::swapMaster), at the clock trims' second swap at 8 threads and at the setup
+# repair's first at 4. The mode is not closed: in r34 its close (global_route -end_incremental)
+# took the routes off the 17 nets of the swapped cells, and the sign-off found them open. A Vt
+# swap keeps every pin shape (checked below), so the routes stay as they are, and every net that
+# had a route must still have one when the stage saves. Release 1.1's stage (r31) made no swap
+# that crashed, and stays as it was.
 set incremental [expr {$clock_tree eq "1.2"}]
+set routed_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getWire] ne "NULL"} { lappend routed_nets [$net getName] }
+}
 if {$incremental} { global_route -start_incremental }
 
 # clock trims, each kept only while hold at FF and setup at SS stay at least where they were
@@ -96,8 +104,14 @@ if {[worst min ff] < $hold_floor - 0.05} {
   }
   puts [format "eco_vt: the setup repair took hold at FF below %.1f ps; its %d swaps are undone" $hold_floor $undone]
 }
-if {$incremental} { global_route -end_incremental }
 set after [vt_snapshot]
+set unrouted {}
+foreach name $routed_nets {
+  if {[[[ord::get_db_block] findNet $name] getWire] eq "NULL"} { lappend unrouted $name }
+}
+if {[llength $unrouted] > 0} {
+  error "eco_vt: [llength $unrouted] nets lost their routes in the stage: [lrange $unrouted 0 9]"
+}
 
 set db [ord::get_db]
 set swapped 0
