@@ -29,19 +29,7 @@ eco_legalize $before
 report_slack "repaired, placed"
 
 set route_args [list -output_drc $build/reports/eco_drc.rpt -verbose 1]
-# With CLOCK_TREE=1.2 the incremental route stops after 20 passes, and if violations are left,
-# every net is routed again from its guides (eco_route_all), as the top's rounds do. In run r35
-# the incremental route of this round went from 3,967 to 119 violations by its eighth pass, at
-# new repair buffers beside the SRAMs' pins, and stayed at 119 through 60 more.
-set incremental_args $route_args
-if {$clock_tree eq "1.2"} { lappend incremental_args -droute_end_iter 20 }
-eco_reroute [eco_changed_nets $before] $incremental_args
-set violations [detailed_route_num_drvs]
-if {$violations > 0 && $clock_tree eq "1.2"} {
-  puts "eco detailed route: $violations violations after the incremental route"
-  global_route -start_incremental
-  eco_route_all $route_args
-}
+eco_reroute [eco_changed_nets $before] $route_args
 for {set round 0} {$round < $antenna_iterations && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
