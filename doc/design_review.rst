@@ -291,11 +291,11 @@ reviewed before the work began. It found J1 to J5. Runs are those of the table o
      - medium
      - The top's tree, series and slice-branch buffers stay LVT at the tree stage. The slice
        branch is shortened by buffer size and layers (BUFx12f, M7 and M6) instead.
-     - r33
-     - open: r33 has not signed off. In its top's first pass the branch stayed LVT at the tree
-       stage and the slice pins came 141 ps after the port (tree stage's estimate, r31: about
-       210 ps); in a scratch run of the Vt stage on that top the trims swapped one series
-       buffer toward SLVT and three clock buffers toward RVT
+     - r33, r34
+     - open: neither run signed off. In both the branch stayed LVT at the tree stage, and the
+       slice pins came 141 ps after the port in r33 and 140.5 ps in r34 (tree stage's
+       estimate, r31: about 210 ps). r34's Vt stage still had range: its trims took
+       ``slice_clock_port`` and three spine leaves to SLVT
    * - J3
      - The margin targets cannot come from a shorter tree alone, since the repair rounds stop at
        5 ps of setup and 3 to 5 ps of hold and ``eco_vt`` keeps any swap above zero.
@@ -303,10 +303,10 @@ reviewed before the work began. It found J1 to J5. Runs are those of the table o
      - With ``CLOCK_TREE=1.2`` setup is repaired to 16 ps, hold to 12 ps (13 ps in the slice's
        routed hold round), and ``eco_vt`` keeps a swap only while setup at SS and hold at FF
        stay above +10 ps.
-     - r33
-     - open: r33 has not signed off. On the flow's extraction the slice's hold round ended at
-       setup +10.3 ps (SS) and hold +13.0 ps (FF) in a scratch session; the top's ECO round
-       lost setup to its hold repair until it kept the setup margin too (commit 12e4489)
+     - r33, r34
+     - open: neither run signed off. r34's slice sign-off read setup +17.8 ps at SS and hold
+       +10.8 ps at FF (r31: +2.0 and +3.8); its top's Vt stage ended at +38.1 ps and +10.9 ps on
+       the flow's extraction. The top's ECO round keeps the setup margin since commit 12e4489
    * - J4
      - A release run on a commit whose default still builds 1.1 would sign off the old trees.
      - high
@@ -314,18 +314,21 @@ reviewed before the work began. It found J1 to J5. Runs are those of the table o
        rebuilt r31's database byte for byte (r32), and the later changes act only with 1.2 or
        where a stage of 1.1 would have stopped. A proving run with the setting comes first,
        then the commit that changes the default, and the release run on that commit.
-     - r33, then the release run of 1.2
-     - open: r33 is the proving run
+     - r33, r34, then the release run of 1.2
+     - open: r34 ran on 721bcfa, the commit that makes 1.2 the default, to be both the proving
+       run and the release run; it did not sign off, so that commit stays off main and main's
+       default stays 1.1
    * - J5
      - The spine's mean follows the slice pins' arrival plus the slice's mean, so a faster slice
        alone does not shorten the spine's tree.
      - medium
      - Both are shortened: the slice's own tree and the slices' branch at the top. The series
        buffers follow from the tree stage's balance.
-     - r33
+     - r33, r34
      - open: in r33's top's first pass, with its slice's clock view (223.2 ps), the series buffers
        fall from 8 to 3 and the spine's mean to 362.9 ps on the tree stage's estimate
-       (r31: 486.5 ps at sign-off); not yet signed off
+       (r31: 486.5 ps at sign-off). In r34, with 227.7 ps, three series buffers again, and the
+       spine's mean 360.3 ps in the routed top's Vt stage; not yet signed off
 
 Findings from verification
 ==========================

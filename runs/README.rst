@@ -365,6 +365,17 @@ at both levels and wrote the same rows as r30's.
      - legalizer reach, hold round's routing (DRT-1231 retry in a new session, move rounds,
        sessions one after another), top ECO round's setup margin, top Vt stage's swaps inside
        an incremental global route (scratch session only)
+   * - r34
+     - both
+     - 721bcfa, 5df1453 with ``CLOCK_TREE`` defaulting to 1.2 (flow only; not on main)
+     - one ``make signoff`` from an empty folder; SIGNOFF FAIL at both levels
+     - slice +17.8, top -19.9 on open clock nets (sign-off)
+     - top -78.2
+     - slice +10.8, top -2.5 at FF (sign-off)
+     - 0
+     - 0 detailed-route violations; the top's Vt stage left 17 nets unrouted
+     - slice: 7 pins over the slew limit, window 43.5 ps after the mean; spine 48.6 ps after
+       its mean
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -381,4 +392,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r28_signoff.txt`` and ``r28_flat_timing.txt``), ``r29_top_tree_trials.rst``, ``r30_release.rst``
 (with ``r30_signoff.txt``, ``r30_flat_timing.txt`` and ``r30_handoff_manifest.txt``),
 ``r31_release.rst`` (with ``r31_signoff.txt``, ``r31_flat_timing.txt`` and
-``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst`` (with ``r33_signoff_ppe_slice.txt``).
+``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst`` (with ``r33_signoff_ppe_slice.txt``),
+``r34_release.rst`` (with ``r34_signoff.txt``), ``r35_slice_tree_trial.rst``.

@@ -51,21 +51,31 @@ gave the files for chip integration from r31's databases and sign-off runs (its 
 trees and raises the repair margins (setup to 16 ps, hold to 12 to 13 ps, and a floor of +10 ps
 for `eco_vt`), behind the make setting `CLOCK_TREE=1.2`. The default, 1.1, builds release 1.1.
 In the slice, the tree takes larger clusters on BUFx16f leaves, no dummy loads, a buffer at the
-`clk` pin and SLVT above the leaves, and the builder's surplus delay buffers are taken out. At
-the top, the slices' branch takes BUFx12f with its long runs on M7. On release 1.1's placement
-these settings bring the slice's registers from 289.6 to 221.6 ps behind the pin and the slice
-pins from 207 to 153 ps behind the port, both on the placement estimate (run r32, with the
-level tables of `scripts/clock_tree_levels.tcl`). The proving run r33 has not signed off
-(`runs/r33_proving_run.rst`). Its slice passed every sign-off item but `record` (its figures
-differ from release 1.1's: setup +10.3 ps at SS, hold +13.0 ps at FF, clock power 2.74 against
-4.27 mW, power 44.68 against 46.22 mW). Its slice's hold round now routes clean: a route that stops on
-`DRT-1231` runs again in a new session from the database saved before it, and the round's
-sessions run one after another. The top's first pass, on an earlier slice, put the spine's
-registers at 362.9 ps and the slice pins at 141 ps behind `clk` on the tree stage's estimate
-(three series buffers instead of eight), and stopped in its Vt stage on a crash of OpenROAD
-(signal 11 in the global router's callback on a cell swap); under `CLOCK_TREE=1.2` that stage
-now makes its swaps inside an incremental global route, which ran without a crash on the same
-database in a scratch session.
+`clk` pin and SLVT above the leaves; the builder's surplus delay buffers are taken out, slow or
+long tree nets are split, the SRAM clock pins get buffers of their own, and clock gates whose
+registers come late move up their branch. At the top, the slices' branch takes BUFx12f with its
+long runs on M7. On release 1.1's placement the first of these settings brought the slice's
+registers from 289.6 to 221.6 ps behind the pin and the slice pins from 207 to 153 ps behind the
+port, both on the placement estimate (run r32, with the level tables of
+`scripts/clock_tree_levels.tcl`).
+
+Two runs of 1.2 have not signed off. The proving run r33 (`runs/r33_proving_run.rst`) brought
+the slice's hold round to route clean and the top to its Vt stage, where OpenROAD crashed. r34
+(`runs/r34_release.rst`) ran `make signoff` from an empty build folder on 721bcfa, which is
+5df1453 with the default set to 1.2 and was to become release 1.2 (it is kept off main); it read
+SIGNOFF FAIL at both levels. The slice passed 27 groups and failed `electrical` on 7 pins over the slew limit at SS,
+left by its slew stage; its registers came 227.7 ps behind the pin, 28.5 ps before and 43.5 ps
+after their mean (r31: 41.5 and 41.8), with setup +17.8 ps at SS, hold +10.8 ps at FF, clock
+power 2.92 mW (4.27) and power 44.86 mW (46.22). The top's Vt stage no longer crashed, but the
+close of its incremental global route took the routes off 17 clock nets, which the sign-off
+found open; before that, the spine's latest registers were 48.6 ps after its mean, beyond the
+specification's 47.2 ps, on leaves behind a wire buffer that the tree builder put on a long net
+of the spine's tree. Commits 4329bfa, 4d785d8 and e076b7d mend the slice's tree and slew stage
+and the top's Vt stage. Run r35 (`runs/r35_slice_tree_trial.rst`) laid out the slice with the
+first two: after detailed routing its registers lay 23.8 ps before and 32.7 ps after their mean
+(230.6 ps) and the slowest clock pin saw 43.2 ps at SS, but its first ECO round's route stopped
+at 119 violations below the upper SRAMs, also when every net was routed again. The spine's late
+leaves and the slice's ECO markers are not yet mended.
 
 **1.0** is commit 2ff6f66, run r26 (`runs/r26_release.rst`). **It was not signed off.** r26
 missed the slice's hold at FF, the top's port skew and one top slew pin. Its tag `v1.0` is not
@@ -147,14 +157,11 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
   other windows have not been checked.
 - In release 1.1 the slices' registers are about 480 ps behind the clock port, and the spine
   pads its tree to match them with eight series buffers. The shorter trees of `CLOCK_TREE=1.2`
-  are not yet signed off. In their proving run r33 the slice's hold round routes clean since
-  commit 05548da; the top's Vt stage crashed (signal 11 in `grt::GlobalRouter::addDirtyNet`
-  under `dbInst::swapMaster`), at a different swap at 8 and at 4 threads. The stage now swaps
-  inside an incremental global route, which passed once in a scratch session and is not yet
-  proven in a run. The slice's registers sit 223.8 ps behind its pin in r33's clock view, above the
-  plan's 200 ps (r32 records the attempts), and its latest registers 51.9 ps after that mean,
-  beyond the specification's 47.2 ps (the latest 41 hang on three leaves of one clock gate's
-  tree, not yet traced further).
+  are not signed off: r34's slice failed its slew items and its top lost 17 clock routes in the
+  Vt stage (both since mended on main, the top's only on r34's database), and its spine's latest
+  registers were 48.6 ps after the mean, on leaves behind a wire buffer in the spine's tree,
+  which is not yet mended. The slice's registers stay above the plan's 200 ps behind the pin (227.7 ps in r34;
+  r32 and r34 record the attempts).
 - Mutant survivors: 104 in the default draw at the slice, and in the seed-2 draw 3, 7, 14 and 96
   at the slice and 93 and 99 at the top. The design review argues for each that no port shows
   it under the interface specification. Top mutant 17 of the seed-2 draw
