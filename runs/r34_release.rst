@@ -42,8 +42,8 @@ r33's routed slice was traced register by register (SS, its own SPEF, the clock 
 at the pin). Three faults of the tree stage came out:
 
 * The 537 registers of clock gate ``_70138_`` came 273.6 to 294.7 ps behind the pin (nominal
-  late arrival), 42 ps after the mean of all registers, and the six other gates with 248 to 263
-  registers each were 10 to 27 ps after it. Each of these gates drives one root buffer, which
+  late arrival), 42 ps after the mean of all registers (238.2 ps on that measure), and six other
+  gates with 248 to 263 registers each came 10 to 27 ps after that mean. Each of these gates drives one root buffer, which
   drives two or three level buffers, which drive the leaves: one level more than the gates with
   14 to 96 registers. The builder balances gated branches against each other only coarsely.
 * The SRAM clock pins, which the flow hangs on the tree after the build so that they lead the
@@ -144,9 +144,10 @@ where r33's ICGx2 and root buffer took 19.3 and 23.6 ps.
 The clock-pin slew at TT came to 55.0 ps (``u_data.u_window.chan_two[4]``), on a leaf whose
 nine slowest loads lie 20 to 26 um from its driver, inside the 28 um reach of the split. On the
 placement estimate that leaf's pins were under 40 ps at SS; routed, they reached 59.3 ps there.
-The SRAM clock pins, with their own buffers, came 22 to 55 ps before the registers' mean at SS
-on the routed slice; r31's came from 5 ps after to 34 ps before its mean. Neither keeps the
-60 ps lead that ``hang_macro_clocks`` aims at, since the buffers' runs are longer than it allows.
+The SRAM clock pins, with their own buffers, came 22 to 56 ps before the registers' mean at SS
+on the routed slice (its SPEF, the same measure); r31's came from 5 ps after to 56 ps before its
+mean. Neither keeps the 60 ps lead that ``hang_macro_clocks`` aims at for every SRAM, since the
+runs to the SRAMs farthest from the tree are slower than the stage's estimate.
 
 The slice's sign-off, with ``--record``, read **SIGNOFF FAIL**: 27 groups passed, and
 ``electrical`` failed its slew items at SS in both modes, with 7 pins over 0.2 ns (worst
@@ -311,4 +312,7 @@ What r34 leaves for release 1.2
 * The top's Vt stage: commit e076b7d, on r34's database only.
 * The spine's window: the leaves behind the wire buffer in the spine's level-two net, not yet
   mended.
-* The slice registers' mean stays above the plan's 200 ps (227.7 ps).
+* The slice registers' mean stays above the plan's 200 ps: 227.7 ps here, 223.8 ps in r33 (the
+  best routed figure so far) and 230.6 ps after r35's detailed route. About 140 ps of it lies
+  above the clock gates' clock pins (the pin buffer and three levels of the gates' tree at SS),
+  which r32's trials and these runs did not shorten.

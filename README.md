@@ -157,11 +157,14 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
   other windows have not been checked.
 - In release 1.1 the slices' registers are about 480 ps behind the clock port, and the spine
   pads its tree to match them with eight series buffers. The shorter trees of `CLOCK_TREE=1.2`
-  are not signed off: r34's slice failed its slew items and its top lost 17 clock routes in the
-  Vt stage (both since mended on main, the top's only on r34's database), and its spine's latest
-  registers were 48.6 ps after the mean, on leaves behind a wire buffer in the spine's tree,
-  which is not yet mended. The slice's registers stay above the plan's 200 ps behind the pin (227.7 ps in r34;
-  r32 and r34 record the attempts).
+  are not signed off. r34's slice failed its slew items and its top lost 17 clock routes in the
+  Vt stage; both causes are mended on main, but the slice's mend has not run in a layout and the
+  top's ran only on r34's database. r34's spine's latest registers were 48.6 ps after the mean,
+  on leaves behind a wire buffer in the spine's tree, which is not yet mended. r35's slice, with
+  late clock gates moved up their branch, stopped in its first ECO round at 119 routing
+  violations below the upper SRAMs, which a route of every net from its guides did not clear
+  either. The slice's registers stay above the plan's 200 ps behind the pin (223.8 ps at best,
+  in r33; r32 and r34 record the attempts).
 - Mutant survivors: 104 in the default draw at the slice, and in the seed-2 draw 3, 7, 14 and 96
   at the slice and 93 and 99 at the top. The design review argues for each that no port shows
   it under the interface specification. Top mutant 17 of the seed-2 draw
