@@ -376,6 +376,16 @@ at both levels and wrote the same rows as r30's.
      - 0 detailed-route violations; the top's Vt stage left 17 nets unrouted
      - slice: 7 pins over the slew limit, window 43.5 ps after the mean; spine 48.6 ps after
        its mean
+   * - r35
+     - ppe_slice
+     - 4329bfa, then 5831153 (reverted), ``CLOCK_TREE=1.2`` (flow only)
+     - r34's slice from its tree stage; stopped in the first ECO round
+     - +15.9 after the global route (the flow's estimate)
+     - 0
+     - +11.7 after the global route (the flow's estimate)
+     - 0
+     - 0 after detailed routing; 119 left by the first ECO round's route
+     - routed window 23.8 / 32.7 ps about a mean of 230.6 ps, slowest clock pin 43.2 ps at SS
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
