@@ -101,8 +101,8 @@ On 4329bfa the first ECO round's incremental route went from 3,967 violations to
 through 60 more; the stage stopped on the count. The markers are 61 shorts, 22 metal spacing,
 19 end-of-line keep-out, 9 cut spacing, 7 end-of-line spacing and one cut short. About 75 of the
 119 lie between 120 and 160 um up the slice, below the upper row of SRAMs (which starts at
-134 um), and most pair a net of the round's new repair buffers with an older signal net; 31
-name an SRAM's data net. r34's same round, on r34's tree, cleared in five passes.
+134 um); 64 name a net that the round created (one absent from the detailed route's database),
+and 31 an SRAM's data net. r34's same round, on r34's tree, cleared in five passes.
 
 Commit 5831153 then stopped the incremental route after 20 passes and routed every net again from
 its guides. That route went the same way, pass for pass: 20,615, 4,340, 3,252, 246, 128, then
