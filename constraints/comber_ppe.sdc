@@ -2,7 +2,8 @@
 #
 # SIGNOFF_MODE selects func or shift. The implementation flow reads this file
 # with no mode set: functional clocks, with scan_en left free so that shift
-# paths are repaired as well.
+# paths are repaired as well. Shift mode leaves scan_en free too, so that its
+# net to every scan multiplexer and clock gate is timed at the 5 ns clock.
 
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -24,8 +25,8 @@ create_clock -name clk -period $core_period [get_ports clk]
 # sensor_clk
 # The sensor's clock gate passes one clk pulse in sixteen. It is found by
 # walking back from the sensor's clock pin through any clock buffers, so the
-# name that synthesis gives it does not matter. In shift mode scan_en holds
-# the gate open and the sensor runs on clk itself.
+# name that synthesis gives it does not matter. Shift mode gives the sensor
+# clk itself, the fastest that it runs with scan_en high.
 set sensor_clock_pin [get_pins u_sensor/clk]
 for {set step 0} {$step < 20} {incr step} {
   set driver [get_pins -of_objects [get_nets -of_objects $sensor_clock_pin] -filter "direction == output"]
@@ -68,9 +69,6 @@ if {[llength $typical_only]} {
 if {$mode eq "func"} {
   # functional mode keeps scan shift off everywhere
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # shift mode holds every scan mux and clock gate in test
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # drivers and loads
@@ -132,7 +130,7 @@ port_delays $apb $apb_budget \
 # scan: bit 18 is the spine's pclk chain, every other bit is on clk
 set scan_core_in [get_ports {scan_in[*]} -filter "name != scan_in\[18\]"]
 set scan_core_out [get_ports {scan_out[*]} -filter "name != scan_out\[18\]"]
-if {$mode eq "flow"} {
+if {$mode ne "func"} {
   lappend scan_core_in [get_ports scan_en]
 }
 port_delays $core $scan_budget $scan_core_in $scan_core_out
@@ -142,8 +140,8 @@ if {$mode eq "func"} {
   set_false_path -from [get_ports scan_in*]
   set_false_path -to [get_ports scan_out*]
 } elseif {$mode eq "flow"} {
-  # The flow repairs their hold for shift and leaves their setup to shift mode, whose 5 ns
-  # clock is the only one that scan_en and the chains switch with.
+  # The flow repairs the hold of scan_en and the chains. Their setup is checked in shift
+  # mode at the 5 ns clock, the only one that they switch with.
   set_false_path -setup -from [get_ports {scan_in* scan_en}]
   set_false_path -setup -to [get_ports scan_out*]
 }

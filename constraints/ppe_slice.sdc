@@ -1,5 +1,6 @@
 # ppe_slice constraints (ps, fF). SIGNOFF_MODE is func or shift; the flow leaves it unset,
-# which times func with scan_en free, so that shift paths get hold repair too.
+# which times func with scan_en free, so that shift paths get hold repair too. Shift mode
+# leaves scan_en free as well, so its net to every scan mux and clock gate is timed at 5 ns.
 
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} { set mode $::env(SIGNOFF_MODE) }
@@ -15,9 +16,6 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 if {$mode eq "func"} {
   # scan_en is low in functional mode
   set_case_analysis 0 [get_ports scan_en]
-} elseif {$mode eq "shift"} {
-  # scan_en is high while the chains shift
-  set_case_analysis 1 [get_ports scan_en]
 }
 
 # derates
@@ -88,8 +86,8 @@ set_input_delay  {*}$outside -min 0 $scan_in_ports
 set_output_delay {*}$outside -max $scan_budget $scan_out_ports
 set_output_delay {*}$outside -min 0 $scan_out_ports
 
-# The flow repairs the scan ports' hold for shift and leaves their setup to shift mode, whose
-# 5 ns clock is the only one that scan_en and the chains switch with.
+# The flow repairs the scan ports' hold. Their setup is checked in shift mode at the 5 ns
+# clock, the only one that scan_en and the chains switch with.
 if {$mode eq "flow"} {
   set_false_path -setup -from $scan_in_ports
   set_false_path -setup -to $scan_out_ports

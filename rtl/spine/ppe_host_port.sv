@@ -2,7 +2,9 @@
 // Every host input is sampled by a register at the pins (edge 0). The router
 // reads the queue heads, which bypass an empty queue, so a request can reach
 // the router register at the next edge. Credits owed to the host are counted
-// and sent one a cycle while the engine is enabled.
+// and sent one a cycle. Request credits go out only while the engine is
+// enabled. Write-line credits wait for the first enable after reset and then
+// keep coming back, so WRITEs already taken can still send their lines.
 module ppe_host_port
   import ppe_pkg::*;
 (
@@ -24,6 +26,9 @@ module ppe_host_port
 
   // credit release
   input  logic                  credit_enable,
+
+  // requests in the request queue after this edge
+  output logic [3:0]            req_held_next,
 
   // request queue head
   output logic                  req_head_valid,
@@ -154,24 +159,40 @@ module ppe_host_port
     .pop        (wd_pop)
   );
 
+  // request queue fill, for the flush
+  logic [3:0] req_held_q;
+
+  assign req_held_next = req_held_q + 4'(in_req_valid_q) - 4'(req_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      req_held_q <= '0;
+    end else begin
+      req_held_q <= req_held_next;
+    end
+  end
+
   // credits owed to the host
   logic [3:0] req_owed_q;
   logic [2:0] wd_owed_q;
+  logic       wd_released_q;
   logic       req_send;
   logic       wd_send;
 
   assign req_send = credit_enable && (req_owed_q != '0);
-  assign wd_send  = credit_enable && (wd_owed_q != '0);
+  assign wd_send  = (credit_enable || wd_released_q) && (wd_owed_q != '0);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       req_owed_q      <= 4'(REQ_ENTRIES);
       wd_owed_q       <= 3'(WD_LINES);
+      wd_released_q   <= 1'b0;
       host_req_credit <= 1'b0;
       host_wd_credit  <= 1'b0;
     end else begin
       req_owed_q      <= req_owed_q + 4'(req_pop) - 4'(req_send);
       wd_owed_q       <= wd_owed_q + 3'(wd_line_done) - 3'(wd_send);
+      wd_released_q   <= wd_released_q || credit_enable;
       host_req_credit <= req_send;
       host_wd_credit  <= wd_send;
     end

@@ -3,8 +3,10 @@
 // and the acknowledge stays up until the request falls. The acknowledge is not
 // cleared by the core reset: an access completed before the reset still ends
 // on APB, and one that arrives during the reset is performed when it ends.
-// Writes to the region bases and the flush command go out on the narrow
-// register bus, and a copy of each base is kept here for read back.
+// Writes to the region bases go out on the narrow register bus, and a copy of
+// each base is kept here for read back. A FLUSH write is reported to the spine,
+// which later asks for the flush command on the bus; a base write in the same
+// cycle goes first and the command follows.
 module ppe_regs
   import ppe_pkg::*;
 (
@@ -25,6 +27,9 @@ module ppe_regs
   output logic        ctrl_enable,
   input  logic        init_done,
   input  logic        flush_done,
+  output logic        flush_write,
+  input  logic        flush_send,
+  output logic        flush_sent,
 
   // sensor
   output logic        sensor_enable,
@@ -148,31 +153,37 @@ module ppe_regs
   end
 
   // register bus
+  logic base_write;
+
+  assign base_write  = write && is_base;
+  assign flush_write = write && is_ctrl && xfer_wdata[1];
+  assign flush_sent  = flush_send && !base_write;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cfg_valid <= '0;
-    end else if (write && is_base) begin
+    end else if (base_write) begin
       cfg_valid <= 4'b0001 << base_slice;
-    end else if (write && is_ctrl && xfer_wdata[1]) begin
+    end else if (flush_sent) begin
       cfg_valid <= 4'b1111;
     end else begin
       cfg_valid <= '0;
     end
   end
 
-  // loaded only on an access, so nothing samples the held APB fields while they change
-  logic write_clk;
+  // loaded only for a bus write, so nothing samples the held APB fields while they change
+  logic bus_clk;
 
   ppe_clock_gate u_write_gate (
     .clk       (clk),
-    .enable    (write),
+    .enable    (base_write || flush_sent),
     .scan_en   (scan_en),
-    .gated_clk (write_clk)
+    .gated_clk (bus_clk)
   );
 
-  always_ff @(posedge write_clk) begin
-    cfg_addr <= is_ctrl ? CFG_CMD : word;
-    cfg_data <= is_ctrl ? 32'h0000_0001 : base_wdata;
+  always_ff @(posedge bus_clk) begin
+    cfg_addr <= base_write ? word : CFG_CMD;
+    cfg_data <= base_write ? base_wdata : 32'h0000_0001;
   end
 
   // read data, held while the acknowledge is up

@@ -2,7 +2,9 @@
 // A request needs a request credit of its slice. A WRITE also takes one of the
 // slice's write line credits and leaves its slice number in a destination
 // queue, so its data line follows it to the same slice later, in WRITE order.
-// The data side sends one line as two beats on consecutive cycles.
+// The data side sends one line as two beats on consecutive cycles. During a
+// flush the spine holds the queue head back, and idle tells it that every
+// request sent has retired at its slice and every WRITE line has gone out.
 module ppe_router
   import ppe_pkg::*;
 (
@@ -18,6 +20,8 @@ module ppe_router
   input  logic [SPAGE_W-1:0]    req_head_page,
   input  logic [LINE_IDX_W-1:0] req_head_line,
   output logic                  req_pop,
+  input  logic                  req_hold,
+  output logic                  idle,
 
   // write data queue head
   input  logic                  wd_head_valid,
@@ -76,7 +80,7 @@ module ppe_router
   assign head_write   = (req_head_op == OP_WRITE);
   assign head_has_req = |(head_select & has_req_credit);
   assign head_has_wd  = |(head_select & has_wd_credit);
-  assign dispatch     = req_head_valid && head_has_req && (!head_write || (head_has_wd && !dest_full));
+  assign dispatch     = req_head_valid && !req_hold && head_has_req && (!head_write || (head_has_wd && !dest_full));
   assign req_pop      = dispatch;
   assign dest_push    = dispatch && head_write;
 
@@ -183,6 +187,18 @@ module ppe_router
   always_ff @(posedge wd_clk) begin
     out_wd_data <= wd_head_data;
   end
+
+  // nothing in flight towards the slices
+  logic credits_home;
+
+  always_comb begin
+    credits_home = 1'b1;
+    for (int s = 0; s < 4; s++) begin
+      credits_home = credits_home && (req_credits_q[s] == 4'(SLICE_REQ_CREDITS));
+    end
+  end
+
+  assign idle = credits_home && (dest_count_q == '0) && !second_beat_q;
 
   // the second beat of a line is always one cycle behind the first at the pins
   always_ff @(posedge clk) begin

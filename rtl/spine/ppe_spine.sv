@@ -75,6 +75,7 @@ module ppe_spine
   logic                  wd_pop;
   logic                  wd_line_done;
   logic                  rd_credit;
+  logic [3:0]            req_held_next;
 
   ppe_host_port u_host_port (
     .clk             (clk),
@@ -88,6 +89,7 @@ module ppe_spine
     .host_wd_credit  (host_wd_credit),
     .host_rd_credit  (host_rd_credit),
     .credit_enable   (credit_enable),
+    .req_held_next   (req_held_next),
     .req_head_valid  (req_head_valid),
     .req_head_slice  (req_head_slice),
     .req_head_op     (req_head_op),
@@ -112,6 +114,8 @@ module ppe_spine
   logic [BEAT_W-1:0]     router_wd_data;
   logic [3:0]            stage_req_credit;
   logic [3:0]            stage_wd_credit;
+  logic                  req_hold;
+  logic                  router_idle;
 
   ppe_router u_router (
     .clk              (clk),
@@ -124,6 +128,8 @@ module ppe_spine
     .req_head_page    (req_head_page),
     .req_head_line    (req_head_line),
     .req_pop          (req_pop),
+    .req_hold         (req_hold),
+    .idle             (router_idle),
     .wd_head_valid    (wd_head_valid),
     .wd_head_data     (wd_head_data),
     .wd_pop           (wd_pop),
@@ -251,9 +257,64 @@ module ppe_spine
   logic [11:0] last_code;
   logic        captured;
 
+  logic        flush_write;
+  logic        flush_send;
+  logic        flush_sent;
+
   assign init_done     = &stage_init_done;
-  assign flush_done    = &stage_flush_done;
   assign credit_enable = ctrl_enable && init_done;
+
+  // Flush. The command goes to the slices only once every request that the host port took
+  // before the FLUSH write has retired at its slice and every WRITE line has left the router,
+  // so the slices' walk covers them. Requests taken later wait in the host port until the
+  // flush ends. A FLUSH write during a flush is ignored, except in the cycle in which it ends.
+  logic       flush_active_q;
+  logic       flush_sent_q;
+  logic       flush_fell_q;
+  logic [3:0] flush_ahead_q;
+  logic       slices_done;
+  logic       flush_end;
+  logic       flush_start;
+  logic       flush_active_next;
+  logic [3:0] flush_ahead_next;
+
+  assign slices_done = &stage_flush_done;
+  assign flush_end   = flush_active_q && flush_sent_q && flush_fell_q && slices_done;
+  assign flush_start = flush_write && (!flush_active_q || flush_end);
+  assign flush_send  = flush_active_q && !flush_sent_q && (flush_ahead_q == '0) && router_idle;
+  assign flush_done  = slices_done && !flush_active_q;
+
+  always_comb begin
+    flush_active_next = flush_active_q;
+    flush_ahead_next  = flush_ahead_q - 4'(req_pop && (flush_ahead_q != '0));
+    if (flush_start) begin
+      flush_active_next = 1'b1;
+      flush_ahead_next  = req_held_next;
+    end else if (flush_end) begin
+      flush_active_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flush_active_q <= 1'b0;
+      flush_sent_q   <= 1'b0;
+      flush_fell_q   <= 1'b0;
+      flush_ahead_q  <= '0;
+      req_hold       <= 1'b0;
+    end else begin
+      flush_active_q <= flush_active_next;
+      flush_ahead_q  <= flush_ahead_next;
+      req_hold       <= flush_active_next && (flush_ahead_next == '0);
+      if (flush_start) begin
+        flush_sent_q <= 1'b0;
+        flush_fell_q <= 1'b0;
+      end else begin
+        flush_sent_q <= flush_sent_q || flush_sent;
+        flush_fell_q <= flush_fell_q || (flush_sent_q && !slices_done);
+      end
+    end
+  end
 
   ppe_apb_slave u_apb_slave (
     .pclk       (pclk),
@@ -290,6 +351,9 @@ module ppe_spine
     .ctrl_enable     (ctrl_enable),
     .init_done       (init_done),
     .flush_done      (flush_done),
+    .flush_write     (flush_write),
+    .flush_send      (flush_send),
+    .flush_sent      (flush_sent),
     .sensor_enable   (sensor_enable),
     .sensor_trim     (sensor_trim_reg),
     .throttle_high   (throttle_high),
