@@ -305,10 +305,13 @@ A host access gives these commands. Metadata commands come from misses and flush
 Registers
 =========
 
-APB is 32 bits wide with a 12-bit byte address. An isolated transfer takes five ``pclk``
-cycles including the setup phase. An unmapped address gives PSLVERR and reads 0, writes to
-read-only registers are ignored without an error, and unused bits read 0. The core reset sets
-every register to the reset value in the table, and the APB reset changes none of them.
+APB is 32 bits wide with a 12-bit byte address. A transfer takes five ``pclk`` cycles,
+including the setup phase, when at least one idle cycle comes before its setup phase. One whose
+setup phase is in the cycle right after the previous transfer's PREADY takes six, because the
+slave starts it only once the crossing's acknowledge has fallen. An unmapped address gives
+PSLVERR and reads 0, writes to read-only registers are ignored without an error, and unused
+bits read 0. The core reset sets every register to the reset value in the table, and the APB
+reset changes none of them.
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +403,11 @@ Sensor and throttle
 
 While SENSOR_CTRL.EN is 1 the sensor converts every 16 ``clk`` cycles, and each code captured
 with EN set updates SENSOR_CODE. A code above THR_HIGH (strictly) raises ``throttle``, a code
-below THR_LOW (strictly) clears it, and any other code leaves it. EN = 0 clears ``throttle``
-and SENSOR_CODE[16] and keeps the last code. The first code after EN is set appears in
+below THR_LOW (strictly) clears it, and any other code leaves it. Each code is compared once,
+in the cycle after it enters SENSOR_CODE, with the thresholds of that cycle, so a threshold
+write changes ``throttle`` only from the next code on. A code that is above THR_HIGH and below
+THR_LOW at once (THR_HIGH below THR_LOW) raises it. EN = 0 clears ``throttle`` and
+SENSOR_CODE[16] and keeps the last code. The first code after EN is set appears in
 SENSOR_CODE 4 to 19 ``clk`` cycles after the register file performs the write (the enable
 reaches the sensor one cycle later, the next conversion comes 1 to 16 cycles after that, and
 its code is in SENSOR_CODE two cycles after the conversion), and ``throttle`` follows its
@@ -472,7 +478,10 @@ slice's reset register (see the channel ports at a core reset). All are in the `
      - in
      - 1, 3, 32
      - register bus write: ``CFG_RAW_LO`` to ``CFG_META_HI`` (codes 0 to 5) load the bases,
-       ``CFG_CMD`` (6) with bit 0 set starts a flush
+       ``CFG_CMD`` (6) with bit 0 set starts a flush. A running flush ends at the edge at which
+       ``stat_flush_done`` would rise. A second flush command that the slice samples two edges
+       before that edge, or later, starts another flush, and one sampled three or more edges
+       before it is ignored.
    * - ``stat_init_done``
      - out
      - 1
@@ -480,7 +489,8 @@ slice's reset register (see the channel ports at a core reset). All are in the `
    * - ``stat_flush_done``
      - out
      - 1
-     - level, 0 after reset, falls when a flush starts and rises at its end
+     - level, 0 after reset. It falls at the second edge after the edge that samples a flush
+       command on ``cfg_*``, and rises at the flush's end.
    * - ``ch_cmd_*``, ``ch_wdata_*``, ``ch_rdata_*``
      - 
      - 
@@ -574,11 +584,11 @@ First access after each reset
      - Outcome
    * - APB access whose setup phase is in the first ``pclk`` cycle after ``presetn`` rises
        (from the first rising edge of ``pclk`` after the rise to the second)
-     - Completes normally in six ``pclk`` cycles, one more than an isolated transfer. The APB
-       side leaves its reset at the second ``pclk`` edge after ``presetn`` rises, through the
-       two registers of its reset synchronizer, so it first samples a setup phase at the third
-       edge. A setup phase that begins at the second edge or later takes the usual five
-       cycles, and one already in the cycle in which ``presetn`` rises takes seven.
+     - Completes normally in six ``pclk`` cycles, one more than a transfer after an idle
+       cycle. The APB side leaves its reset at the second ``pclk`` edge after ``presetn``
+       rises, through the two registers of its reset synchronizer, so it first samples a setup
+       phase at the third edge. A setup phase that begins at the second edge or later takes the
+       usual five cycles, and one already in the cycle in which ``presetn`` rises takes seven.
    * - APB access in the first cycles after ``rst_n`` rises
      - Completes, possibly after the crossing's acknowledge falls; reads return reset values.
    * - first host request after a core reset

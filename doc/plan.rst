@@ -77,7 +77,8 @@ Regions
 -------
 
 Each slice has three region bases, 62-bit line addresses in its channel's DRAM, loaded over
-APB. With ``q`` the local page, ``l`` the line and ``s`` the page's slot size in bytes:
+APB. The sums in the table are taken modulo 2^62. With ``q`` the local page, ``l`` the line
+and ``s`` the page's slot size in bytes:
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +162,8 @@ Additions wrap at the value's width. For example, a B4D1 record with base ``0x00
 and deltas ``0x00, 0x01, 0xFF`` gives words ``0x0000_1000, 0x0000_1001, 0x0000_0FFF``. An
 escape needs a 72 B slot and therefore always spans two lines. A one-line record that carries
 an escape or unknown encoding, which no valid image contains, returns its bytes 1 to 36
-followed by 28 zero bytes.
+followed by 28 zero bytes. For such a record at byte 32 to 56 of its line, the bytes that
+would lie past the end of the line read as zero.
 
 The decompressor has ``LANES`` lanes of 32 bits (8 by default). Each lane makes one 32-bit
 word a cycle, capped at 256 bits a cycle, so a line takes ``ceil(16 / LANES)`` chunks. With
@@ -231,10 +233,11 @@ Pending-update table
 ====================
 
 A vector update is the setting of a line's bit by a WRITE, or by a promotion commit that finds
-the line still compressed. It is decided in stage C and waits in the pending-update table
-until the tag and vector SRAMs have a cycle to spare. The table has 16 entries, one per page
-with an update in flight. An entry holds the page, its slot code and the full vector to be
-written.
+the line still compressed. Every WRITE makes an update, also when its line is already raw, and
+its page therefore becomes dirty. An update is decided in stage C and waits in the
+pending-update table until the tag and vector SRAMs have a cycle to spare. The table has 16
+entries, one per page with an update in flight. An entry holds the page, its slot code and the
+full vector to be written.
 
 These are the rules as built. They differ from *Comber-PPE architecture*, section
 Pending-update table, in the points marked with the model that found them.
@@ -439,9 +442,10 @@ Writing 1 to ``CTRL.FLUSH`` starts a flush in every slice. A slice then:
    (write queue and command queue empty for two consecutive cycles);
 5. raises ``stat_flush_done``, which lowered when the flush started.
 
-A FLUSH written while a flush is running is ignored, except in the cycle in which the
-running flush ends, when it starts a new one. ``STATUS.FLUSH_DONE`` is the AND of the four
-slices' flags. After it, the slices hold no dirty
+The running flush ends at the edge at which ``stat_flush_done`` would rise. A second flush
+command that a slice samples at its register bus port two edges before that edge, or later,
+starts another flush, and one sampled three or more edges before it is ignored.
+``STATUS.FLUSH_DONE`` is the AND of the four slices' flags. After it, the slices hold no dirty
 vector and no work, and DRAM holds every vector. Requests that the host sent during the flush
 wait in the ingress queues and run after it. Before a planned core reset, software stops the
 host's traffic, waits until every request credit has come back, and only then flushes; a
