@@ -190,8 +190,11 @@ Credit pulses come at most one a cycle for each kind. After every core reset the
 with no credit given. It sends its first 8 request credits and 4 write-line credits, one a
 cycle from the first, only when every slice has finished its init sweep and ``CTRL.ENABLE`` is
 1. The host sends no ``host_rd_credit`` after a core reset until it has received the first
-``host_req_credit``. Clearing ``CTRL.ENABLE`` holds back the credits that are still owed and
-does not take back those that the host holds.
+``host_req_credit``. Clearing ``CTRL.ENABLE`` holds back the request credits that are still
+owed and does not take back those that the host holds. Write-line credits wait for ENABLE only
+until the engine is first enabled after a core reset. After that one comes back for each line
+that leaves the host port, whatever ENABLE is, so that WRITEs already sent can always send their
+lines.
 
 Write data
 ----------
@@ -390,7 +393,8 @@ reset changes none of them.
 
 Every other address, including 0x00C, 0x020 to 0x0FF, offsets 0x18 and 0x1C of each base
 block and 0x180 to 0xFFF, is unmapped. STATUS bits lag the slices by one cycle. INIT_DONE and
-FLUSH_DONE are 0 after a core reset, FLUSH_DONE falls when a flush starts and rises at its end.
+FLUSH_DONE are 0 after a core reset. FLUSH_DONE reads 0 from the cycle after the register file
+performs the FLUSH write and rises when that flush has ended in every slice.
 A base write reaches its slice three ``clk`` cycles after the register file performs it.
 
 Software's order after every core reset is: write the bases of every slice, then set
@@ -478,7 +482,10 @@ slice's reset register (see the channel ports at a core reset). All are in the `
      - in
      - 1, 3, 32
      - register bus write: ``CFG_RAW_LO`` to ``CFG_META_HI`` (codes 0 to 5) load the bases,
-       ``CFG_CMD`` (6) with bit 0 set starts a flush. A running flush ends at the edge at which
+       ``CFG_CMD`` (6) with bit 0 set starts a flush. The spine sends the flush command only
+       when every request that it sent to the slice has retired (all 8 request credits are
+       back) and every WRITE line has been sent, and it sends no request until the flush has
+       ended. A running flush ends at the edge at which
        ``stat_flush_done`` would rise. A second flush command that the slice samples two edges
        before that edge, or later, starts another flush, and one sampled three or more edges
        before it is ignored.
@@ -547,15 +554,19 @@ stated. "Before" and "after" refer to the order of the requests at the host port
      - The slice stops issuing until an entry drains, and nothing is lost. The host port's
        queue is in order, so requests to other slices behind a waiting one wait too.
    * - a flush in mid-traffic
-     - Requests that arrive during the flush wait and run after it. FLUSH_DONE rises only after
-       the channel has accepted every write command and its data, including the write-backs
-       and the WRITEs and commits issued before the flush. Every line written before the flush
-       started then reads back its data from DRAM, also after a core reset.
+     - Every request that the host port took before the register file performed the FLUSH
+       write is issued before the slices start their walk, wherever it waited (the host port's
+       queue, the router, a pair stage or a slice). Requests taken after the FLUSH write wait
+       in the host port and run after the flush. FLUSH_DONE rises only after the channel has
+       accepted every write command and its data, including the write-backs and the WRITEs and
+       commits of the requests taken before the FLUSH write. Every line written by those
+       requests then reads back its data from DRAM, also after a core reset.
    * - FLUSH written while a flush is running
      - Ignored, except in the cycle in which the running flush ends, when it starts another.
        FLUSH_DONE rises when the last flush has ended.
    * - CTRL.ENABLE cleared in mid-traffic
-     - Credits still owed are held back, requests already sent complete.
+     - Request credits still owed are held back. Write-line credits keep coming back, so
+       requests already sent complete, WRITEs with their lines, and a flush then ends.
    * - lines of different slices at the host port
      - Order free; each slice's lines are in request order.
    * - an APB access during a core reset

@@ -432,7 +432,12 @@ command order, which the channel keeps for one address. Draining the whole table
 Flush
 =====
 
-Writing 1 to ``CTRL.FLUSH`` starts a flush in every slice. A slice then:
+Writing 1 to ``CTRL.FLUSH`` starts a flush. The spine counts the requests that the host port's
+queue holds after the FLUSH write and lets the router send exactly those. Later requests stay in
+the host port's queue. Once every slice has returned all 8 of its request credits, so that each
+of those requests has been issued and has retired from the slice's ingress queue, and every
+WRITE line has left the router, the spine sends the flush command to all four slices. A slice
+then:
 
 1. stops issuing host requests (commits continue);
 2. waits until no lookup is in flight, no promotion is outstanding and the table is empty;
@@ -445,11 +450,15 @@ Writing 1 to ``CTRL.FLUSH`` starts a flush in every slice. A slice then:
 The running flush ends at the edge at which ``stat_flush_done`` would rise. A second flush
 command that a slice samples at its register bus port two edges before that edge, or later,
 starts another flush, and one sampled three or more edges before it is ignored.
-``STATUS.FLUSH_DONE`` is the AND of the four slices' flags. After it, the slices hold no dirty
-vector and no work, and DRAM holds every vector. Requests that the host sent during the flush
-wait in the ingress queues and run after it. Before a planned core reset, software stops the
-host's traffic, waits until every request credit has come back, and only then flushes; a
-request still queued in a slice at the reset is lost (message model).
+``STATUS.FLUSH_DONE`` is the AND of the four slices' flags, held at 0 from the FLUSH write
+until the slices have taken the command and ended the flush. After it, the slices hold no dirty
+vector and no work, and DRAM holds every vector and every line written by a request that the
+host port took before the FLUSH write. Requests that the host sent later wait in the host
+port's queue and run after the flush. Before a planned core reset, software stops the host's
+traffic and flushes; a request taken after the FLUSH write is lost at the reset.
+
+Write-line credits are not held back by ``CTRL.ENABLE`` once the engine has been enabled after
+a reset, so a flush written with ENABLE at 0 also ends when WRITEs are still owed their lines.
 
 Init sweep
 ==========
@@ -980,6 +989,21 @@ Changes since the freeze:
        endpoint after the tree (-36.8 ps) and after global route (-18.2 ps), on the path from
        ``ch_cmd_ready`` through a four-operand add after the port's 545 ps budget. The count is
        the same in every cycle; this cycle's issue already selected the result in the same way.
+   * - The spine holds the flush command back until every request that the host port took
+       before the FLUSH write has retired at its slice and every WRITE line has left the
+       router, and holds later requests in the host port until the flush ends;
+       ``STATUS.FLUSH_DONE`` reads 0 from the FLUSH write to that flush's end
+     - ``+test=flush_queued``: with one channel answering reads 150 cycles after the command,
+       software followed the flush procedure while eight WRITEs still waited in a slice's
+       ingress queue. The slice stopped its queue at the command and walked without them, so
+       FLUSH_DONE rose with their lines not in DRAM, and a core reset then dropped them
+       (*Comber-PPE interface specification*, Where requests meet, a flush in mid-traffic)
+   * - ``host_wd_credit`` waits for ``CTRL.ENABLE`` only until the engine is first enabled
+       after reset
+     - ``+test=enable_owed``: with ENABLE cleared while WRITEs were owed their lines, no
+       write-line credit came back, so those WRITEs never completed and a flush written next
+       never ended (*Comber-PPE interface specification*, Where requests meet, CTRL.ENABLE
+       cleared in mid-traffic)
 
 Clocking
 ========
