@@ -2892,17 +2892,245 @@ module comber_ppe_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // flush and CTRL.ENABLE with requests still waiting
+
+  // WRITEs whose line does not read back from DRAM, by its metadata bit and raw copy
+  function automatic int lines_not_in_dram(page_t pages[$], int lines[$], output string first);
+    int missing;
+    missing = 0;
+    first = "";
+    foreach (pages[i]) begin
+      line_t meta;
+      meta = bench::dram_read(bench::slice_of(pages[i]), bench::meta_addr(pages[i]));
+      if (!meta[lines[i]] || bench::dram_line_value(pages[i], lines[i], 1) !== bench::ref_line[{pages[i], 6'(lines[i])}]) begin
+        if (missing == 0)
+          first = $sformatf("WRITE %0d to page %h line %0d (metadata bit %0b)", i, pages[i], lines[i], meta[lines[i]]);
+        missing++;
+      end
+    end
+    return missing;
+  endfunction
+
+  task automatic test_flush_queued();
+    page_t pages [$];
+    int lines [$];
+    line_t written [$];
+    logic [31:0] status;
+    longint unsigned start;
+    longint unsigned lines_before;
+    bit returned_early;
+    string first;
+    int missing;
+
+    // Channel 1 answers every read 150 cycles after its command, so each metadata
+    // fill of slice 1 holds its ingress queue for about 160 cycles. The pages start
+    // with no raw line, so only the flush's write-back can mark a written line raw.
+    bench::set_case("flush queued: 10 WRITEs to uncached pages of slice 1");
+    bench::mem_latency = '{4, 150, 4, 4};
+    bench::mem_jitter = 0;
+    for (int i = 0; i < 10; i++) begin
+      pages.push_back(bench::new_page(1, -1, -1, 0));
+      lines.push_back(int'(bench::rand_below(64)));
+      bench::push_request(OP_WRITE, pages[i], lines[i]);
+    end
+
+    // traffic stopped and every request credit back, as before a planned reset
+    start = bench::cycle;
+    while (bench::req_queue.size() > 0 || u_host.request_credits != HOST_REQ_CREDITS) begin
+      @(posedge clk);
+      if (bench::cycle - start > 3000) begin
+        bench::fail($sformatf("host holds %0d of %0d request credits 3000 cycles after its last WRITE",
+                              u_host.request_credits, HOST_REQ_CREDITS));
+        break;
+      end
+    end
+    if (bench::pending_writes.size() < 8)
+      bench::fail($sformatf("test error: %0d WRITEs not yet in DRAM when the credits are back, expected at least 8 in slice 1's queue",
+                            bench::pending_writes.size()));
+
+    // Slice 1 has no request credit left, so a WRITE to it and one to slice 0 behind it
+    // wait in the host port's queue. They are sent when the APB write begins, at least
+    // a pclk cycle before the register file can perform it.
+    bench::set_case("flush queued: CTRL.FLUSH with WRITEs in slice 1's queue and the host port's");
+    pages.push_back(bench::new_page(1, -1, -1, 0));
+    pages.push_back(bench::new_page(0, -1, -1, 0));
+    for (int i = 10; i < 12; i++) begin
+      lines.push_back(int'(bench::rand_below(64)));
+      bench::push_request(OP_WRITE, pages[i], lines[i]);
+    end
+    start = bench::cycle;
+    apb_write(REG_CTRL, 32'h3);
+
+    // Taken after the FLUSH write, so its line must wait for the flush. Nine misses of
+    // slice 1 (about 1,500 cycles) and the walk (at most 1,280) come first.
+    bench::push_request(OP_READ, pages[9], lines[9]);
+    lines_before = bench::lines_checked;
+    returned_early = 0;
+    status = '0;
+    while (!status[1]) begin
+      bit returned;
+      returned = bench::lines_checked != lines_before;
+      apb_read(REG_STATUS, status);
+      if (!status[1] && returned)
+        returned_early = 1;
+      if (bench::cycle - start > 8000) begin
+        bench::fail("FLUSH_DONE not set 8000 cycles after the flush started");
+        break;
+      end
+    end
+    bench::info($sformatf("flush done after %0d cycles", bench::cycle - start));
+    missing = lines_not_in_dram(pages, lines, first);
+    if (missing > 0)
+      bench::fail($sformatf("FLUSH_DONE read 1 with %0d of the %0d WRITEs taken before the FLUSH write not in DRAM, the first %s",
+                            missing, pages.size(), first));
+    bench::check_flushed_writes(start);
+    if (returned_early)
+      bench::fail("the READ taken after the FLUSH write returned its line while STATUS still read FLUSH_DONE 0");
+
+    bench::set_case("flush queued: core reset, then every line read back");
+    wait_idle();
+    foreach (pages[i])
+      written.push_back(bench::ref_line[{pages[i], 6'(lines[i])}]);
+    bench::set_latency(24);
+    bench::mem_jitter = 4;
+    core_reset(10);
+
+    // The reset rebuilds the reference from DRAM, so the written data is put back and
+    // the reads are checked against it rather than against the image.
+    foreach (pages[i]) begin
+      bench::ref_line[{pages[i], 6'(lines[i])}] = written[i];
+      bench::push_request(OP_READ, pages[i], lines[i]);
+    end
+    wait_idle();
+  endtask
+
+  task automatic test_enable_owed();
+    page_t write_pool [$];
+    page_t read_pool [$];
+    longint unsigned start;
+    bit lines_stuck;
+
+    // The walk reads every index, decides its victim and writes it back or invalidates it,
+    // at most five cycles an index, 1,280 in all. The FLUSH write and the STATUS polls
+    // around the end take up to three APB transfers, about 160 cycles, and the 8 dirty
+    // pages' write-backs a few cycles each, so 2,500 cycles leave most of a walk to spare.
+    int flush_limit = 2500;
+
+    bench::set_case("enable owed: warm pages on every slice");
+    make_pool(write_pool, 4'b0011, 4);
+    make_pool(read_pool, 4'b1100, 2);
+    warm(write_pool);
+    warm(read_pool);
+    settle();
+    if (u_host.request_credits != HOST_REQ_CREDITS || u_host.write_credits != 4)
+      bench::fail($sformatf("test error: host holds %0d request and %0d write-line credits, expected %0d and 4",
+                            u_host.request_credits, u_host.write_credits, HOST_REQ_CREDITS));
+
+    // Each line follows its WRITE by 150 cycles, so lines 5 to 8 can only go out
+    // against write-line credits that come back after ENABLE is cleared.
+    bench::set_case("enable owed: CTRL.ENABLE cleared behind 8 WRITEs");
+    bench::host_write_lag = 150;
+    for (int i = 0; i < 8; i++)
+      bench::push_request(OP_WRITE, write_pool[i], bench::pick_line(write_pool[i], 0));
+    start = bench::cycle;
+    wait_cycles(20);
+    apb_write(REG_CTRL, 32'h0);
+    if (u_host.write_lines.size() != 8)
+      bench::fail($sformatf("test error: %0d write lines left before CTRL.ENABLE was cleared", 8 - u_host.write_lines.size()));
+
+    // The WRITEs' request credits are back by now. Reads spent from the credits that the
+    // host holds leave credits owed while ENABLE is 0.
+    request_credit_log.delete();
+    log_request_credits = 1;
+    foreach (read_pool[i])
+      bench::push_request(OP_READ, read_pool[i], bench::pick_line(read_pool[i], 0));
+
+    bench::set_case("enable owed: write lines sent while ENABLE is 0");
+    while (bench::host_write_queue_size > 0 && bench::cycle - start < 1000)
+      @(posedge clk);
+    lines_stuck = bench::host_write_queue_size > 0;
+    if (lines_stuck)
+      bench::fail($sformatf("%0d of 8 write lines unsent 1000 cycles after their WRITEs: CTRL.ENABLE is 0 and the host holds %0d write-line credits",
+                            bench::host_write_queue_size, u_host.write_credits));
+    else
+      wait_idle();
+
+    bench::set_case("enable owed: FLUSH with ENABLE 0");
+    if (!lines_stuck)
+      settle();
+    start = bench::cycle;
+    apb_write(REG_CTRL, 32'h2);
+    wait_flush_done(start, !lines_stuck, flush_limit);
+    if (lines_stuck) begin
+      finish_run();
+      return;
+    end
+    if (request_credit_log.size() > 0)
+      bench::fail($sformatf("%0d request credits came back while CTRL.ENABLE was 0, the first at cycle %0d",
+                            request_credit_log.size(), request_credit_log[0]));
+    log_request_credits = 0;
+
+    bench::set_case("enable owed: CTRL.ENABLE set again");
+    apb_write(REG_CTRL, 32'h1);
+    start = bench::cycle;
+    while (u_host.request_credits != HOST_REQ_CREDITS && bench::cycle - start < 200)
+      @(posedge clk);
+    if (u_host.request_credits != HOST_REQ_CREDITS)
+      bench::fail($sformatf("host holds %0d of %0d request credits 200 cycles after CTRL.ENABLE was set again",
+                            u_host.request_credits, HOST_REQ_CREDITS));
+    bench::host_write_lag = 0;
+    traffic_pool = write_pool;
+    foreach (read_pool[i])
+      traffic_pool.push_back(read_pool[i]);
+    run_traffic(400);
+    wait_idle();
+
+    bench::set_case("enable owed: flush and DRAM image check");
+    settle();
+    flush_engine(1);
+  endtask
+
+  // ------------------------------------------------------------------
   // main sequence
+
+  function automatic longint unsigned name_seed(string name);
+    longint unsigned value;
+    value = 0;
+    for (int i = 0; i < name.len(); i++)
+      value = value * 31 + longint'(name[i]);
+    return value % 100000;
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "slice_rate":   test_slice_rate();
+      "decompress":   test_decompress();
+      "promote":      test_promote();
+      "miss":         test_miss();
+      "table":        test_table();
+      "flush":        test_flush();
+      "backpressure": test_backpressure();
+      "registers":    test_registers();
+      "core_reset":   test_core_reset();
+      "apb_reset":    test_apb_reset();
+      "random":       test_random();
+      "flush_queued": test_flush_queued();
+      "enable_owed":  test_enable_owed();
+      default:        bench::fail($sformatf("unknown test '%s'", name));
+    endcase
+
+    wait_idle();
+    if (bench::expected.num() > 0)
+      bench::fail($sformatf("%0d reads never returned", bench::expected.num()));
+  endtask
 
   initial begin
     string text;
     if ($value$plusargs("test=%s", text))
       test_name = text;
-    seed = 0;
-    for (int i = 0; i < test_name.len(); i++)
-      seed = seed * 31 + longint'(test_name[i]);
     if (!$value$plusargs("seed=%d", seed))
-      seed = seed % 100000;
+      seed = name_seed(test_name);
     bench::seed_random(seed);
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.943;
@@ -2927,25 +3155,21 @@ module comber_ppe_tb;
     if (test_name != "registers" && test_name != "core_reset")
       software_init();
 
-    case (test_name)
-      "workload":     test_workload();
-      "slice_rate":   test_slice_rate();
-      "decompress":   test_decompress();
-      "promote":      test_promote();
-      "miss":         test_miss();
-      "table":        test_table();
-      "flush":        test_flush();
-      "backpressure": test_backpressure();
-      "registers":    test_registers();
-      "core_reset":   test_core_reset();
-      "apb_reset":    test_apb_reset();
-      "random":       test_random();
-      default:        bench::fail($sformatf("unknown test '%s'", test_name));
-    endcase
+    run_test(test_name);
 
-    wait_idle();
-    if (bench::expected.num() > 0)
-      bench::fail($sformatf("%0d reads never returned", bench::expected.num()));
+    // The sign-off command takes at most twelve runs of the bench, so a test can follow
+    // another in one run. It starts after a core reset, reseeded from its own name.
+    if ($value$plusargs("then=%s", text)) begin
+      longint unsigned then_seed;
+      if (!$value$plusargs("seed=%d", then_seed))
+        then_seed = name_seed(text);
+      $display("INFO  then test %s, seed %0d", text, then_seed);
+      core_reset(10);
+      bench::seed_random(then_seed);
+      cycle_limit = bench::cycle + 50000;
+      run_test(text);
+    end
+
     finish_run();
   end
 
