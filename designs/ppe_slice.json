@@ -71,9 +71,9 @@
       "+test=promote",
       "+test=miss",
       "+test=table",
-      "+test=flush",
+      "+test=flush +then=flush_queued",
       "+test=backpressure",
-      "+test=registers",
+      "+test=registers +then=enable_owed",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=random"
