@@ -364,6 +364,27 @@ Findings from verification
        monitor in every run
      - pass at all four channels, for the 8-cycle reset and the one-cycle pulse alike
        (``make bench``, RTL); fails before the change
+   * - V2
+     - Software follows the flush procedure (traffic stopped, every request credit back, then
+       FLUSH) while eight WRITEs still wait in slice 1's ingress queue behind misses to a slow
+       channel. The slice stops its queue at the command and walks without them, so
+       FLUSH_DONE rises with their lines not in DRAM, and a core reset then drops them.
+     - high
+     - The spine holds the flush command until every request that the host port took before
+       the FLUSH write has retired at its slice and every WRITE line has left the router, and
+       holds later requests until the flush ends (*Comber-PPE specification*, Flush)
+     - ``+test=flush +then=flush_queued``
+     - pass (``signoff run --only design,bench``, RTL); fails on release 1.1 with
+       "FLUSH_DONE read 1 with 10 of the 12 WRITEs taken before the FLUSH write not in DRAM"
+   * - V3
+     - ``CTRL.ENABLE`` is cleared while eight WRITEs are owed their lines. No write-line credit
+       comes back, so four lines can never be sent, and a FLUSH written next never ends.
+     - high
+     - Write-line credits wait for ENABLE only until the engine is first enabled after reset
+       (*Comber-PPE interface specification*, Credits)
+     - ``+test=registers +then=enable_owed``
+     - pass (RTL); fails on release 1.1 with "4 of 8 write lines unsent 1000 cycles after
+       their WRITEs" and "FLUSH_DONE not set 2500 cycles after the flush started"
 
 The run's first error reads ``transferred at edge 2 of a core reset (rst_n 0), after the
 slices' reset asserted at edge 1: channel 0: command write beat read beat; channel 1: command;
@@ -488,8 +509,8 @@ Coverage
 Coverage is the sign-off command's ``coverage`` check over all twelve runs at both levels, and
 CI runs it in ``make bench``. Its bar is 90% of the RTL's lines and of its branches, the
 command's own, which neither limits file raises. The four slice instances count as one. The
-latest runs (``--only lock,design,bench,coverage -j 4``, output in ``build/tbwork/cov-slice-after``
-and ``build/tbwork/cov-top-after``) give these figures.
+runs on the RTL with the flush and write-line credit repairs (``--only design,bench,coverage
+-j 4`` on f7b44d8) give these figures.
 
 .. list-table::
    :header-rows: 1
@@ -499,11 +520,22 @@ and ``build/tbwork/cov-top-after``) give these figures.
      - Lines
      - Branches
    * - slice
-     - 879 of 881 (99.8%)
-     - 479 of 481 (99.6%)
+     - 892 of 892 (100%)
+     - 482 of 483 (99.8%)
    * - top
-     - 1,178 of 1,180 (99.8%)
-     - 576 of 578 (99.7%)
+     - 1,227 of 1,227 (100%)
+     - 588 of 589 (99.8%)
+
+The branch missed at both levels is the flush's wait for the table (``ppe_index_ctrl.sv`` line
+137, ``S_FLUSH_DRAIN`` while an entry is still in use). Since the spine sends the flush command
+only once every request has retired at its slice, the table drains in the cycles between the
+last retirement and the command, and no run now reaches the arm. The case "flush: entries still
+pending when the pipeline is empty", which was written to reach it, still passes, because its
+replay of the table counts the entries in use at the edge after the pipeline empties (7 in its
+own run), which was the earliest edge of the walk before the repairs and now comes before the
+command. This is a weakness of that case, not a result: it no longer shows that the walk waits
+for the table. Before the repairs
+every line and branch was covered (the figures below).
 
 The earlier runs (``build/tbwork/cov-slice-before`` and ``build/tbwork/cov-top-before``) gave
 878 of 881 lines and 478 of 481 branches at the slice, and 1,177 of 1,180 lines and 575 of 578
