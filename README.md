@@ -84,9 +84,11 @@ in the landed repository.
 ## RTL freeze
 
 The RTL is frozen. An RTL change needs a reason from a report, a review finding or a failing
-test, named in its commit and in the specification's list of changes since the freeze (three so
+test, named in its commit and in the specification's list of changes since the freeze (five so
 far: the channel handshakes, from the top's timing in r11; the slice's reset registers, from
-finding V1 and the slice's global route; the lookup's command count, from the slice's layout). The outlines are fixed with it:
+finding V1 and the slice's global route; the lookup's command count, from the slice's layout;
+the spine's hold of the flush command and the write-line credits with ENABLE at 0, from findings
+V2 and V3 and the bench's `flush_queued` and `enable_owed`). The outlines are fixed with it:
 
 | outline | size | area |
 |---|---|---|
