@@ -12,8 +12,8 @@ sign-off run and flat timing, and r13 takes the slice with its decoupled channel
 the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
-release run r31's sign-off runs with ``--record`` (``r31_signoff.txt``), which read SIGNOFF PASS
-at both levels and wrote the same rows as r30's.
+run r36's sign-off runs with ``--record`` (``r36_signoff.txt``), which read SIGNOFF PASS at both
+levels.
 
 .. list-table::
    :header-rows: 1
@@ -386,6 +386,19 @@ at both levels and wrote the same rows as r30's.
      - 0
      - 0 after detailed routing; 119 left by the first ECO round's route
      - routed window 23.8 / 32.7 ps about a mean of 230.6 ps, slowest clock pin 43.2 ps at SS
+   * - r36
+     - both
+     - 00c461e, the flush and write-line credit repairs, and shift mode timing ``scan_en``
+       (release 1.1's flow)
+     - one ``make signoff`` from an empty folder; SIGNOFF PASS at both levels; flat timing
+       fails shift setup at SS
+     - slice +2.0, top +26.3 (sign-off); flat shift -713.1 at SS
+     - flat shift -3,517,563.5 at SS
+     - slice +3.8, top +3.5 at FF (sign-off)
+     - 0
+     - 0; sign-off's routing, drc and lvs pass at both levels
+     - slice byte-identical to r31's; ``scan_en`` reaches the slices' pins 3.8 ns after the
+       die port through a chain of 33 placement buffers
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -403,4 +416,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 (with ``r30_signoff.txt``, ``r30_flat_timing.txt`` and ``r30_handoff_manifest.txt``),
 ``r31_release.rst`` (with ``r31_signoff.txt``, ``r31_flat_timing.txt`` and
 ``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst`` (with ``r33_signoff_ppe_slice.txt``),
-``r34_release.rst`` (with ``r34_signoff.txt``), ``r35_slice_tree_trial.rst``.
+``r34_release.rst`` (with ``r34_signoff.txt``), ``r35_slice_tree_trial.rst``,
+``r36_repairs.rst`` (with ``r36_signoff.txt``).

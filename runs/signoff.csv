@@ -14,19 +14,19 @@ comber_ppe,bench_table_full_merges,5
 comber_ppe,bench_table_stop_cycles,30
 comber_ppe,bench_write_bytes_per_cycle,32
 comber_ppe,bench_write_lines_held_peak,20
-comber_ppe,cell_area_um2,3717.71
+comber_ppe,cell_area_um2,3753.58
 comber_ppe,core_area_um2,125829
 comber_ppe,die_area_um2,125829
-comber_ppe,excepted_endpoints,3774
-comber_ppe,exceptions,10
-comber_ppe,hold_slack_ns,0.006355
+comber_ppe,excepted_endpoints,3970
+comber_ppe,exceptions,9
+comber_ppe,hold_slack_ns,0.003457
 comber_ppe,max_delays_ns,5.943
 comber_ppe,period_ns,0.943
-comber_ppe,power_mw,192.532
-comber_ppe,setup_slack_ns,0.031696
-comber_ppe,synth_cells,12861
-comber_ppe,timed_endpoints,31468
-comber_ppe,wire_length_um,360669
+comber_ppe,power_mw,192.651
+comber_ppe,setup_slack_ns,0.026301
+comber_ppe,synth_cells,12920
+comber_ppe,timed_endpoints,37404
+comber_ppe,wire_length_um,362599
 ppe_slice,bench_cycles,12894
 ppe_slice,bench_hit_latency_cycles,7
 ppe_slice,bench_promote_lines_per_cycle,0.33
@@ -46,11 +46,11 @@ ppe_slice,cell_area_um2,7409.94
 ppe_slice,core_area_um2,25088.8
 ppe_slice,die_area_um2,25395.8
 ppe_slice,excepted_endpoints,0
-ppe_slice,exceptions,2
+ppe_slice,exceptions,1
 ppe_slice,hold_slack_ns,0.003804
 ppe_slice,period_ns,0.943
 ppe_slice,power_mw,46.2206
 ppe_slice,setup_slack_ns,0.001985
 ppe_slice,synth_cells,41433
-ppe_slice,timed_endpoints,37350
+ppe_slice,timed_endpoints,45865
 ppe_slice,wire_length_um,626365

@@ -14,13 +14,28 @@ Both levels are laid out at full size through detailed routing, fill and GDS.
 **Release 1.1 is signed off.** Run r31 (`runs/r31_release.rst`) built it with one
 `make signoff` from an empty build folder, on commit 4016f23. The sign-off command read
 **SIGNOFF PASS** at both levels with `--record` (28 groups at the slice, 29 at the top) and
-again with `--release` on commit 52a9158 (29 and 30 groups). The project's own checks pass too: layout targets and the specification's clock
-budgets at both levels, the sensor crossing, the slice's LEF in the top, the top's GDS
-hierarchy, scan shift at both levels and flat timing. `signoff/pending` is empty.
+again with `--release` on commit 52a9158 (29 and 30 groups), and the project's own checks passed.
+
+**The repairs after release 1.1 are laid out but not released.** Release 1.1 lost WRITEs that
+waited in a slice when a flush ended, and it held write-line credits back with `CTRL.ENABLE`,
+so WRITEs already taken could hang (the design review's findings V2 and V3). Its sign-off modes
+also never timed `scan_en`. Commit 00c461e mends the spine's RTL and lets shift mode time
+`scan_en` at both levels, and run r36 (`runs/r36_repairs.rst`) laid it out with release 1.1's
+flow in one `make signoff` from an empty build folder. The sign-off command read **SIGNOFF
+PASS** at both levels with `--record`, and the project's layout, clock, crossing, GDS and scan
+shift checks pass. Flat timing fails in shift mode, by 713.1 ps at SS, on `scan_en`'s path into
+the slices, which the top's sign-off does not see (What is open), so nothing was released and
+`signoff/pending` holds that item. `make` on main builds r36's design.
 
 ![The slice after detailed routing, from r28; the slices of r30 and r31 are byte-identical](runs/images/r28_slice_routed.png)
 
 ## Releases
+
+**Repairs after 1.1**, commit 00c461e, run r36, not released. The spine holds the flush command
+until every request that the host port took before the FLUSH write has retired at its slice,
+and write-line credits wait for `CTRL.ENABLE` only until the engine is first enabled after a
+reset. Shift mode no longer holds `scan_en` constant at either level. The bench adds
+`flush_queued` and `enable_owed`, which fail on release 1.1's RTL. The flow is release 1.1's.
 
 **1.1** is commit 52a9158, run r31. Its RTL is that of 1.0. Against 1.0 it adds these flow
 changes, each with its reason in `runs/`:
@@ -47,9 +62,9 @@ later commits up to 52a9158 change only the bench and documents. `make handoff` 
 gave the files for chip integration from r31's databases and sign-off runs (its MANIFEST:
 `runs/r31_handoff_manifest.txt`).
 
-**1.2 is in progress and not released.** It changes no RTL. It shortens both levels' clock
+**1.2 is in progress and not released.** It changes no RTL and was built on release 1.1's RTL. It shortens both levels' clock
 trees and raises the repair margins (setup to 16 ps, hold to 12 to 13 ps, and a floor of +10 ps
-for `eco_vt`), behind the make setting `CLOCK_TREE=1.2`. The default, 1.1, builds release 1.1.
+for `eco_vt`), behind the make setting `CLOCK_TREE=1.2`. The default, 1.1, is release 1.1's flow.
 In the slice, the tree takes larger clusters on BUFx16f leaves, no dummy loads, a buffer at the
 `clk` pin and SLVT above the leaves; the builder's surplus delay buffers are taken out, slow or
 long tree nets are split, the SRAM clock pins get buffers of their own, and clock gates whose
@@ -99,49 +114,73 @@ V2 and V3 and the bench's `flush_queued` and `enable_owed`). The outlines are fi
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV (10% on the SRAMs, whose timing views are
 typical only, so every path through an SRAM is an estimate), 30 ps setup and 8 ps hold
-uncertainty. Every figure below comes from release run r31 (`runs/r31_release.rst`): its
-sign-off runs, `make signoff`'s own checks, or the bench in the sign-off run. r31's databases
-are byte-identical to r30's, and its slice to r27's and r28's.
+uncertainty. Every figure below comes from run r36 (`runs/r36_repairs.rst`), which laid out the
+RTL with the flush and write-line credit repairs on commit 00c461e: its sign-off runs with
+`--record`, `make signoff`'s own checks, or the bench. Its slice is byte-identical to release
+1.1's (r31), and release 1.1's figures stand in `runs/r31_release.rst`.
 
-| target | specification | measured in r31 | from |
+| target | specification | measured in r36 | from |
 |---|---|---|---|
-| slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func` | sign-off |
+| slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func`; in `shift` +1,624.6 ps, from `scan_en` | sign-off |
 | slice hold at FF and SS, both modes | met | met, +3.8 ps at FF, +27.6 ps at SS | sign-off |
 | slice slew (0.2 ns) | met | met, worst 0.1999 ns at SS | sign-off |
-| slice routing, DRC, LVS | clean | 0 detailed-route violations; sign-off's routing, drc (54 of 266 windows drawn) and lvs pass | sign-off |
-| slice gate-level simulation | passes | every test, from every seed, on both netlists | sign-off |
+| slice routing, DRC, LVS | clean | 0 detailed-route violations; sign-off's routing, drc and lvs pass | sign-off |
+| slice gate-level simulation | passes | every run on both netlists | sign-off |
 | slice utilization | 54% | 59.0% of the core, standard cells and SRAMs together. The outline was set for 55.5% at placement (r06); the figure now also holds the clock tree, the repair and hold buffers and the port buffers, so it lies above the target, which sets the outline and is not a ceiling | `make checks-slice` |
-| SLVT share | at most 35% of cells | 8.4% (slice), 4.2% (top's own cells), fill, taps and ties counted | the finish stages' logs |
-| clock budgets (specification, Clocking) | registers within 47.2 ps of their level's mean; slice mean at most 480 ps; each slice within 14 ps of the spine's mean | slice mean 273.1 ps, window 41.8 ps, skew 83.3 ps; spine 443.2 to 532.7 ps, mean 486.5 ps, window 43.3 ps before and 46.2 ps after (0.9 ps to spare), skew 89.5 ps; slices -3.5 to +5.6 ps from the spine's mean | `make checks-slice checks-top` |
-| top setup, both modes | met | met, worst +31.7 ps at SS (`ch3_rdata[159]` into `u_slice3`); the reset synchronizer's path to the base-word clock gate that missed in r28 has +60.5 ps | sign-off; the path from a one-corner STA session on the final database |
-| top hold, both modes | met | met, worst +6.4 ps at FF, +23.6 ps at SS | sign-off |
+| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (top's own cells), fill, taps and ties counted | the finish stages' logs |
+| clock budgets (specification, Clocking) | registers within 47.2 ps of their level's mean; slice mean at most 480 ps; each slice within 14 ps of the spine's mean | slice mean 273.1 ps, window 41.8 ps, skew 83.3 ps; spine 452.4 to 541.9 ps, mean 497.1 ps, window 44.7 ps before and 44.8 ps after (2.4 ps to spare), skew 89.5 ps; slices -4.5 to +1.7 ps from the spine's mean | `make checks-slice checks-top` |
+| top setup, both modes | met | met, worst +26.3 ps at SS (`ch3_rdata[159]` into `u_slice3`); in `shift` +47.6 ps, from `scan_en` into a spine register | sign-off |
+| top hold, both modes | met | met, worst +3.5 ps at FF, +28.7 ps at SS | sign-off |
 | top slew (0.32 ns) | met | met, no pin over | sign-off |
-| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | port skew 31.6 ps at SS; clock-pin slew 55.7 ps at TT (4.3 ps to spare; r28: 70.4 ps) | sign-off |
+| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | port skew 27.6 ps at SS; clock-pin slew 53.4 ps at TT | sign-off |
 | top routing | clean | 0 detailed-route violations; sign-off's routing check passes | sign-off |
-| top DRC and LVS | clean | the deck passes on the windows that the run drew (259 of 1,292); LVS passes | sign-off |
-| top GDS | one slice cell, each kit cell once | `ppe_slice` defined once and placed four times; each of 196 kit cells defined once with the kit's shapes | `make checks-handoff` |
-| flat timing, both levels' netlists and parasitics | met | met: setup +2.0 ps at SS (the slice's own worst path), hold +6.4 ps at FF and +23.6 ps at SS | `make flat-timing` |
-| cells | about 110,000 (four slices and the spine) | 163,565 logic cells in all levels (37,855 in each slice at LANES 8, with 8,389 registers; 12,145 in the spine); the specification's Size section sets them against the estimate | sign-off |
+| top DRC and LVS | clean | the deck passes on the windows that the run drew; LVS passes | sign-off |
+| top GDS | one slice cell, each kit cell once | `ppe_slice` defined once and placed four times; each of 189 kit cells defined once with the kit's shapes | `make checks-handoff` |
+| flat timing, both levels' netlists and parasitics | met | **not met**: `func` met (setup +2.0 ps at SS, hold +3.5 ps at FF and +27.6 ps at SS); `shift` setup -713.1 ps at SS at 12,832 slice registers and clock gates, from `scan_en` (What is open) | `make flat-timing` |
+| cells | about 110,000 (four slices and the spine) | 163,626 logic cells in all levels (37,855 in each slice at LANES 8, with 8,389 registers; 12,206 in the spine); the specification's Size section sets them against the estimate | sign-off |
 | SRAM macros and sensor | 24 and one | 6 in each slice (two window banks, two line-buffer banks, tags, vectors), the sensor at the centre of the spine | sign-off's macros check and `make checks-slice checks-top` |
-| power at the bench's workload (TT) | no figure | slice 46.2 mW (36.1 mW of it the SRAMs, from their typical views, an estimate); whole engine 192.5 mW | sign-off |
+| power at the bench's workload (TT) | no figure | slice 46.2 mW (36.1 mW of it the SRAMs, from their typical views, an estimate); whole engine 192.7 mW | sign-off |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
-| coverage | 90% of lines and branches | 100%: 892 of 892 lines and 483 of 483 branches at the slice, 1,191 and 580 at the top, two unreachable arms excluded with reasons | sign-off |
-| mutants, default draw | 85% of 30, 70% of 20 in control logic | slice 30 of 30, control 19 of 20 (survivor 104); top 30 of 30, control 20 of 20 | sign-off |
-| mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 30 of 30, control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on the bench of 1057e14, which release 1.1 holds |
+| coverage | 90% of lines and branches | 892 of 892 lines and 482 of 483 branches at the slice, 1,227 of 1,227 and 588 of 589 at the top; the branch missed is the flush's wait for the table (the design review's Coverage); two unreachable arms excluded with reasons | `signoff run ... --only design,bench,coverage` on f7b44d8 |
+| mutants, default draw | 85% of 30, 70% of 20 in control logic | slice 30 of 30, control 19 of 20 (survivor 104); top 30 of 30, control 20 of 20 | `signoff run ... --only mutants` in the CI rehearsal on 0daf0af |
+| mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 30 of 30, control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on f7b44d8 |
 | channel between slices | 8 to 12 um | 8.64 um | `make checks-top` |
-| centre crossing (R10) | M5 and M7 under half the tracks | M5 33.4% across the spine, 40.0% across the keep-out; M7 10.5% and 15.4% | `make checks-sensor-band` |
+| centre crossing (R10) | M5 and M7 under half the tracks | M5 34.9% across the spine, 39.6% across the keep-out; M7 10.5% and 15.0% | `make checks-sensor-band` |
 | static IR drop | 3% (VDD), 2% (sensor); the slice's share of the VDD budget is 1%, the top's 2% | slice 0.395% (2.76 mV); top 1.752% on VDD (12.3 mV) | sign-off |
 
 ## What is open
 
-Nothing is open in `signoff/pending`. These are known limits and weaknesses:
+`signoff/pending` holds one item, flat timing in shift mode:
 
-- Thin margins in r30 and r31: the spine's latest register is 46.2 ps after the mean against
-  the 47.2 ps window, the worst clock pin sees 55.7 ps at TT against 60 (a leaf of the second pair's request
-  registers, 13 pins, which the tree stage's 48 ps split threshold at SS did not catch), and
-  hold at FF is +6.4 ps. A new layout can lose them.
+- **`scan_en` into the slices misses setup at SS by 713.1 ps in flat timing** (r36, 12,832
+  slice registers and clock gates). The top's placement stage buffers `scan_en`, whose setup
+  the flow's mode cuts, for fanout and slew alone, and builds a chain of 30 buffers from the die
+  port on the south edge through the spine to slice 2 in the north-west. `scan_en` reaches
+  `u_slice2`'s pin 3.78 ns after the port, against the slice's 2.5 ns outside budget in shift.
+  The top's sign-off passes because the slice's Liberty views are written from the flow's mode
+  of the slice's SDC, whose setup false path on `scan_en` leaves the views without those arcs.
+  Release 1.1 was laid out by the same flow and very likely has the same chain; no run of it
+  timed `scan_en`'s setup. Neither mend has run: views written with `scan_en`'s setup arcs, and
+  a top flow that bounds `scan_en`'s setup (or builds the net a tree of its own) so that
+  placement cannot build a chain. Both need the top to be laid out again.
+
+These are known limits and weaknesses:
+
+- Thin margins in r36: the spine's latest register is 44.8 ps after the mean against the
+  47.2 ps window, hold at FF is +3.5 ps at the top, and `scan_en` meets setup in shift at the
+  spine by 47.6 ps. In r31 the window had 0.9 ps to spare and the worst clock pin saw 55.7 ps
+  at TT (53.4 ps in r36) against 60. A new layout can lose them.
+- The flush's wait for the table (`ppe_index_ctrl.sv` line 137) is no longer reached by any
+  test, since the spine sends the flush command only once every request has retired and the
+  table drains before the command arrives; the case that was written to reach it still passes
+  on a replay that no longer shows the wait (the design review's Coverage).
+- The bench's reference model reads a one-line escape record that starts at byte 32 to 56 of
+  its line from the next line's bytes, where the RTL and the specification read zeros. No
+  test draws such a record.
+- The sign-off command takes twelve bench runs at most, so `flush_queued` and `enable_owed`
+  run after `flush` and `registers` in the same runs, each after a core reset.
 - The trims of `eco_vt` are greedy. In r30's first run of the stage, a parent buffer swapped
   for an early register moved a large subtree and took the window from 49.0 to 57.2 ps. Each
   swap is now kept only where the furthest register gets no further, which is a local test.
@@ -155,9 +194,10 @@ Nothing is open in `signoff/pending`. These are known limits and weaknesses:
 - The top's repair sessions load SS and FF together. With both loaded, the fast libraries warn
   that some arcs of the slow ones are missing (STA-1111) on this machine's kit. Sign-off times
   one corner at a time.
-- The DRC deck ran on the windows that each sign-off run draws (the top in r30 and r31: 259 of 1,292); the
-  other windows have not been checked.
-- In release 1.1 the slices' registers are about 480 ps behind the clock port, and the spine
+- The DRC deck ran on the windows that each sign-off run draws (the top in r30 and r31: 259 of
+  1,292); the other windows have not been checked.
+- The shorter clock trees were built on release 1.1's RTL (up to 63da34e) and have not run on
+  the repaired RTL. In release 1.1 the slices' registers are about 480 ps behind the clock port, and the spine
   pads its tree to match them with eight series buffers. The shorter trees of `CLOCK_TREE=1.2`
   are not signed off. r34's slice failed its slew items and its top lost 17 clock routes in the
   Vt stage; both causes are mended on main, but the slice's mend has not run in a layout and the
@@ -195,7 +235,7 @@ Verilator 5, Icarus Verilog, KLayout, and Debian's `rumur` for the protocol mode
 | `make scan-sim-slice`, `make scan-sim-top`, `make scan-sim-fault` | scan shift simulation of the laid-out netlists |
 | `make flat-timing` | flat timing of both levels' netlists and parasitics |
 | `make clock-levels`, `make clock-arrivals` | where each level's clock tree spends its insertion delay at SS, and the engine's register arrivals behind `clk` at SS and FF (both also run in `make signoff`) |
-| `make signoff CLOCK_TREE=1.2` | the same with release 1.2's clock trees and repair margins; the default, 1.1, builds release 1.1 |
+| `make signoff CLOCK_TREE=1.2` | the same with release 1.2's clock trees and repair margins; the default, 1.1, is release 1.1's flow |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` holds every generated file; nothing in it is committed.
