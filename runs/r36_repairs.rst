@@ -159,3 +159,6 @@ stage_times.py``), longer than r31's 98.9 and 53.3 because the bench, mutants, C
 a slice sign-off ran beside them. The longest were the top's detailed route (25.4 min), ECO
 round (18.0) and slew stage (19.9), and the slice's global route (24.6) and detailed route
 (22.1).
+
+Pictures: ``images/r36_top_merged.png`` (the engine from r36's GDS with the slice merged in) and
+``images/r36_top_routed.png`` (the routed top), both written by ``make signoff``.

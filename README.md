@@ -7,7 +7,7 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
-![The whole engine from run r30's GDS (r31's holds the same shapes) with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r30_top_merged.png)
+![The whole engine from run r36's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r36_top_merged.png)
 
 Both levels are laid out at full size through detailed routing, fill and GDS.
 
@@ -27,7 +27,7 @@ shift checks pass. Flat timing fails in shift mode, by 713.1 ps at SS, on `scan_
 the slices, which the top's sign-off does not see (What is open), so nothing was released and
 `signoff/pending` holds that item. `make` on main builds r36's design.
 
-![The slice after detailed routing, from r28; the slices of r30 and r31 are byte-identical](runs/images/r28_slice_routed.png)
+![The slice after detailed routing, from r28; the slices of r30, r31 and r36 are byte-identical](runs/images/r28_slice_routed.png)
 
 ## Releases
 
