@@ -94,7 +94,7 @@ top-floorplan: top-synth
 
 # placement, the timing report at SS in func and the layout picture
 top-place: top-floorplan
-	$(call top_stage,place,$(TOP_PDN_DB),$(TOP_PLACE_DB))
+	$(call top_stage,place,$(TOP_PDN_DB),$(TOP_PLACE_DB),$(TOP_STAGES)/scan_enable_tree.tcl)
 	$(call top_stage,timing,$(TOP_PLACE_DB),$(TOP_BUILD)/reports/comber_ppe_place_timing.txt,flow/common/timing_report.tcl)
 	QT_QPA_PLATFORM=offscreen STAGE_IN=$(TOP_PLACE_DB) STAGE_OUT=$(TOP_BUILD)/comber_ppe_placed.png $(TOP_ENV) \
 	  $(TOP_RUN) -name comber_ppe_picture -build $(TOP_BUILD) \

@@ -38,6 +38,10 @@ create_blockage -region [list [expr {$notch_x0 - 6.0}] [expr {$notch_depth + $ro
 buffer_ports
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
 
+# scan_en tree
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+scan_enable_tree scan_en 12 48 BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+
 # electrical repair: long wires, slew and capacitance
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
