@@ -13,10 +13,11 @@ read_spef $::env(SLICE_BUILD)/final.spef
 read_constraints_after_tree $::env(SLICE_SDC)
 unset_timing_derate
 
-# The flow's mode cuts the scan ports' setup. The view keeps those arcs, so that the top's shift
-# mode times scan_en and the chains into the slice.
+# The flow's mode cuts the scan ports' setup. The view keeps scan_en's setup arcs, so that the
+# top's shift mode times scan_en into the slice. The chains' pins stay without them, since the
+# top's functional mode cuts them at the die's scan ports.
 unset_path_exceptions -setup -from [get_ports {scan_en scan_in[*]}]
-unset_path_exceptions -setup -to [get_ports {scan_out[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
 
 # Slews at the slice's pins in the routed top (run r12, ps): the clock pin's from the top's tree,
 # and the median of the channel inputs'. The views are written with these rather than with ideal
