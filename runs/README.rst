@@ -400,6 +400,18 @@ levels.
      - slice byte-identical to r31's; ``scan_en`` reaches the slices' pins 3.8 ns after the
        die port through a chain of 33 placement buffers
 
+   * - r37
+     - comber_ppe
+     - d1bd894, r36's design with a buffer tree for ``scan_en`` and slice views that time it
+     - ended in the top's first ECO round; not signed off
+     - +13.3 after detailed routing (the flow's extraction)
+     - 0
+     - +4.8 after detailed routing (the flow's extraction)
+     - 0
+     - 0 after detailed routing
+     - slices' ``scan_en`` pins +2,539 ps of setup slack in shift at SS after global route
+       (placement parasitics), against -713.1 in r36's flat timing
+
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
 ``r09_top_final_pins.rst``, ``r10_slice_routed.rst``, ``r11_top_routing.rst``, ``r12_top_routed.rst``
@@ -417,4 +429,4 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r31_release.rst`` (with ``r31_signoff.txt``, ``r31_flat_timing.txt`` and
 ``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst`` (with ``r33_signoff_ppe_slice.txt``),
 ``r34_release.rst`` (with ``r34_signoff.txt``), ``r35_slice_tree_trial.rst``,
-``r36_repairs.rst`` (with ``r36_signoff.txt``).
+``r36_repairs.rst`` (with ``r36_signoff.txt``), ``r37_scan_enable_tree.rst``.

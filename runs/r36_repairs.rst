@@ -145,11 +145,12 @@ without its setup arcs. Release 1.1 was laid out by the same flow, so its top ve
 such a chain too. Its database is not on this machine, so that was not checked, and no run of
 release 1.1 timed ``scan_en``'s setup, since every mode held it constant or cut its setup.
 
-Two changes follow, and neither has run: write the slice's views with ``scan_en``'s setup arcs,
+Two changes follow: write the slice's views with ``scan_en``'s setup arcs,
 so that the top's sign-off checks the slices' pins; and give the top's flow a bounded setup on
 ``scan_en`` (a maximum delay that mirrors the shift budget, in place of the setup false path),
 or a buffer tree of its own for the net, so that placement and repair do not build a chain.
-Both need the top to be laid out again, and the first the slice's views.
+Both need the top to be laid out again, and the first the slice's views. d1bd894 makes both,
+and ``r37_scan_enable_tree.rst`` records their run.
 
 Stage times
 ===========

@@ -25,13 +25,20 @@ flow in one `make signoff` from an empty build folder. The sign-off command read
 PASS** at both levels with `--record`, and the project's layout, clock, crossing, GDS and scan
 shift checks pass. Flat timing fails in shift mode, by 713.1 ps at SS, on `scan_en`'s path into
 the slices, which the top's sign-off does not see (What is open), so nothing was released and
-`signoff/pending` holds that item. `make` on main builds r36's design.
+`signoff/pending` holds that item.
+
+Commit d1bd894 mends both causes in the flow: the top's placement builds `scan_en` a buffer tree
+of its own, and the slice's views keep `scan_en`'s setup arcs so that the top's sign-off times
+it. Run r37 (`runs/r37_scan_enable_tree.rst`) laid the top out again with them and had
+reached the top's ECO round with a clean detailed route when this record was written; it has
+not been signed off. `make` on main builds r37's design, whose slice is r36's.
 
 ![The slice after detailed routing, from r28; the slices of r30, r31 and r36 are byte-identical](runs/images/r28_slice_routed.png)
 
 ## Releases
 
-**Repairs after 1.1**, commit 00c461e, run r36, not released. The spine holds the flush command
+**Repairs after 1.1**, commit 00c461e, run r36, not released; the flow's mend of `scan_en`
+(d1bd894, run r37) is not signed off. The spine holds the flush command
 until every request that the host port took before the FLUSH write has retired at its slice,
 and write-line credits wait for `CTRL.ENABLE` only until the engine is first enabled after a
 reset. Shift mode no longer holds `scan_en` constant at either level. The bench adds
@@ -155,16 +162,18 @@ RTL with the flush and write-line credit repairs on commit 00c461e: its sign-off
 `signoff/pending` holds one item, flat timing in shift mode:
 
 - **`scan_en` into the slices misses setup at SS by 713.1 ps in flat timing** (r36, 12,832
-  slice registers and clock gates). The top's placement stage buffers `scan_en`, whose setup
+  slice registers and clock gates), mended in the flow by d1bd894 but not yet signed off. The top's placement stage buffers `scan_en`, whose setup
   the flow's mode cuts, for fanout and slew alone, and builds a chain of 30 buffers from the die
   port on the south edge through the spine to slice 2 in the north-west. `scan_en` reaches
   `u_slice2`'s pin 3.78 ns after the port, against the slice's 2.5 ns outside budget in shift.
   The top's sign-off passes because the slice's Liberty views are written from the flow's mode
   of the slice's SDC, whose setup false path on `scan_en` leaves the views without those arcs.
   Release 1.1 was laid out by the same flow and very likely has the same chain; no run of it
-  timed `scan_en`'s setup. Neither mend has run: views written with `scan_en`'s setup arcs, and
-  a top flow that bounds `scan_en`'s setup (or builds the net a tree of its own) so that
-  placement cannot build a chain. Both need the top to be laid out again.
+  timed `scan_en`'s setup. d1bd894 takes the placement's buffers off `scan_en` and builds it a
+  two-level tree (71 leaf and 11 branch buffers), and writes the slice's views with `scan_en`'s
+  setup arcs. In r37, after the tree stage and global route, the slices' `scan_en` pins had
+  2.54 ns of setup slack in shift at SS on placement parasitics; the run did not reach sign-off
+  or flat timing.
 
 These are known limits and weaknesses:
 
