@@ -29,9 +29,9 @@ the slices, which the top's sign-off does not see (What is open), so nothing was
 
 Commit d1bd894 mends both causes in the flow: the top's placement builds `scan_en` a buffer tree
 of its own, and the slice's views keep `scan_en`'s setup arcs so that the top's sign-off times
-it. Run r37 (`runs/r37_scan_enable_tree.rst`) laid the top out again with them and had
-reached the top's ECO round with a clean detailed route when this record was written; it has
-not been signed off. `make` on main builds r37's design, whose slice is r36's.
+it. Run r37 (`runs/r37_scan_enable_tree.rst`) laid the top out again with them and did not
+finish: it ended in the top's ECO round, after a clean detailed route, and has not been signed
+off. `make` on main builds r37's design, whose slice is r36's.
 
 ![The slice after detailed routing, from r28; the slices of r30, r31 and r36 are byte-identical](runs/images/r28_slice_routed.png)
 
@@ -42,7 +42,8 @@ not been signed off. `make` on main builds r37's design, whose slice is r36's.
 until every request that the host port took before the FLUSH write has retired at its slice,
 and write-line credits wait for `CTRL.ENABLE` only until the engine is first enabled after a
 reset. Shift mode no longer holds `scan_en` constant at either level. The bench adds
-`flush_queued` and `enable_owed`, which fail on release 1.1's RTL. The flow is release 1.1's.
+`flush_queued` and `enable_owed`, which fail on release 1.1's RTL. The flow of 00c461e is
+release 1.1's.
 
 **1.1** is commit 52a9158, run r31. Its RTL is that of 1.0. Against 1.0 it adds these flow
 changes, each with its reason in `runs/`:
