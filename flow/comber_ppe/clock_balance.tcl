@@ -469,28 +469,38 @@ proc clock_input {inst} {
 }
 
 # Window: the buffers of registers further than target ps from the mean take the fast flavour
-# (late registers) or the slow one (early registers), the leaf first, its parent in the next
-# round and so on; a clock gate counts as a buffer. A swap stays only where the furthest
-# register from the mean is no further than before and guard, a command, returns 1 (the routed
-# top's setup and hold). Balance: the series buffers and the slices' own branch take, one at a
-# time, the flavour that leaves the smallest lead of any slice, twice over, under the same guard.
+# (late registers) or the slow one (early registers), in rounds. In each round every such
+# register's buffer nearest to it that no earlier round has tried is tried, the leaf first; a
+# clock gate counts as a buffer. A swap stays only where the furthest register from the mean is
+# no further than before and guard, a command, returns 1 (the routed top's setup and hold). The
+# rounds end when one finds nothing left to try, after eight at most. A register can cross the
+# target in a late round, when a swap for another register moves a buffer that they share (in
+# r37, delaying the core reset synchronizer delayed register-file words on its leaf to 47.4 ps
+# after the mean), so each register starts from its own leaf.
+# Balance: the series buffers and the slices' own branch take, one at a time, the flavour that
+# leaves the smallest lead of any slice, twice over, under the same guard.
 proc trim_clock_tree {slices insertion window_target guard} {
   set block [ord::get_db_block]
   set figures [clock_figures $slices $insertion]
   report_clock_figures "routed" $figures
   set tried {}
-  for {set round 0} {$round < 4} {incr round} {
+  for {set round 0} {$round < 8} {incr round} {
     set changes 0
+    set tries 0
     set mean [dict get $figures mean]
     foreach item [dict get $figures arrivals] {
       lassign $item arrival pin
       if {abs($arrival - $mean) <= $window_target} continue
       set tag [expr {$arrival > $mean ? "SL" : "R"}]
       set inst [driving_buffer [sta::sta_to_db_pin $pin]]
-      for {set up 0} {$inst ne "" && $up < $round} {incr up} { set inst [driving_buffer [clock_input $inst]] }
+      while {$inst ne "" && ![regexp {^(clk_balance_|slice_clock_)} [$inst getName]] &&
+             [dict exists $tried [$inst getName]] && [dict get $tried [$inst getName]] < $round} {
+        set inst [driving_buffer [clock_input $inst]]
+      }
       if {$inst eq "" || [regexp {^(clk_balance_|slice_clock_)} [$inst getName]]} continue
       if {[dict exists $tried [$inst getName]]} continue
-      dict set tried [$inst getName] 1
+      dict set tried [$inst getName] $round
+      incr tries
       set was [[$inst getMaster] getName]
       set_flavour $inst [vt_flavour $was $tag]
       if {[[$inst getMaster] getName] eq $was} continue
@@ -505,6 +515,7 @@ proc trim_clock_tree {slices insertion window_target guard} {
       incr changes
     }
     report_clock_figures "window round $round, $changes cells" $figures
+    if {$tries == 0} break
   }
 
   set trims {}

@@ -4,8 +4,9 @@
 # In release run r26 the port host_req_data[0], on the notch's west wall, had its one load east
 # of the notch: halfway lay inside the notch, legalization moved the buffer to the east side, and
 # the port's wire round the notch (207 um) gave 332 ps at the buffer's input against 320.
-#   eco_slew_buffer_ports  every port whose net holds a slew violator gets a buffer beside it, in
-#                          the rows and clear of the macros, which takes all of the net's loads.
+#   eco_slew_buffer_ports  every port whose net holds a slew violator, and every port whose loads
+#                          lie across the top's notch, gets a buffer beside it, in the rows and
+#                          clear of the macros, which takes all of the net's loads.
 
 # 1 when the point (database units) lies inside a row of the core
 proc in_rows {x y} {
@@ -64,6 +65,20 @@ proc eco_slew_buffer_ports {buffer_size halo_um} {
     set driver [net_driver [pin_net $pin]]
     if {$driver eq $pin || ![string match "*dbBTerm*" $driver]} continue
     dict set ports [$driver getName] 1
+  }
+  # A port whose route goes round the notch (about 200 um) comes near the limit, and the round's
+  # full route can take it over after this repair, which the second round, with Vt swaps alone,
+  # cannot mend: in r37 the scan_in[1] port's input buffer went from 298.8 to 321.9 ps at SS.
+  if {[info exists ::notch_x0]} {
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+      if {[dict exists $ports [$bterm getName]]} continue
+      set loads {}
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads {*}[get_pins [pin_label $iterm]] }
+      }
+      if {[llength $loads] > 0 && [port_loads_across_notch $bterm $loads]} { dict set ports [$bterm getName] 1 }
+    }
   }
   set inserted 0
   foreach port [dict keys $ports] {
