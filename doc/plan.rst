@@ -1097,7 +1097,10 @@ on placement estimates. In r28 routing moved the spine's mean 6 ps later, and tw
 ahead on r29's tree). The last timing stage (``eco_vt``) therefore trims on the extraction of
 the routed top. It changes only the Vt flavour of clock buffers, which keeps every cell's
 outline, pins and routes. Buffers of registers more than 38 ps from the spine's mean take the
-fast (late registers) or the slow flavour (early ones), the leaf first and then its parent.
+fast (late registers) or the slow flavour (early ones), in rounds: each round tries, for every
+such register, the buffer nearest to it that no earlier round has tried, the leaf first, until
+a round finds nothing left to try (eight rounds at most). A register can cross the 38 ps only
+in a later round, when a swap for another register moves a buffer that they share.
 Then each series buffer and each buffer of the slices' branch takes, one at a time, the flavour
 that leaves the smallest lead of any slice. The buffers at the slice pins never take the slow
 flavour, because the pins would see its slew. A swap stays only while hold at FF and setup at
@@ -1130,7 +1133,14 @@ mapping): 126 gates in r04 and r06, with 6,370 of the 8,127 flops behind them. T
 LVT cell, like the flops and the clock buffers. Yosys gates only registers whose enable has
 priority over their synchronous reset, so no reset is lost behind a closed gate. Synthesis ties
 the gates' test enable low, and the scan stage joins it to ``scan_en`` and fails if any gate is
-left off it, so that shift mode opens them all.
+left off it, so that shift mode opens them all. ``scan_en`` is timed in ``shift`` like any
+input, at 5 ns, with the die port's 1 ns and, at each slice's pin, the slice's 2.5 ns outside
+budget. At the top it reaches 5,888 pins across the die. Timing-driven placement, for which the
+flow's mode cuts its setup, buffered it for fanout and slew alone as a chain of 30 buffers that
+reached a slice pin 3.78 ns after the port (r36), so the top's placement stage takes those
+buffers off and builds ``scan_en`` a tree of its own right after global placement: the loads on
+a 12 µm grid behind one BUFx4f each, those buffers on a 48 µm grid behind one BUFx12f each,
+driven by the port's input buffer (``flow/comber_ppe/scan_enable_tree.tcl``).
 
 Scan shift runs at 200 MHz on ``clk`` and ``pclk`` with ``scan_en`` high. Each domain has its
 own chains, four per slice and three in the spine (two ``clk``, one ``pclk``). The chains are
