@@ -402,15 +402,16 @@ levels.
 
    * - r37
      - comber_ppe
-     - d1bd894, r36's design with a buffer tree for ``scan_en`` and slice views that time it
-     - ended in the top's first ECO round; not signed off
-     - +13.3 after detailed routing (the flow's extraction)
+     - d1bd894, r36's design with a buffer tree for ``scan_en`` and slice views that time it;
+       continued on c246ee5 (documents only)
+     - GDS and sign-off runs; slice SIGNOFF PASS, top fails ``electrical`` (one port-driven pin
+       at 321.9 ps against 320); the spine's window 47.4 ps against 47.2
+     - top +13.2 before the Vt stage (the flow's extraction); flat shift +2,417.7 at SS
      - 0
-     - +4.8 after detailed routing (the flow's extraction)
+     - +7.6 at FF before the Vt stage (the flow's extraction); flat +7.4 at FF
      - 0
-     - 0 after detailed routing
-     - slices' ``scan_en`` pins +2,539 ps of setup slack in shift at SS after global route
-       (placement parasitics), against -713.1 in r36's flat timing
+     - 0 after detailed routing; the top's DRC not run (stopped)
+     - flat timing met in both modes (``r37_flat_timing.txt``), against -713.1 in r36's shift
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -429,4 +430,6 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r31_release.rst`` (with ``r31_signoff.txt``, ``r31_flat_timing.txt`` and
 ``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst`` (with ``r33_signoff_ppe_slice.txt``),
 ``r34_release.rst`` (with ``r34_signoff.txt``), ``r35_slice_tree_trial.rst``,
-``r36_repairs.rst`` (with ``r36_signoff.txt``), ``r37_scan_enable_tree.rst``.
+``r36_repairs.rst`` (with ``r36_signoff.txt``), ``r37_scan_enable_tree.rst`` (with
+``r37_flat_timing.txt``), ``r38_scan_enable_signoff.rst`` (with ``r38_signoff.txt`` and
+``r38_flat_timing.txt``).

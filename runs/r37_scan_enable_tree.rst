@@ -64,7 +64,43 @@ here is signed off, and the figures below are the flow's own.
      - 0 violations; setup +13.3 ps, hold +4.8 ps (the flow's extraction), 3 pins over the slew
        limit, which the slew stages repair
 
-The shift-mode figures come from a one-corner OpenSTA session on the global-route database with
-the top's SDC in shift mode and the new slice view. That session is not part of the flow, so they
-are a reading, not a check. Next: ``make signoff`` on d1bd894 runs the rest; the top's own
-sign-off now times ``scan_en`` into the slices, and flat timing judges the rest.
+The shift-mode figures above come from a one-corner OpenSTA session on the global-route
+database with the top's SDC in shift mode and the new slice view. That session is not part of
+the flow, so they are a reading, not a check.
+
+Continued on c246ee5
+====================
+
+The same build folder was taken on with ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on
+c246ee5 (d1bd894 with documents only), which reused every stage up to the second ECO round and
+ran the slew, clean-up and Vt stages, GDS, views and the sign-off runs. It did not pass:
+
+- The slice's sign-off read **SIGNOFF PASS ppe_slice: 28 passed**, with its views now written
+  with ``scan_en``'s setup arcs.
+- The top's sign-off failed ``electrical``, which ends the command (the run was then stopped
+  during the top's DRC, after every other group had passed)::
+
+    fail slew/func/SS: 1 pins over; worst input1406/A 0.3219 ns (at most 0.32)
+    fail slew/shift/SS: 1 pins over; worst input1406/A 0.3219 ns (at most 0.32)
+
+  ``input1406`` is ``scan_in[1]``'s input buffer. The port lies east of the notch and the
+  buffer, which feeds ``u_slice0``, west of it, so the port's wire goes round the notch. Before
+  the first slew round the pin saw 298.8 ps at SS, after that round's full route 321.9 ps, and
+  the second round may only swap Vt flavours, which cannot help a pin that a port drives.
+- ``eco_vt`` left the spine's latest register 47.4 ps after the mean, against the 47.2 ps window
+  that ``make checks-top`` holds it to::
+
+    clock trim, window round 2, 3 cells: spine mean 493.2 ps, earliest 43.3 ps before, latest 47.7 ps after
+    clock trim, window round 3, 1 cells: spine mean 493.5 ps, earliest 43.6 ps before, latest 47.4 ps after
+
+  The trims went one level further up the tree in each of four rounds. Two swaps that delayed
+  the core reset synchronizer (``delaybuf_14_clk`` and ``delaybuf_15_clk``, rounds 1 and 2) also
+  delayed the clock gates of register-file words on the synchronizer's leaf, and those words
+  crossed the 38 ps target only in round 3, which tried the buffer three levels above them, the
+  leaf that round 0 had already tried. A replay of the stage's trims with extra output showed
+  this.
+- Flat timing, run by hand with ``make -f scripts/flat.mk flat-timing`` on the sign-off runs'
+  exports (``r37_flat_timing.txt``), was met in both modes at both corners: shift setup +2,417.7
+  ps at SS (r36: -713.1), func setup +2.0 ps at SS, hold +7.4 ps at FF.
+
+Commit 07a728a mends both in the flow (``r38_scan_enable_signoff.rst``).

@@ -14,19 +14,19 @@ comber_ppe,bench_table_full_merges,5
 comber_ppe,bench_table_stop_cycles,30
 comber_ppe,bench_write_bytes_per_cycle,32
 comber_ppe,bench_write_lines_held_peak,20
-comber_ppe,cell_area_um2,3753.58
+comber_ppe,cell_area_um2,3783.99
 comber_ppe,core_area_um2,125829
 comber_ppe,die_area_um2,125829
 comber_ppe,excepted_endpoints,3970
 comber_ppe,exceptions,9
-comber_ppe,hold_slack_ns,0.003457
+comber_ppe,hold_slack_ns,0.006846
 comber_ppe,max_delays_ns,5.943
 comber_ppe,period_ns,0.943
-comber_ppe,power_mw,192.651
-comber_ppe,setup_slack_ns,0.026301
+comber_ppe,power_mw,192.675
+comber_ppe,setup_slack_ns,0.025434
 comber_ppe,synth_cells,12920
-comber_ppe,timed_endpoints,37404
-comber_ppe,wire_length_um,362599
+comber_ppe,timed_endpoints,37408
+comber_ppe,wire_length_um,363076
 ppe_slice,bench_cycles,12894
 ppe_slice,bench_hit_latency_cycles,7
 ppe_slice,bench_promote_lines_per_cycle,0.33
