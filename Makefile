@@ -10,7 +10,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
 THREADS ?= 8
-# clock trees and repair margins: 1.1 is release 1.1's flow, 1.2 the shorter trees
+# clock trees and repair margins: 1.1 keeps release 1.1's (release 1.1.1's flow), 1.2 the shorter trees
 CLOCK_TREE ?= 1.1
 export CLOCK_TREE
 SIGNOFF ?= signoff

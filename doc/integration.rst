@@ -204,38 +204,38 @@ measured figures come from release run r30's slice, its sign-off run and ``make 
      - 46.2 mW, of which 36.1 mW is the six SRAMs from their typical views (an estimate)
 
 The engine's own clock, as the chip integrator sees it at ``clk``, is given below for release
-1.1 (run r31) from ``make clock-arrivals``, one timing session per corner on the routed top with
+1.1.1 (run r38) from ``make clock-arrivals``, one timing session per corner on the routed top with
 its SPEF. Each register's arrival is the mean of its early and late arrival with the SDC's
 derates, with ``clk`` driven by the SDC's BUFx4 model, which accounts for about 9 ps at SS before
 the first buffer. The chip's own tree replaces that driver. A slice's registers are its pin's
 arrival plus the slice's mean from its clock view. The slices are balanced at SS, so at FF their
-registers come 10.7 to 19.9 ps after the spine's. The top's Liberty views give
-``min_clock_tree_path`` and ``max_clock_tree_path`` that stop at the slices' clock pins (182.2
-and 194.8 ps at SS). They do not give the registers' insertion delay, so the chip's tree should
+registers come 12.4 to 17.8 ps after the spine's. The top's Liberty views give
+``min_clock_tree_path`` and ``max_clock_tree_path`` that stop at the slices' clock pins (205.2
+and 212.2 ps at SS, rising). They do not give the registers' insertion delay, so the chip's tree should
 be balanced on the figures below.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - At ``clk``, release 1.1
+   * - At ``clk``, release 1.1.1
      - SS
      - FF
    * - spine registers
-     - 443.2 to 532.7 ps, mean 486.5 ps
-     - 264.2 to 329.2 ps, mean 290.2 ps
+     - 459.1 to 535.0 ps, mean 497.7 ps
+     - 265.2 to 324.0 ps, mean 293.6 ps
    * - slice pins
-     - 209.8 to 219.0 ps
-     - 135.5 to 144.7 ps
+     - 222.4 to 227.4 ps
+     - 140.6 to 146.0 ps
    * - slices' registers, each slice's mean
-     - 482.9 to 492.1 ps
-     - 300.9 to 310.1 ps
+     - 495.5 to 500.5 ps
+     - 306.0 to 311.4 ps
    * - slices' registers, all
-     - 441.4 to 533.9 ps
-     - 275.0 to 338.7 ps
+     - 454.0 to 542.3 ps
+     - 280.1 to 340.0 ps
    * - port registers about the engine's mean
-     - within 31.6 ps (limit 47.15 ps)
-     - within 23.3 ps
+     - within 26.1 ps (limit 47.15 ps)
+     - within 29.1 ps
 
 The earliest spine register is the core reset synchronizer, which takes the clock 30 ps ahead
 of the spine's mean on purpose (run r29). The port-register figures are the sign-off command's

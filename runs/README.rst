@@ -12,7 +12,7 @@ sign-off run and flat timing, and r13 takes the slice with its decoupled channel
 the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
-run r36's sign-off runs with ``--record`` (``r36_signoff.txt``), which read SIGNOFF PASS at both
+run r38's sign-off runs with ``--record`` (``r38_signoff.txt``), which read SIGNOFF PASS at both
 levels.
 
 .. list-table::
@@ -412,6 +412,18 @@ levels.
      - 0
      - 0 after detailed routing; the top's DRC not run (stopped)
      - flat timing met in both modes (``r37_flat_timing.txt``), against -713.1 in r36's shift
+   * - r38
+     - both
+     - 07a728a, r37's design with the trims' rounds and the notch ports' buffers mended;
+       release 1.1.1
+     - ``make signoff`` on r37's build (the top from its slew stages); SIGNOFF PASS at both
+       levels with ``--record`` and ``--release``; flat timing met
+     - slice +2.0, top +25.4 (sign-off); flat shift +2,392.7 at SS
+     - 0
+     - slice +3.8, top +6.8 at FF (sign-off); flat +6.8 at FF
+     - 0
+     - 0; sign-off's routing, drc and lvs pass at both levels
+     - slice byte-identical to r31's and r36's; spine window 38.6 / 37.4 ps about its mean
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -431,5 +443,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r31_handoff_manifest.txt``), ``r32_clock_tree_trials.rst``, ``r33_proving_run.rst`` (with ``r33_signoff_ppe_slice.txt``),
 ``r34_release.rst`` (with ``r34_signoff.txt``), ``r35_slice_tree_trial.rst``,
 ``r36_repairs.rst`` (with ``r36_signoff.txt``), ``r37_scan_enable_tree.rst`` (with
-``r37_flat_timing.txt``), ``r38_scan_enable_signoff.rst`` (with ``r38_signoff.txt`` and
-``r38_flat_timing.txt``).
+``r37_flat_timing.txt``), ``r38_scan_enable_signoff.rst`` (with ``r38_signoff.txt``,
+``r38_release_signoff.txt``, ``r38_flat_timing.txt`` and ``r38_handoff_manifest.txt``).

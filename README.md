@@ -7,43 +7,54 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
-![The whole engine from run r36's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r36_top_merged.png)
+![The whole engine from run r38's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r38_top_merged.png)
 
 Both levels are laid out at full size through detailed routing, fill and GDS.
 
-**Release 1.1 is signed off.** Run r31 (`runs/r31_release.rst`) built it with one
+**Release 1.1.1, the repairs after release 1.1, is signed off.** Release 1.1 lost WRITEs that
+waited in a slice when a flush ended, and it held write-line credits back with `CTRL.ENABLE`, so
+WRITEs already taken could hang (the design review's findings V2 and V3). Its sign-off modes
+also never timed `scan_en`. Commit 00c461e mends the spine's RTL and lets shift mode time
+`scan_en` at both levels. Laid out with release 1.1's flow (run r36, `runs/r36_repairs.rst`),
+both levels signed off, but flat timing missed shift setup by 713.1 ps at SS on `scan_en` into
+the slices: placement had chained its buffers, and the slice's views had no `scan_en` setup arcs
+for the top's sign-off to see. The flow now builds `scan_en` a buffer tree at the top's placement
+and writes the slice's views with those arcs (d1bd894, run r37, `runs/r37_scan_enable_tree.rst`),
+and 07a728a mends the two misses that r37's top showed at sign-off: one port-driven pin 1.9 ps
+over the slew limit, and the spine's clock window 0.2 ps over. Run r38
+(`runs/r38_scan_enable_signoff.rst`) ran `make signoff` on 07a728a on r37's build folder, whose
+slice is r36's and r31's: the sign-off command read **SIGNOFF PASS** at both levels with
+`--record` (28 groups at the slice, 29 at the top) and with `--release`, and the project's
+layout, clock, crossing, GDS, scan shift and flat timing checks passed, flat timing in both modes
+(shift setup +2,392.7 ps at SS). `signoff/pending` is empty.
+
+**Release 1.1**, before the repairs, was built by run r31 (`runs/r31_release.rst`) with one
 `make signoff` from an empty build folder, on commit 4016f23. The sign-off command read
 **SIGNOFF PASS** at both levels with `--record` (28 groups at the slice, 29 at the top) and
 again with `--release` on commit 52a9158 (29 and 30 groups), and the project's own checks passed.
 
-**The repairs after release 1.1 are laid out but not released.** Release 1.1 lost WRITEs that
-waited in a slice when a flush ended, and it held write-line credits back with `CTRL.ENABLE`,
-so WRITEs already taken could hang (the design review's findings V2 and V3). Its sign-off modes
-also never timed `scan_en`. Commit 00c461e mends the spine's RTL and lets shift mode time
-`scan_en` at both levels, and run r36 (`runs/r36_repairs.rst`) laid it out with release 1.1's
-flow in one `make signoff` from an empty build folder. The sign-off command read **SIGNOFF
-PASS** at both levels with `--record`, and the project's layout, clock, crossing, GDS and scan
-shift checks pass. Flat timing fails in shift mode, by 713.1 ps at SS, on `scan_en`'s path into
-the slices, which the top's sign-off does not see (What is open), so nothing was released and
-`signoff/pending` holds that item.
-
-Commit d1bd894 mends both causes in the flow: the top's placement builds `scan_en` a buffer tree
-of its own, and the slice's views keep `scan_en`'s setup arcs so that the top's sign-off times
-it. Run r37 (`runs/r37_scan_enable_tree.rst`) laid the top out again with them and did not
-finish: it ended in the top's ECO round, after a clean detailed route, and has not been signed
-off. `make` on main builds r37's design, whose slice is r36's.
-
-![The slice after detailed routing, from r28; the slices of r30, r31 and r36 are byte-identical](runs/images/r28_slice_routed.png)
+![The slice after detailed routing, from r28; the slices of r30, r31, r36 and r38 are byte-identical](runs/images/r28_slice_routed.png)
 
 ## Releases
 
-**Repairs after 1.1**, commit 00c461e, run r36, not released; the flow's mend of `scan_en`
-(d1bd894, run r37) is not signed off. The spine holds the flush command
-until every request that the host port took before the FLUSH write has retired at its slice,
-and write-line credits wait for `CTRL.ENABLE` only until the engine is first enabled after a
-reset. Shift mode no longer holds `scan_en` constant at either level. The bench adds
-`flush_queued` and `enable_owed`, which fail on release 1.1's RTL. The flow of 00c461e is
-release 1.1's.
+**1.1.1** is run r38's layout, built on 07a728a and signed off with `--release` on 83cee1c,
+whose later commits change documents only. Its RTL is 00c461e's: the spine holds the flush command until every request that the
+host port took before the FLUSH write has retired at its slice, and write-line credits wait for
+`CTRL.ENABLE` only until the engine is first enabled after a reset; the slices' RTL is 1.1's.
+The bench adds `flush_queued` and `enable_owed`, which fail on release 1.1's RTL. Against 1.1 it
+changes these constraints and flow steps, each with its reason in `runs/`:
+
+- shift mode times `scan_en` at both levels, where it was held constant (r36);
+- the top's placement builds `scan_en` a two-level buffer tree of its own, and the slice's views
+  keep `scan_en`'s setup arcs, so the top's sign-off times it into the slices (r36, r37);
+- `eco_vt`'s clock trims start each register outside the 38 ps target from its own leaf, and
+  run until nothing is left to try (r37, r38);
+- the first slew round buffers every input port whose loads lie across the notch (r37, r38).
+
+The slice's routed database and netlist are release 1.1's, byte for byte (its GDS differs in the
+write date in its header), and its Liberty views add `scan_en`'s setup arcs; the top was laid
+out again. `make handoff` gave the files for chip integration from r38's databases and
+sign-off runs (its MANIFEST: `runs/r38_handoff_manifest.txt`).
 
 **1.1** is commit 52a9158, run r31. Its RTL is that of 1.0. Against 1.0 it adds these flow
 changes, each with its reason in `runs/`:
@@ -72,7 +83,8 @@ gave the files for chip integration from r31's databases and sign-off runs (its 
 
 **1.2 is in progress and not released.** It changes no RTL and was built on release 1.1's RTL. It shortens both levels' clock
 trees and raises the repair margins (setup to 16 ps, hold to 12 to 13 ps, and a floor of +10 ps
-for `eco_vt`), behind the make setting `CLOCK_TREE=1.2`. The default, 1.1, is release 1.1's flow.
+for `eco_vt`), behind the make setting `CLOCK_TREE=1.2`. The default, 1.1, keeps release 1.1's
+clock trees and margins, and is release 1.1.1's flow.
 In the slice, the tree takes larger clusters on BUFx16f leaves, no dummy loads, a buffer at the
 `clk` pin and SLVT above the leaves; the builder's surplus delay buffers are taken out, slow or
 long tree nets are split, the SRAM clock pins get buffers of their own, and clock gates whose
@@ -122,32 +134,33 @@ V2 and V3 and the bench's `flush_queued` and `enable_owed`). The outlines are fi
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV (10% on the SRAMs, whose timing views are
 typical only, so every path through an SRAM is an estimate), 30 ps setup and 8 ps hold
-uncertainty. Every figure below comes from run r36 (`runs/r36_repairs.rst`), which laid out the
-RTL with the flush and write-line credit repairs on commit 00c461e: its sign-off runs with
-`--record`, `make signoff`'s own checks, or the bench. Its slice is byte-identical to release
-1.1's (r31), and release 1.1's figures stand in `runs/r31_release.rst`.
+uncertainty. Every layout figure below comes from run r38 (`runs/r38_scan_enable_signoff.rst`),
+release 1.1.1: its sign-off runs with `--record`, or `make signoff`'s own checks. Its slice is
+byte-identical to release 1.1's (r31) and r36's. The bench, coverage and mutant figures come
+from the RTL of 00c461e, which r38 laid out, as the last column says. Release 1.1's figures
+stand in `runs/r31_release.rst`.
 
-| target | specification | measured in r36 | from |
+| target | specification | measured in r38 | from |
 |---|---|---|---|
-| slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func`; in `shift` +1,624.6 ps, from `scan_en` | sign-off |
+| slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func`; in `shift` +1,624.6 ps, from `scan_en` to a clock gate | sign-off |
 | slice hold at FF and SS, both modes | met | met, +3.8 ps at FF, +27.6 ps at SS | sign-off |
 | slice slew (0.2 ns) | met | met, worst 0.1999 ns at SS | sign-off |
 | slice routing, DRC, LVS | clean | 0 detailed-route violations; sign-off's routing, drc and lvs pass | sign-off |
 | slice gate-level simulation | passes | every run on both netlists | sign-off |
 | slice utilization | 54% | 59.0% of the core, standard cells and SRAMs together. The outline was set for 55.5% at placement (r06); the figure now also holds the clock tree, the repair and hold buffers and the port buffers, so it lies above the target, which sets the outline and is not a ceiling | `make checks-slice` |
-| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (top's own cells), fill, taps and ties counted | the finish stages' logs |
-| clock budgets (specification, Clocking) | registers within 47.2 ps of their level's mean; slice mean at most 480 ps; each slice within 14 ps of the spine's mean | slice mean 273.1 ps, window 41.8 ps, skew 83.3 ps; spine 452.4 to 541.9 ps, mean 497.1 ps, window 44.7 ps before and 44.8 ps after (2.4 ps to spare), skew 89.5 ps; slices -4.5 to +1.7 ps from the spine's mean | `make checks-slice checks-top` |
-| top setup, both modes | met | met, worst +26.3 ps at SS (`ch3_rdata[159]` into `u_slice3`); in `shift` +47.6 ps, from `scan_en` into a spine register | sign-off |
-| top hold, both modes | met | met, worst +3.5 ps at FF, +28.7 ps at SS | sign-off |
+| SLVT share | at most 35% of cells | 8.4% (slice), 4.0% (top's own cells, 4,219 of 104,679), fill, taps and ties counted | the finish stages' logs |
+| clock budgets (specification, Clocking) | registers within 47.2 ps of their level's mean; slice mean at most 480 ps; each slice within 14 ps of the spine's mean | slice mean 273.1 ps, window 41.8 ps, skew 83.3 ps; spine 459.1 to 535.0 ps, mean 497.7 ps, window 38.6 ps before and 37.4 ps after, skew 76.0 ps; slices -2.2 to +2.8 ps from the spine's mean | `make checks-slice checks-top` |
+| top setup, both modes | met | met, worst +25.4 ps at SS (`ch3_rdata[159]` into `u_slice3`); in `shift` +2,425.7 ps, from `scan_en` into `u_slice2`'s pin against the slice's 2.5 ns | sign-off |
+| top hold, both modes | met | met, worst +6.8 ps at FF, +29.7 ps at SS | sign-off |
 | top slew (0.32 ns) | met | met, no pin over | sign-off |
-| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | port skew 27.6 ps at SS; clock-pin slew 53.4 ps at TT | sign-off |
+| top clocks (port skew 5% of the period, clock slew 60 ps at TT) | met | port skew 26.1 ps at SS, 29.1 ps at FF; clock-pin slew 51.2 ps at TT | sign-off |
 | top routing | clean | 0 detailed-route violations; sign-off's routing check passes | sign-off |
 | top DRC and LVS | clean | the deck passes on the windows that the run drew; LVS passes | sign-off |
-| top GDS | one slice cell, each kit cell once | `ppe_slice` defined once and placed four times; each of 189 kit cells defined once with the kit's shapes | `make checks-handoff` |
-| flat timing, both levels' netlists and parasitics | met | **not met**: `func` met (setup +2.0 ps at SS, hold +3.5 ps at FF and +27.6 ps at SS); `shift` setup -713.1 ps at SS at 12,832 slice registers and clock gates, from `scan_en` (What is open) | `make flat-timing` |
+| top GDS | one slice cell, each kit cell once | `ppe_slice` defined once and placed four times; each of 191 kit cells defined once with the kit's shapes | `make checks-handoff` |
+| flat timing, both levels' netlists and parasitics | met | met: `func` setup +2.0 ps at SS, hold +6.8 ps at FF and +27.6 ps at SS; `shift` setup +2,392.7 ps at SS (r36: -713.1 ps, from `scan_en`) | `make flat-timing` |
 | cells | about 110,000 (four slices and the spine) | 163,626 logic cells in all levels (37,855 in each slice at LANES 8, with 8,389 registers; 12,206 in the spine); the specification's Size section sets them against the estimate | sign-off |
 | SRAM macros and sensor | 24 and one | 6 in each slice (two window banks, two line-buffer banks, tags, vectors), the sensor at the centre of the spine | sign-off's macros check and `make checks-slice checks-top` |
-| power at the bench's workload (TT) | no figure | slice 46.2 mW (36.1 mW of it the SRAMs, from their typical views, an estimate); whole engine 192.7 mW | sign-off |
+| power at the bench's workload (TT) | no figure | slice 46.2 mW (36.1 mW of it the SRAMs, from their typical views, an estimate); whole engine 192.7 mW (an estimate, for the same reason) | sign-off |
 | host read bandwidth | at least 30.5 B/cycle | 31.97 B/cycle | bench `+test=workload` |
 | host write bandwidth | at least 30.5 B/cycle | 32.0 B/cycle | bench `+test=workload` |
 | vector-cache hit latency | at most 8 cycles | 7 cycles | bench `+test=workload` |
@@ -155,33 +168,22 @@ RTL with the flush and write-line credit repairs on commit 00c461e: its sign-off
 | mutants, default draw | 85% of 30, 70% of 20 in control logic | slice 30 of 30, control 19 of 20 (survivor 104); top 30 of 30, control 20 of 20 | `signoff run ... --only mutants` in the CI rehearsal on 0daf0af |
 | mutants, seed 2 | as above | slice 27 of 30 (survivors 3, 7 and 14), control 19 of 20 (96); top 30 of 30, control 18 of 20 (93 and 99) | `signoff run ... --only mutants --seed 2` on f7b44d8 |
 | channel between slices | 8 to 12 um | 8.64 um | `make checks-top` |
-| centre crossing (R10) | M5 and M7 under half the tracks | M5 34.9% across the spine, 39.6% across the keep-out; M7 10.5% and 15.0% | `make checks-sensor-band` |
+| centre crossing (R10) | M5 and M7 under half the tracks | M5 34.8% across the spine, 39.4% across the keep-out; M7 10.3% and 15.0% | `make checks-sensor-band` |
 | static IR drop | 3% (VDD), 2% (sensor); the slice's share of the VDD budget is 1%, the top's 2% | slice 0.395% (2.76 mV); top 1.752% on VDD (12.3 mV) | sign-off |
 
 ## What is open
 
-`signoff/pending` holds one item, flat timing in shift mode:
-
-- **`scan_en` into the slices misses setup at SS by 713.1 ps in flat timing** (r36, 12,832
-  slice registers and clock gates), mended in the flow by d1bd894 but not yet signed off. The top's placement stage buffers `scan_en`, whose setup
-  the flow's mode cuts, for fanout and slew alone, and builds a chain of 30 buffers from the die
-  port on the south edge through the spine to slice 2 in the north-west. `scan_en` reaches
-  `u_slice2`'s pin 3.78 ns after the port, against the slice's 2.5 ns outside budget in shift.
-  The top's sign-off passes because the slice's Liberty views are written from the flow's mode
-  of the slice's SDC, whose setup false path on `scan_en` leaves the views without those arcs.
-  Release 1.1 was laid out by the same flow and very likely has the same chain; no run of it
-  timed `scan_en`'s setup. d1bd894 takes the placement's buffers off `scan_en` and builds it a
-  two-level tree (71 leaf and 11 branch buffers), and writes the slice's views with `scan_en`'s
-  setup arcs. In r37, after the tree stage and global route, the slices' `scan_en` pins had
-  2.54 ns of setup slack in shift at SS on placement parasitics; the run did not reach sign-off
-  or flat timing.
+`signoff/pending` holds no item.
 
 These are known limits and weaknesses:
 
-- Thin margins in r36: the spine's latest register is 44.8 ps after the mean against the
-  47.2 ps window, hold at FF is +3.5 ps at the top, and `scan_en` meets setup in shift at the
-  spine by 47.6 ps. In r31 the window had 0.9 ps to spare and the worst clock pin saw 55.7 ps
-  at TT (53.4 ps in r36) against 60. A new layout can lose them.
+- Thin margins in r38: slice setup +2.0 ps at SS and hold +3.8 ps at FF (release 1.1's
+  slice), top hold +6.8 ps at FF, flat hold +6.8 ps at FF. The clock window had 0.9 ps to spare
+  in r31 and 2.4 ps in r36 before the trims' rounds were changed; in r38 it has 8.6 ps, and the
+  worst clock pin sees 51.2 ps at TT against 60. A new layout can lose them.
+- Release 1.1's top was laid out by the flow that chained `scan_en`'s buffers in r36 and very
+  likely has such a chain too; its database is not on this machine, so that was not checked,
+  and no run of release 1.1 timed `scan_en`'s setup.
 - The flush's wait for the table (`ppe_index_ctrl.sv` line 137) is no longer reached by any
   test, since the spine sends the flush command only once every request has retired and the
   table drains before the command arrives; the case that was written to reach it still passes
@@ -193,7 +195,10 @@ These are known limits and weaknesses:
   run after `flush` and `registers` in the same runs, each after a core reset.
 - The trims of `eco_vt` are greedy. In r30's first run of the stage, a parent buffer swapped
   for an early register moved a large subtree and took the window from 49.0 to 57.2 ps. Each
-  swap is now kept only where the furthest register gets no further, which is a local test.
+  swap is now kept only where the furthest register gets no further, which is a local test. In
+  r37 two swaps for the early reset synchronizer moved register-file words on its leaf outside
+  the target where the rounds of that time could no longer reach them; each round now starts
+  every register outside the target from its own leaf, but the search stays local.
 - In r28 the route clean-up's incremental route stopped on DRT-1231 at an untouched scan-enable
   pin, after which the router had lost every wire and routed every net again. The stage now
   routes a moved cell's neighbours with it, and no stage after `eco_vt` routes, but the
@@ -245,7 +250,7 @@ Verilator 5, Icarus Verilog, KLayout, and Debian's `rumur` for the protocol mode
 | `make scan-sim-slice`, `make scan-sim-top`, `make scan-sim-fault` | scan shift simulation of the laid-out netlists |
 | `make flat-timing` | flat timing of both levels' netlists and parasitics |
 | `make clock-levels`, `make clock-arrivals` | where each level's clock tree spends its insertion delay at SS, and the engine's register arrivals behind `clk` at SS and FF (both also run in `make signoff`) |
-| `make signoff CLOCK_TREE=1.2` | the same with release 1.2's clock trees and repair margins; the default, 1.1, is release 1.1's flow |
+| `make signoff CLOCK_TREE=1.2` | the same with release 1.2's clock trees and repair margins; the default, 1.1, keeps release 1.1's and is release 1.1.1's flow |
 | `make model` | the two Murphi models (outside CI) |
 
 `build/` holds every generated file; nothing in it is committed.
