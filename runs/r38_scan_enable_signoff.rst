@@ -37,7 +37,8 @@ What was run
    the same build folder with the clone at 83cee1c, which adds to 07a728a the emptied pending
    list, r37's and r38's records, ``signoff.csv`` and the pictures, and no file that the
    layout reads. Then ``make handoff`` on the same folder.
-3. A CI rehearsal from a clean clone of ecd7b1c printed ``ci: make ci passed``.
+3. CI rehearsals from clean clones of ecd7b1c and of eac7d40 (the hand-off's MANIFEST added)
+   printed ``ci: make ci passed``, the second in 18 min.
 
 The bench, coverage and mutant figures of the RTL are those of r36 (00c461e); no RTL, bench or
 constraint file has changed since.
