@@ -204,7 +204,7 @@ measured figures come from release run r30's slice, its sign-off run and ``make 
      - 46.2 mW, of which 36.1 mW is the six SRAMs from their typical views (an estimate)
 
 The engine's own clock, as the chip integrator sees it at ``clk``, is given below for release
-1.1.1 (run r38) from ``make clock-arrivals``, one timing session per corner on the routed top with
+1.1.1 (run r39) from ``make clock-arrivals``, one timing session per corner on the routed top with
 its SPEF. Each register's arrival is the mean of its early and late arrival with the SDC's
 derates, with ``clk`` driven by the SDC's BUFx4 model, which accounts for about 9 ps at SS before
 the first buffer. The chip's own tree replaces that driver. A slice's registers are its pin's

@@ -12,8 +12,8 @@ sign-off run and flat timing, and r13 takes the slice with its decoupled channel
 the ECO stage to GDS and a whole sign-off run.
 
 ``signoff.csv`` is written by ``signoff run signoff/NAME.toml --record``. Its rows come from
-run r38's sign-off runs with ``--record`` (``r38_signoff.txt``), which read SIGNOFF PASS at both
-levels.
+run r39's sign-off runs with ``--record`` (``r39_signoff.txt``), which read SIGNOFF PASS at both
+levels and wrote the same figures as r38's.
 
 .. list-table::
    :header-rows: 1
@@ -424,6 +424,17 @@ levels.
      - 0
      - 0; sign-off's routing, drc and lvs pass at both levels
      - slice byte-identical to r31's and r36's; spine window 38.6 / 37.4 ps about its mean
+   * - r39
+     - both
+     - 14282de (07a728a's flow, RTL and settings); release 1.1.1
+     - ``make signoff`` from a clean checkout into an empty build folder, to GDS; SIGNOFF PASS
+       at both levels with ``--record`` and ``--release``; flat timing met; the release's sign-off
+     - slice +2.0, top +25.4 (sign-off); flat shift +2,392.7 at SS
+     - 0
+     - slice +3.8, top +6.8 at FF (sign-off); flat +6.8 at FF
+     - 0
+     - 0; sign-off's routing, drc and lvs pass at both levels
+     - every database byte-identical to r38's (GDS and SPEF apart from their dates)
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -444,4 +455,6 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r34_release.rst`` (with ``r34_signoff.txt``), ``r35_slice_tree_trial.rst``,
 ``r36_repairs.rst`` (with ``r36_signoff.txt``), ``r37_scan_enable_tree.rst`` (with
 ``r37_flat_timing.txt``), ``r38_scan_enable_signoff.rst`` (with ``r38_signoff.txt``,
-``r38_release_signoff.txt``, ``r38_flat_timing.txt`` and ``r38_handoff_manifest.txt``).
+``r38_release_signoff.txt``, ``r38_flat_timing.txt`` and ``r38_handoff_manifest.txt``),
+``r39_clean_signoff.rst`` (with ``r39_signoff.txt``, ``r39_release_signoff.txt``,
+``r39_flat_timing.txt`` and ``r39_handoff_manifest.txt``).

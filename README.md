@@ -7,38 +7,26 @@ into a sparse raw frame. It is built in ASAP7 at 1.06 GHz (0.943 ns) as four har
 (`ppe_slice`, one per channel, mirrored in pairs) around a spine with the host port, read
 merges, registers and a thermal sensor macro (`comber_ppe`).
 
-![The whole engine from run r38's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r38_top_merged.png)
+![The whole engine from run r39's GDS with its slice layout merged in, M8 and M9 left out, SRAMs and sensor as outlines (make top-picture-merged)](runs/images/r39_top_merged.png)
 
 Both levels are laid out at full size through detailed routing, fill and GDS.
 
-**Release 1.1.1, the repairs after release 1.1, is signed off.** Release 1.1 lost WRITEs that
-waited in a slice when a flush ended, and it held write-line credits back with `CTRL.ENABLE`, so
-WRITEs already taken could hang (the design review's findings V2 and V3). Its sign-off modes
-also never timed `scan_en`. Commit 00c461e mends the spine's RTL and lets shift mode time
-`scan_en` at both levels. Laid out with release 1.1's flow (run r36, `runs/r36_repairs.rst`),
-both levels signed off, but flat timing missed shift setup by 713.1 ps at SS on `scan_en` into
-the slices: placement had chained its buffers, and the slice's views had no `scan_en` setup arcs
-for the top's sign-off to see. The flow now builds `scan_en` a buffer tree at the top's placement
-and writes the slice's views with those arcs (d1bd894, run r37, `runs/r37_scan_enable_tree.rst`),
-and 07a728a mends the two misses that r37's top showed at sign-off: one port-driven pin 1.9 ps
-over the slew limit, and the spine's clock window 0.2 ps over. Run r38
-(`runs/r38_scan_enable_signoff.rst`) ran `make signoff` on 07a728a on r37's build folder, whose
-slice is r36's and r31's: the sign-off command read **SIGNOFF PASS** at both levels with
-`--record` (28 groups at the slice, 29 at the top) and with `--release`, and the project's
-layout, clock, crossing, GDS, scan shift and flat timing checks passed, flat timing in both modes
-(shift setup +2,392.7 ps at SS). `signoff/pending` is empty.
+**Release 1.1.1 is signed off.** Run r39 (`runs/r39_clean_signoff.rst`) ran `make signoff
+THREADS=8 SIGNOFF_ARGS=--record` from a clean checkout of 14282de into an empty build folder: the
+sign-off command read **SIGNOFF PASS** at both levels (28 groups at the slice, 29 at the top),
+and again with `--release` on the same databases (29 and 30 groups), and the project's layout,
+clock, crossing, GDS, scan shift and flat timing checks passed, flat timing in both modes.
+`signoff/pending` is empty. Release 1.1.1 mends two faults of release 1.1 (the design review's
+findings V2 and V3: WRITEs lost when a flush ended, and write-line credits held back with
+`CTRL.ENABLE`) and times `scan_en` in shift mode at both levels; Releases lists its changes.
 
-**Release 1.1**, before the repairs, was built by run r31 (`runs/r31_release.rst`) with one
-`make signoff` from an empty build folder, on commit 4016f23. The sign-off command read
-**SIGNOFF PASS** at both levels with `--record` (28 groups at the slice, 29 at the top) and
-again with `--release` on commit 52a9158 (29 and 30 groups), and the project's own checks passed.
-
-![The slice after detailed routing, from r28; the slices of r30, r31, r36 and r38 are byte-identical](runs/images/r28_slice_routed.png)
+![The slice after detailed routing, from r28; the slices of r30, r31, r36, r38 and r39 are byte-identical](runs/images/r28_slice_routed.png)
 
 ## Releases
 
-**1.1.1** is run r38's layout, built on 07a728a and signed off with `--release` on 83cee1c,
-whose later commits change documents only. Its RTL is 00c461e's: the spine holds the flush command until every request that the
+**1.1.1** is run r39's layout, built by `make signoff` from a clean checkout of 14282de and signed
+off there with `--record` and `--release`; 14282de's flow is 07a728a's, and its later commits
+change documents only. Its RTL is 00c461e's: the spine holds the flush command until every request that the
 host port took before the FLUSH write has retired at its slice, and write-line credits wait for
 `CTRL.ENABLE` only until the engine is first enabled after a reset; the slices' RTL is 1.1's.
 The bench adds `flush_queued` and `enable_owed`, which fail on release 1.1's RTL. Against 1.1 it
@@ -53,8 +41,8 @@ changes these constraints and flow steps, each with its reason in `runs/`:
 
 The slice's routed database and netlist are release 1.1's, byte for byte (its GDS differs in the
 write date in its header), and its Liberty views add `scan_en`'s setup arcs; the top was laid
-out again. `make handoff` gave the files for chip integration from r38's databases and
-sign-off runs (its MANIFEST: `runs/r38_handoff_manifest.txt`).
+out again. `make handoff` gave the files for chip integration from r39's databases and
+sign-off runs (its MANIFEST: `runs/r39_handoff_manifest.txt`).
 
 **1.1** is commit 52a9158, run r31. Its RTL is that of 1.0. Against 1.0 it adds these flow
 changes, each with its reason in `runs/`:
@@ -134,13 +122,13 @@ V2 and V3 and the bench's `flush_queued` and `enable_owed`). The outlines are fi
 
 Timing is at SS (0.63 V, 100 C) and FF with 5% OCV (10% on the SRAMs, whose timing views are
 typical only, so every path through an SRAM is an estimate), 30 ps setup and 8 ps hold
-uncertainty. Every layout figure below comes from run r38 (`runs/r38_scan_enable_signoff.rst`),
+uncertainty. Every layout figure below comes from run r39 (`runs/r39_clean_signoff.rst`),
 release 1.1.1: its sign-off runs with `--record`, or `make signoff`'s own checks. Its slice is
 byte-identical to release 1.1's (r31) and r36's. The bench, coverage and mutant figures come
-from the RTL of 00c461e, which r38 laid out, as the last column says. Release 1.1's figures
+from the RTL of 00c461e, which r39 laid out, as the last column says. Release 1.1's figures
 stand in `runs/r31_release.rst`.
 
-| target | specification | measured in r38 | from |
+| target | specification | measured in r39 | from |
 |---|---|---|---|
 | slice setup, `func` and `shift` | met | met, worst +2.0 ps at SS in `func`; in `shift` +1,624.6 ps, from `scan_en` to a clock gate | sign-off |
 | slice hold at FF and SS, both modes | met | met, +3.8 ps at FF, +27.6 ps at SS | sign-off |
@@ -157,7 +145,7 @@ stand in `runs/r31_release.rst`.
 | top routing | clean | 0 detailed-route violations; sign-off's routing check passes | sign-off |
 | top DRC and LVS | clean | the deck passes on the windows that the run drew; LVS passes | sign-off |
 | top GDS | one slice cell, each kit cell once | `ppe_slice` defined once and placed four times; each of 191 kit cells defined once with the kit's shapes | `make checks-handoff` |
-| flat timing, both levels' netlists and parasitics | met | met: `func` setup +2.0 ps at SS, hold +6.8 ps at FF and +27.6 ps at SS; `shift` setup +2,392.7 ps at SS (r36: -713.1 ps, from `scan_en`) | `make flat-timing` |
+| flat timing, both levels' netlists and parasitics | met | met: `func` setup +2.0 ps at SS, hold +6.8 ps at FF and +27.6 ps at SS; `shift` setup +2,392.7 ps at SS | `make flat-timing` |
 | cells | about 110,000 (four slices and the spine) | 163,626 logic cells in all levels (37,855 in each slice at LANES 8, with 8,389 registers; 12,206 in the spine); the specification's Size section sets them against the estimate | sign-off |
 | SRAM macros and sensor | 24 and one | 6 in each slice (two window banks, two line-buffer banks, tags, vectors), the sensor at the centre of the spine | sign-off's macros check and `make checks-slice checks-top` |
 | power at the bench's workload (TT) | no figure | slice 46.2 mW (36.1 mW of it the SRAMs, from their typical views, an estimate); whole engine 192.7 mW (an estimate, for the same reason) | sign-off |
@@ -177,9 +165,9 @@ stand in `runs/r31_release.rst`.
 
 These are known limits and weaknesses:
 
-- Thin margins in r38: slice setup +2.0 ps at SS and hold +3.8 ps at FF (release 1.1's
+- Thin margins in r39: slice setup +2.0 ps at SS and hold +3.8 ps at FF (release 1.1's
   slice), top hold +6.8 ps at FF, flat hold +6.8 ps at FF. The clock window had 0.9 ps to spare
-  in r31 and 2.4 ps in r36 before the trims' rounds were changed; in r38 it has 8.6 ps, and the
+  in r31 and 2.4 ps in r36 before the trims' rounds were changed; in r39 it has 8.6 ps, and the
   worst clock pin sees 51.2 ps at TT against 60. A new layout can lose them.
 - Release 1.1's top was laid out by the flow that chained `scan_en`'s buffers in r36 and very
   likely has such a chain too; its database is not on this machine, so that was not checked,
