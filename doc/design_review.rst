@@ -121,7 +121,8 @@ First review
      - ``+test=core_reset``: "core reset: random point", "core reset: host write line half
        sent", "core reset: channel write line half sent", "core reset: read line half
        returned", "core reset: channel N outputs from the reset edge" (N = 0 to 3, an 8-cycle
-       reset and a one-cycle pulse each); model runs ``messages`` and ``messages_plan_reset``
+       reset and a one-cycle pulse each), "core reset: read credits held by the engine are
+       dropped"; model runs ``messages`` and ``messages_plan_reset``
      - pass, since the change for finding V1; before it the channel cases transferred at edge 2
        of every reset; model passes, and fails without the rule ("request sent while the slice
        is in reset")
@@ -755,3 +756,28 @@ length of the first APB transfer after ``presetn`` and the bench checks it.
        27ac7f8, that run fails on the mutant ("the first APB access after presetn rose took 5 pclk
        cycles including the setup phase, expected 6"), and every other mutant of the draw keeps
        its verdict.
+
+Two one-line faults in the spine passed every run of the bench of release 1.1.1. Neither is in
+the command's draws above. Each now has a case that fails on it, run on a scratch copy of the
+RTL with the fault and the bench built as the command builds it, and that passes on the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Fault
+     - Case and result
+   * - ``ppe_read_grant.sv`` line 56: ``host_credits_q`` not reset
+     - The count of host read credits then keeps, through a core reset, the credits that the
+       host gave before it, against the interface specification (Credits). ``+test=core_reset``:
+       "core reset: read credits held by the engine are dropped" resets the engine while it
+       holds all 16 credits of the host's buffer; the host then gives one credit and returns
+       each line's credit 60 cycles after the line. With the fault the engine sends lines
+       against the old credits, and the run fails ("read line with tag 553 sent without a host
+       read credit", eight times).
+   * - ``ppe_regs.sv`` line 127: bits [31:30] of a HI base word loaded as 01
+     - The HI words' bits [31:30] are unused and read 0 (interface specification, Registers).
+       The bases were read back with those bits masked, so the fault showed at no checked bit.
+       ``+test=registers``: "registers: region bases read back" now writes 01, 10 and 11 into
+       them and compares all 32 bits. With the fault the run fails ("APB read of 104 gave
+       57d0ad36, expected 17d0ad36 under mask ffffffff").

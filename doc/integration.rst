@@ -49,8 +49,9 @@ The transaction layer must:
   WRITE requests, and send a line's first beat no earlier than the cycle of its request;
 - set ``host_req_data[63:56]`` to zero;
 - pulse ``host_rd_credit`` once for each free line of its read buffer, never holding more than
-  255 credits out, and, after every core reset, send no read credit until it has received the
-  first ``host_req_credit``;
+  255 credits out, and, after every core reset, count every read credit given before the
+  reset as dropped and send no read credit until it has received the first
+  ``host_req_credit``;
 - take both beats of a read line on consecutive cycles whenever it has given a credit, and match
   lines to requests by tag, since lines of different slices come in any order.
 

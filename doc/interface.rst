@@ -187,7 +187,9 @@ Credits
        The engine sends a line only against a credit.
 
 Credit pulses come at most one a cycle for each kind. After every core reset the engine starts
-with no credit given. It sends its first 8 request credits and 4 write-line credits, one a
+with no credit given, and it holds no host read credit: those that the host gave before the
+reset and that no line has used are dropped, so the host gives credits again for all the room
+in its read buffer. It sends its first 8 request credits and 4 write-line credits, one a
 cycle from the first, only when every slice has finished its init sweep and ``CTRL.ENABLE`` is
 1. The host sends no ``host_rd_credit`` after a core reset until it has received the first
 ``host_req_credit``. Clearing ``CTRL.ENABLE`` holds back the request credits that are still

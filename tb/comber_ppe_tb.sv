@@ -2383,15 +2383,20 @@ module comber_ppe_tb;
     if (!data[0])
       bench::fail("STATUS.INIT_DONE not set long after reset");
 
+    // The HI words hold base bits [61:32] in [29:0]; bits [31:30] are unused, so a write of
+    // 01, 10 or 11 there reads back as 00 (interface specification, Registers: unused bits read 0).
     bench::set_case("registers: region bases read back");
     for (int i = 0; i < 24; i++) begin
       pattern[i] = 32'(bench::rand64());
       if (i % 2 == 1)
-        pattern[i][31:30] = 2'b00;
+        pattern[i][31:30] = 2'((i / 2) % 3 + 1);
       apb_write(base_reg(i / 6, i % 6), pattern[i]);
     end
-    for (int i = 0; i < 24; i++)
-      apb_expect(base_reg(i / 6, i % 6), (i % 2 == 1) ? 32'h3FFF_FFFF : 32'hFFFF_FFFF, pattern[i]);
+    for (int i = 0; i < 24; i++) begin
+      if (i % 2 == 1)
+        pattern[i][31:30] = 2'b00;
+      apb_expect(base_reg(i / 6, i % 6), 32'hFFFF_FFFF, pattern[i]);
+    end
 
     bench::set_case("registers: thresholds and sensor control");
     apb_write(REG_THR_HIGH, 32'h0000_0A5C);
@@ -2413,13 +2418,13 @@ module comber_ppe_tb;
     end
     apb_expect(REG_CTRL, 32'h3, 32'h0);
     apb_expect(REG_THR_HIGH, 32'hFFF, 32'hC00);
-    apb_expect(base_reg(3, 5), 32'h3FFF_FFFF, pattern[23]);
+    apb_expect(base_reg(3, 5), 32'hFFFF_FFFF, pattern[23]);
 
     bench::set_case("registers: software init and traffic");
     software_init();
     apb_expect(REG_CTRL, 32'h3, 32'h1);
     for (int s = 0; s < 4; s++)
-      apb_expect(base_reg(s, 1), 32'h3FFF_FFFF, {2'b00, bench::raw_base[s][61:32]});
+      apb_expect(base_reg(s, 1), 32'hFFFF_FFFF, {2'b00, bench::raw_base[s][61:32]});
     make_pool(pool, 4'hF, 3);
     warm(pool);
     traffic_pool = pool;
@@ -2703,6 +2708,25 @@ module comber_ppe_tb;
         wait_idle();
       end
     bench::mem_reset_lag = 0;
+
+    // A core reset drops the host read credits that the engine holds unspent. Before the
+    // reset the engine is idle and holds all 16 of the host's buffer. After it the host gives
+    // one credit and returns each line's credit 60 cycles after the line arrives, so lines
+    // wait in the engine and the host model fails any line sent beyond the credits given
+    // since the reset.
+    bench::set_case("core reset: read credits held by the engine are dropped");
+    settle();
+    if (u_host.read_lines_allowed != 16)
+      bench::fail($sformatf("test error: the engine holds %0d host read credits before the reset, not 16",
+                            u_host.read_lines_allowed));
+    bench::host_read_buffer = 1;
+    bench::host_read_drain = 60;
+    core_reset(10);
+    for (int i = 0; i < 16; i++)
+      bench::push_request(OP_READ, pool[i], bench::pick_line(pool[i], 0));
+    wait_idle();
+    bench::host_read_buffer = 16;
+    bench::host_read_drain = 0;
   endtask
 
   // command, write beat and read beat transferred at this edge
