@@ -435,6 +435,18 @@ levels and wrote the same figures as r38's.
      - 0
      - 0; sign-off's routing, drc and lvs pass at both levels
      - every database byte-identical to r38's (GDS and SPEF apart from their dates)
+   * - r40
+     - both
+     - f6288b6 (release 1.1.1's RTL, constraints and flow; the bench's two new cases)
+     - ``make signoff`` from a clean checkout into an empty build folder, to GDS; SIGNOFF PASS
+       at both levels with ``--record`` and ``--release``, the new cases in the gate-level runs
+       too; flat timing met
+     - slice +2.0, top +25.4 (sign-off); flat shift +2,392.7 at SS
+     - 0
+     - slice +3.8, top +6.8 at FF (sign-off); flat +6.8 at FF
+     - 0
+     - 0; sign-off's routing, drc and lvs pass at both levels
+     - hand-off files but the GDS, SPEF and README have r39's sha256; signoff.csv unchanged
 
 Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r04_slice_clock_gating.rst``, ``r05_slice_resize_trial.rst``, ``r06_slice_new_outline.rst``, ``r07_top_new_die.rst``, ``r08_slice_pin_order.rst``,
@@ -457,4 +469,5 @@ Records: ``r01_r02_slice_plan_outline.rst``, ``r03_top_plan_die.rst``,
 ``r37_flat_timing.txt``), ``r38_scan_enable_signoff.rst`` (with ``r38_signoff.txt``,
 ``r38_release_signoff.txt``, ``r38_flat_timing.txt`` and ``r38_handoff_manifest.txt``),
 ``r39_clean_signoff.rst`` (with ``r39_signoff.txt``, ``r39_release_signoff.txt``,
-``r39_flat_timing.txt`` and ``r39_handoff_manifest.txt``).
+``r39_flat_timing.txt`` and ``r39_handoff_manifest.txt``), ``r40_bench_signoff.rst`` (with
+``r40_signoff.txt``, ``r40_release_signoff.txt`` and ``r40_handoff_manifest.txt``).

@@ -20,6 +20,12 @@ clock, crossing, GDS, scan shift and flat timing checks passed, flat timing in b
 findings V2 and V3: WRITEs lost when a flush ended, and write-line credits held back with
 `CTRL.ENABLE`) and times `scan_en` in shift mode at both levels; Releases lists its changes.
 
+Commit f6288b6 adds two cases to the bench, with no RTL, constraint or flow change: a core reset
+while the engine holds unspent host read credits, and the HI base words' unused bits. Run r40
+(`runs/r40_bench_signoff.rst`), `make signoff` from a clean checkout of f6288b6 into an empty
+build folder, read **SIGNOFF PASS** at both levels with `--record` and `--release`, with the new
+cases in the gate-level runs, and the project's checks passed; its figures equal r39's.
+
 ![The slice after detailed routing, from r28; the slices of r30, r31, r36, r38 and r39 are byte-identical](runs/images/r28_slice_routed.png)
 
 ## Releases
